@@ -63,6 +63,9 @@ four tiles run the same step in the same cycle. The proof of the mapping:
   distinct across tiles, so the four writes of a cycle hit four banks.
 - Since 16 is a multiple of 4, the wraps ``y=15 -> 0`` and ``z=15 -> 0``
   keep both indices.
+- The slot term is the same for all four tiles in a cycle, so none of the
+  properties above depends on it. It is kept, and only rotates the banks
+  of a replica's rows.
 - For a fixed replica, ``y[1:0]`` fixes the high index and ``z[1:0]`` then
   fixes the low one, so ``{r, y[3:2], z[3:2]}`` addresses the 16 rows of a
   replica in each bank without overlap. Every replica is spread over all 16
@@ -108,8 +111,8 @@ A tile keeps three rows for each slot: ``prev`` (row ``y-1``), ``cur`` (row
 ``y``) and ``next_plane`` (row ``(0, z+1)``). After the last half of step
 ``(y,z)``:
 
-- ``y = 0``: ``next_plane`` takes rd2.
 - ``y < 15``: ``prev`` takes ``cur`` and ``cur`` takes rd0.
+- ``y = 0``: in addition, ``next_plane`` takes rd2 (row ``(0, z+1)``).
 - ``y = 15``: ``prev`` takes rd2 (row ``(15, z+1)``) and ``cur`` takes
   ``next_plane``.
 
@@ -193,8 +196,9 @@ and uses the new state ``q``:
 - proposal ``s' = q[1:0]``
 - uniform index ``u = q[31:25]``
 
-The state advances in every update cycle, both halves, and not in priming
-or idle cycles. The exchange unit has its own xorshift, advanced once per
+Every lane of every tile advances in every update cycle, both halves, and
+not in priming or idle cycles. Only accepted moves with ``s' != s`` are
+counted as accepted. The exchange unit has its own xorshift, advanced once per
 pair that it evaluates, with ``u = q[31:25]``. States are written by the
 host (a value of 0 is refused) and reset to ``0x9E3779B9 + l`` for lane ``l``
 of every tile and ``0x2545F491`` for the exchange.
@@ -222,7 +226,7 @@ With the replica's beta ``b`` (unsigned 16-bit fraction),
    p = \lfloor (b \cdot \Delta E) / 2^{16} \rfloor
 
 as a signed 16-bit value (the product is a 33-bit signed number shifted
-arithmetically; it always fits). The move is accepted when ``s' != s`` and
+arithmetically; it always fits, from -32768 to 32766). The move is accepted when ``s' != s`` and
 ``p <= T[u]``. An accepted move writes ``s'``. A proposal equal to the
 current species changes nothing and is not counted.
 
@@ -256,7 +260,7 @@ odd when ``n`` is odd (7 pairs), in increasing ``t``. For each pair:
 
 .. code-block:: text
 
-   D = sat16(E[perm[t]] - E[perm[t+1]])     32-bit difference, as signed, saturated
+   D = sat16(E[perm[t]] - E[perm[t+1]])     difference modulo 2^32, read as signed, saturated
    B = beta[t+1] - beta[t]                  17-bit signed
    q = (B * D) >>> 16                       signed, fits 16 bits
    swap perm[t] and perm[t+1] when q <= T[u]

@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and
+the plan and then the specification carry the fix. A second set of cases,
+found by reading the plan and the requirements, was worked into the
+specification and the testbench in the same way. Bench runs are named by
+their plusargs (``test=NAME``); runs of the flow are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At LANES 4 with replicas interleaved cycle by cycle, slots 1 to 3
+       overwrite the tile input register before slot 0's second half runs,
+       which then has no y+1, z-1 or z+1 rows.
+     - high
+     - Replicas are interleaved by row step, so a slot's halves run back to
+       back and the second reuses the held input register.
+     - Bit-exact dumps and records in ``test=workload``, ``test=swaps`` and
+       ``test=edge`` at LANES 4 and in the LANES 8 build.
+   * - R2
+     - The next sweep's first moves used the previous betas whenever a swap
+       was accepted, because the exchange delivered new betas about 28
+       cycles after the last read.
+     - medium
+     - The next sweep's first read waits for the exchange to deliver the
+       new betas.
+     - ``test=swaps`` (most swaps accepted), bit for bit, and the
+       ``sweep_cycles`` figure of ``test=workload``.
+   * - R3
+     - At LANES 8 every cycle uses all three ports, so rows (15,z) and (0,z)
+       for step (0,z) had no port, and the first step after a start read an
+       empty cache.
+     - medium
+     - Rows (0,z+1) and (15,z+1) are kept from the z+1 reads of steps (0,z)
+       and (15,z); a priming step at each run start loads (0,0) and (15,0).
+     - ``test=restart`` (a start and a reload mid-way), bit for bit, at
+       LANES 4 and 8; gate simulation from a random start state.
+   * - R4
+     - A core reset between the two synchronizer edges of the acknowledge
+       completed an APB read as OKAY with cleared data.
+     - high
+     - The first of the reset flag and the acknowledge decides; the core's
+       read-data register has no reset; the windows are in
+       :doc:`interface`.
+     - ``test=reset_apb_race`` (core reset in each apb_clk cycle of a read
+       and of a write) and the access after each reset in
+       ``test=core_reset``.
+   * - R5
+     - A clock-gated bank enable held a write on for a whole plane and met a
+       later read of the same word.
+     - high
+     - The MEN, REN and WEN registers are never gated; ``mce_bank`` asserts
+       that the two ports never meet on one address in one cycle.
+     - That assertion, live in every bench run and in gate simulation.
+   * - R6
+     - The tile had no scan_en or test_mode port, so its reset synchronizer
+       cleared the tile during shift and the shift mode's case analysis
+       matched nothing.
+     - medium
+     - scan_en and test_mode are tile ports, unregistered, held at 1 by
+       case analysis in the tile's shift mode.
+     - The scan shift simulation through every chain at both levels, and
+       the tile's early sign-off in shift mode.
+   * - R7
+     - A J write during a run landed at one of two core edges, so one host
+       program gave two lattices; seed 0 locked a xorshift at 0.
+     - medium
+     - Configuration writes while running end with PSLVERR and change
+       nothing; seed 0 is refused; lane states reset to nonzero values.
+     - ``test=errors``, whose records stay bit-exact after the refused
+       writes.
+   * - R8
+     - A 60 um bank-pair channel had 232 wires leaving its spine end against
+       about 220 free tracks, before local wiring and hold buffers.
+     - high
+     - 100 um channels; the write mask is built in the channel from the
+       colour and half bits.
+     - Engine global route with no channel overflow; congestion map in
+       ``runs/``.
+   * - R9
+     - A 200 um spine needed 63 to 88% of its area and about 700,000 um of
+       vertical wire for the crossbar.
+     - high
+     - The crossbar stays; the spine is about 350 um and the die about
+       2890 x 2220 um, revisited at trial placement.
+     - Engine global route with no spine overflow, spine utilization
+       reported in ``runs/``.
+   * - R10
+     - With replicas interleaved by cycle, the second half of row (15,15)
+       was written 16 cycles after its read, beyond the 12-cycle loop.
+     - high
+     - Halves back to back, and no network read register, so writes land
+       11 and 12 cycles after the read.
+     - The RTL assertion that every bank write lands 11 or 12 cycles after
+       its read, and the flat bank-to-tile timing report.
+   * - R11
+     - 26 operands of the energy change through seven carry-save levels
+       and a carry-propagate add took about 8.1 ns with overhead against
+       7.518 ns.
+     - medium
+     - The sum stays in carry-save form and the final add moves to the
+       saturation stage.
+     - Placed timing of the tile at the slow corner with scan, clock gates,
+       OCV and uncertainty, in ``runs/``.
+   * - R12
+     - The die was narrower than its contents (2766 um against 2750 um).
+     - low
+     - The outline is derived from its parts plus margins at 1.3:1.
+     - The floorplan script, which derives the die from the tile outline,
+       and the CI floorplan check.
+
+The reviewers also enumerated the example bank mapping over every replica
+and row at LANES 4 and 8, with wraps and writes landing 12 cycles after
+their reads, and found no collision. ``model/mce_model.py --check-mapping``
+repeats that enumeration.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An APB reset just after the core captured a write request cleared the
+       held address and data, so the core wrote a wrong value to an
+       unrelated register and kept it.
+     - high
+     - The crossing's address, data and direction registers have no reset
+       and load only when a request starts, so a write completes as issued
+       or has no effect.
+     - ``test=apb_reset`` (reset during a write of a readable register;
+       old or new value, nothing else changed).
+   * - S2
+     - With ``m_axis_tready`` held low for 10,000 cycles, later sweeps ran
+       ahead and a finite record buffer overflowed.
+     - medium
+     - The next sweep's first read waits until the previous record has been
+       accepted in full; the record is read from the exchange state, which
+       holds still until then.
+     - ``test=stall``.
+   * - S3
+     - An asynchronous core reset can change a bank's address and enables
+       inside the macro's setup window and corrupt any word, while the plan
+       left the lattice after reset unspecified.
+     - medium
+     - A core reset leaves the banks undefined and clears LATTICE_VALID;
+       START and DUMP are refused until a complete load.
+     - ``test=core_reset`` (reset mid-run, mid-load and mid-dump, then
+       reload and rerun).
