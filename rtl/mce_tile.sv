@@ -84,6 +84,19 @@ module mce_tile
     in_rd_slot_q <= rd_slot;
     in_rd_y_q <= rd_y;
     in_rd_z_q <= rd_z;
+  end
+
+  // Betas change only between sweeps, so they are taken with each command
+  logic beta_clk;
+
+  mce_clock_gate u_beta_gate (
+    .clk         (core_clk),
+    .enable      (rd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beta_clk)
+  );
+
+  always_ff @(posedge beta_clk) begin
     in_beta_data_q <= beta_data;
   end
 
