@@ -19,6 +19,12 @@ module mce_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n : sync_q;
+  // The bypass is one kit mux so that the asynchronous clears it drives cannot glitch
+  sg13g2_mux2_1 u_bypass (
+    .A0 (sync_q),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -17,3 +17,15 @@ module sg13g2_slgcp_1 (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// Behavioural model of the kit's two-input mux, used by the reset synchronizer.
+module sg13g2_mux2_1 (
+  output X,
+  input  A0,
+  input  A1,
+  input  S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
