@@ -1,0 +1,47 @@
+# Mojarra-MCE engine: RTL, tests, layout of both levels and sign-off.
+PYTHON ?= python3
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/engine.json"))["files"]))')
+BENCH := tb/mce_tb.sv
+CELL_MODELS := tb/cells/sg13g2_slgcp_1.v
+BENCH_RUNS := workload load_dump swaps edge restart stall core_reset apb_reset reset_min reset_apb_race errors
+
+.PHONY: all check model-check bench bench-lanes8 signoff-function clean-bench
+
+all: check
+
+# MODEL
+model-check:
+	$(PYTHON) model/mce_model.py --selftest
+	$(PYTHON) model/mce_model.py --check-rom
+	$(PYTHON) model/mce_model.py --check-mapping
+	$(PYTHON) model/mce_model.py --check-cases
+
+# BENCH
+# Each build is the bench and the RTL at one lane count; every run must end
+# with BENCH PASS.
+build/bench/lanes%/Vmce_tb: $(RTL) $(BENCH) $(CELL_MODELS)
+	mkdir -p $(@D)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module mce_tb \
+	  +define+FUNCTIONAL +define+MCE_LANES=$* -Mdir $(@D) -o Vmce_tb \
+	  $(RTL) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; false; }
+
+bench: build/bench/lanes4/Vmce_tb
+	scripts/run_bench.sh build/bench/lanes4 $(BENCH_RUNS)
+
+bench-lanes8: build/bench/lanes8/Vmce_tb
+	scripts/run_bench.sh build/bench/lanes8 workload swaps edge restart
+
+# SIGN-OFF, FUNCTION ONLY
+signoff-function:
+	signoff run signoff/tile.toml --only lock,design,bench --out build/signoff/tile_function
+	signoff run signoff/engine.toml --only lock,design,bench --out build/signoff/engine_function
+
+clean-bench:
+	rm -rf build/bench
+
+-include tools/tile.mk
+-include tools/engine.mk
