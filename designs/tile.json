@@ -1,0 +1,46 @@
+{
+  "top": "mce_tile",
+  "files": [
+    "rtl/mce_pkg.sv",
+    "rtl/mce_clock_gate.sv",
+    "rtl/mce_reset_sync.sv",
+    "rtl/mce_sync.sv",
+    "rtl/mce_xorshift.sv",
+    "rtl/mce_neglog_rom.sv",
+    "rtl/mce_tile_csa.sv",
+    "rtl/mce_tile_lane.sv",
+    "rtl/mce_tile_rows.sv",
+    "rtl/mce_tile_tables.sv",
+    "rtl/mce_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.518, "target_ns": 7.518}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "mce_tb",
+    "files": [
+      "rtl/mce_exchange.sv",
+      "rtl/mce_bank.sv",
+      "rtl/mce_sched.sv",
+      "rtl/mce_net.sv",
+      "rtl/mce_host.sv",
+      "rtl/mce_apb.sv",
+      "rtl/mce_engine.sv",
+      "tb/mce_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mce_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/tile_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
