@@ -12,6 +12,12 @@ BENCH_RUNS := workload load_dump swaps edge restart stall core_reset apb_reset r
 
 all: check
 
+# CONTINUOUS INTEGRATION
+CI_TARGETS := model-check bench-lanes8 signoff-function tile-ci engine-early
+
+check:
+	scripts/ci_steps.sh $(CI_TARGETS)
+
 # MODEL
 model-check:
 	$(PYTHON) model/mce_model.py --selftest
@@ -36,9 +42,10 @@ bench-lanes8: build/bench/lanes8/Vmce_tb
 	scripts/run_bench.sh build/bench/lanes8 workload swaps edge restart
 
 # SIGN-OFF, FUNCTION ONLY
+FUNCTION_CHECKS := lock,design,bench
 signoff-function:
-	signoff run signoff/tile.toml --only lock,design,bench --out build/signoff/tile_function
-	signoff run signoff/engine.toml --only lock,design,bench --out build/signoff/engine_function
+	signoff run signoff/tile.toml --only $(FUNCTION_CHECKS) --out build/signoff/tile_function
+	signoff run signoff/engine.toml --only $(FUNCTION_CHECKS) --out build/signoff/engine_function
 
 clean-bench:
 	rm -rf build/bench
