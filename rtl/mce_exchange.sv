@@ -79,6 +79,7 @@ module mce_exchange
 
     mce_clock_gate u_energy_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (energy_enable),
       .test_enable (scan_en),
       .gated_clk   (energy_clk)
@@ -86,6 +87,7 @@ module mce_exchange
 
     mce_clock_gate u_accepts_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (accepts_enable),
       .test_enable (scan_en),
       .gated_clk   (accepts_clk)
@@ -123,6 +125,7 @@ module mce_exchange
 
     mce_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (beta_clk)
@@ -231,6 +234,7 @@ module mce_exchange
 
   mce_clock_gate u_pair_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (round_busy),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
@@ -397,6 +401,7 @@ module mce_exchange
 
     mce_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (beta_data_clk)

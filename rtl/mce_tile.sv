@@ -91,6 +91,7 @@ module mce_tile
 
   mce_clock_gate u_beta_gate (
     .clk         (core_clk),
+    .rst_n       (rst_n),
     .enable      (rd_valid),
     .test_enable (scan_en),
     .gated_clk   (beta_clk)
@@ -108,6 +109,7 @@ module mce_tile
 
   mce_clock_gate u_row_gate (
     .clk         (core_clk),
+    .rst_n       (rst_n),
     .enable      (row_load),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
@@ -123,6 +125,7 @@ module mce_tile
 
   mce_clock_gate u_cfg_gate (
     .clk         (core_clk),
+    .rst_n       (rst_n),
     .enable      (cfg_valid),
     .test_enable (scan_en),
     .gated_clk   (cfg_clk)
@@ -213,6 +216,7 @@ module mce_tile
 
   mce_clock_gate u_propose_gate (
     .clk         (core_clk),
+    .rst_n       (rst_n),
     .enable      (update),
     .test_enable (scan_en),
     .gated_clk   (propose_clk)
@@ -220,6 +224,7 @@ module mce_tile
 
   mce_clock_gate u_energy_gate (
     .clk         (core_clk),
+    .rst_n       (rst_n),
     .enable      (propose_valid_q),
     .test_enable (scan_en),
     .gated_clk   (energy_clk)
@@ -227,6 +232,7 @@ module mce_tile
 
   mce_clock_gate u_delta_gate (
     .clk         (core_clk),
+    .rst_n       (rst_n),
     .enable      (energy_valid_q),
     .test_enable (scan_en),
     .gated_clk   (delta_clk)
@@ -234,6 +240,7 @@ module mce_tile
 
   mce_clock_gate u_product_gate (
     .clk         (core_clk),
+    .rst_n       (rst_n),
     .enable      (delta_valid_q),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
@@ -241,6 +248,7 @@ module mce_tile
 
   mce_clock_gate u_accept_gate (
     .clk         (core_clk),
+    .rst_n       (rst_n),
     .enable      (product_valid_q),
     .test_enable (scan_en),
     .gated_clk   (accept_clk)
@@ -248,6 +256,7 @@ module mce_tile
 
   mce_clock_gate u_output_gate (
     .clk         (core_clk),
+    .rst_n       (rst_n),
     .enable      (accept_valid_q),
     .test_enable (scan_en),
     .gated_clk   (output_clk)

@@ -52,6 +52,7 @@ module mce_tile_lane
 
   mce_clock_gate u_state_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (state_enable),
     .test_enable (scan_en),
     .gated_clk   (state_clk)

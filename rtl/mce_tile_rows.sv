@@ -53,6 +53,7 @@ module mce_tile_rows (
 
     mce_clock_gate u_shift_gate (
       .clk         (clk),
+      .rst_n       (1'b1),
       .enable      (shift_enable),
       .test_enable (scan_en),
       .gated_clk   (shift_clk)
@@ -60,6 +61,7 @@ module mce_tile_rows (
 
     mce_clock_gate u_plane_gate (
       .clk         (clk),
+      .rst_n       (1'b1),
       .enable      (plane_enable),
       .test_enable (scan_en),
       .gated_clk   (plane_clk)

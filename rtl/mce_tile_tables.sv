@@ -20,6 +20,7 @@ module mce_tile_tables (
 
     mce_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
