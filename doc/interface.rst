@@ -258,7 +258,7 @@ wr_y        out   4
 wr_z        out   4
 wr_data     out   32     new species in the half's sites, other bits 0
 de_sum      out   20     signed sum of accepted energy changes, with wr_valid
-de_count    out   4      accepted moves, with wr_valid
+de_count    out   3      accepted moves, with wr_valid (4 bits when LANES is 8)
 ==========  ====  =====  ===================================================
 
 The bank channel builds the write mask from ``wr_color``, ``wr_half``,

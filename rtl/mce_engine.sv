@@ -166,7 +166,7 @@ module mce_engine
   logic [3:0][3:0]   tile_wr_z;
   logic [3:0][31:0]  tile_wr_data;
   logic [3:0][19:0]  tile_de_sum;
-  logic [3:0][3:0]   tile_de_count;
+  logic [3:0][COUNT_BITS-1:0] tile_de_count;
   logic              load_valid;
   logic [1:0]        load_high;
   logic [1:0]        load_low;
@@ -175,7 +175,7 @@ module mce_engine
   logic [3:0]        de_valid;
   logic [7:0]        de_slot;
   logic [79:0]       de_sum;
-  logic [15:0]       de_count;
+  logic [4*COUNT_BITS-1:0] de_count;
 
   mce_net u_net (
     .clk           (core_clk),

@@ -13,7 +13,7 @@ module mce_exchange
   input  logic [3:0]   de_valid,
   input  logic [7:0]   de_slot,
   input  logic [79:0]  de_sum,
-  input  logic [15:0]  de_count,
+  input  logic [4*mce_pkg::COUNT_BITS-1:0] de_count,
   input  logic         sweep_start,
   input  logic         xchg_start,
   input  logic         round_odd,
@@ -61,7 +61,7 @@ module mce_exchange
     assign tile_energy[tile] = host_write ? reg_wdata : energy[{2'(tile), slot}] + {{12{sum[19]}}, sum};
 
     // A sweep's first energy change arrives long after its sweep_start
-    assign tile_accepts[tile] = sweep_start ? 13'd0 : accepts[{2'(tile), slot}] + {9'd0, de_count[4*tile +: 4]};
+    assign tile_accepts[tile] = sweep_start ? 13'd0 : accepts[{2'(tile), slot}] + 13'(de_count[mce_pkg::COUNT_BITS*tile +: mce_pkg::COUNT_BITS]);
   end
 
   for (genvar replica = 0; replica < 16; replica++) begin : g_replica

@@ -43,7 +43,7 @@ module mce_net
   input  logic [3:0][3:0]   tile_wr_z,
   input  logic [3:0][31:0]  tile_wr_data,
   input  logic [3:0][19:0]  tile_de_sum,
-  input  logic [3:0][3:0]   tile_de_count,
+  input  logic [3:0][COUNT_BITS-1:0] tile_de_count,
 
   input  logic              load_valid,        // two rows of a lattice beat
   input  logic [1:0]        load_high,
@@ -64,7 +64,7 @@ module mce_net
   output logic [3:0]        de_valid,          // R+9
   output logic [7:0]        de_slot,
   output logic [79:0]       de_sum,
-  output logic [15:0]       de_count
+  output logic [4*COUNT_BITS-1:0] de_count
 );
 
   // COMMAND PIPELINE
@@ -382,7 +382,7 @@ module mce_net
   logic [3:0]       de_valid_q;
   logic [3:0][1:0]  de_slot_q;
   logic [3:0][19:0] de_sum_q;
-  logic [3:0][3:0]  de_count_q;
+  logic [3:0][COUNT_BITS-1:0] de_count_q;
 
   mce_clock_gate u_energy_gate (
     .clk         (clk),

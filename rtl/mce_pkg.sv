@@ -8,6 +8,7 @@ package mce_pkg;
   localparam int LANES = 4;
 `endif
   localparam int HALVES = 8 / LANES;
+  localparam int COUNT_BITS = $clog2(LANES + 1);   // accepted moves of one command
   localparam int TILES = 4;
   localparam int SLOTS = 4;
   localparam int REPLICAS = 16;

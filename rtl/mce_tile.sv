@@ -30,11 +30,10 @@ module mce_tile
   output logic [3:0]  wr_z,
   output logic [31:0] wr_data,
   output logic [19:0] de_sum,
-  output logic [3:0]  de_count
+  output logic [COUNT_BITS-1:0] de_count
 );
 
   localparam logic LAST_HALF = 1'(HALVES - 1);
-  localparam int COUNT_BITS = (LANES > 4) ? 4 : 3;   // up to LANES accepted moves
   localparam logic [3:0] HALF_STEP = 4'(2 * LANES);
 
   // Chains are stitched in the layout
@@ -453,6 +452,6 @@ module mce_tile
   assign wr_z = out_wr_z_q;
   assign wr_data = out_wr_data_q;
   assign de_sum = out_de_sum_q;
-  assign de_count = 4'(out_de_count_q);
+  assign de_count = out_de_count_q;
 
 endmodule
