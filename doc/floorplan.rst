@@ -1,0 +1,252 @@
+Engine floorplan
+================
+
+The engine is a rectangle of 2838.24 x 2184.84 um (1.3:1). The sixteen site
+banks form a block of two columns in its middle, with the spine between the
+columns. The four tiles sit in the corners with their ports facing the bank
+block, and the host strip on the west edge between tile0 and tile3 takes the
+streams and the core clock. The bands above and below the bank block hold the
+APB slave, the exchange unit, the run control and the stream logic.
+
+The floorplan scripts in ``flow/engine/`` find the banks and tiles by their
+masters and derive every size below from the two LEF outlines, so a new tile
+outline moves the die with it. ``plan.tcl`` holds the rules, and each step of
+the flow sources it.
+
+Banks
+-----
+
+The bank macro (``RM_IHPSG13_2P_256x32_c2_bm_bist``) is 702.83 x 136.97 um.
+Its LEF puts all signal pins on Metal2 along one long edge, which is the
+bottom edge at orientation R0, and its supply pins upright on Metal4 across
+the height. The plan's orientations therefore hold as written: in a pair the
+upper bank is R0 with its pins down, and the lower bank is MX with its pins
+up, so the two pin edges face each other across the pair channel.
+
+- Banks 0 to 7 form the west column and 8 to 15 the east one, counted in
+  pairs from the north, even banks upper.
+- The pair channel between the pin edges is 100 um and holds the pair's bank
+  channel registers (read address and enable, read data, write data, mask and
+  address) with their hold buffers. It keeps a 2 um gap to each pin edge.
+- The other three sides of each bank keep a 10 um halo free of cells, so the
+  pairs of a column stand 20 um apart.
+- The read data register takes ``A_DOUT`` with nothing but wire in front of
+  it, and the macro's clock-to-output leaves about 0.5 ns of slack at the slow
+  corner, so the register must stay in its pair channel.
+
+Derivation
+~~~~~~~~~~
+
+The tile's own views give an outline of 471.06 x 934.12 um. The die follows
+from the contents and is then grown on its short side to 1.3:1. Extra width
+goes to the spine and extra height to the host strip and the bands. Core
+edges snap to the site (0.48 um) and row (3.78 um) grid, 10.08 um and
+11.34 um inside the die.
+
+=====================  ===============================================  ==========
+size                   derivation                                       um
+=====================  ===============================================  ==========
+column width           702.83 + 2 x 10                                  722.83
+pair height            2 x 136.97 + 100                                 373.94
+column height          4 x 373.94 + 3 x 20                              1555.76
+bank block width       2 x 722.83 + 350                                 1795.66
+core width             2 x 471.06 + 2 x 40 + 1795.66, snapped to sites  2818.08
+core height needed     the larger of 2 x 934.12 + 150 and 1555.76 + 2   2055.76
+                       x 250
+die, contents          2818.08 + 2 x 10.08 by 2055.76 + 2 x 11.34       2838.24 x 2078.44
+die at 1.3:1           height 2838.24 / 1.3, snapped to rows            2838.24 x 2184.84
+host strip             2162.16 - 2 x 934.12                             293.92
+bands                  (2162.16 - 1555.76) / 2, snapped to rows         300.22, 306.18
+=====================  ===============================================  ==========
+
+With the planned tile of 500 x 1025 um the same rules give 2895.84 x
+2230.20 um, which is the plan's figure of about 2890 x 2220 um.
+
+Spine and channels
+------------------
+
+All vertical routing of the network runs in the spine and in the 40 um
+channels beside the tiles, because the banks block Metal1 to Metal4 and
+TopMetal1 carries only the supply. Over the banks the network runs
+horizontally on Metal5, and in the pair channels on Metal3 and Metal5.
+
+We sized the spine and the pair channels from the global route of the placed
+engine. The figures count the nets that cross a cut line against the tracks of
+the layers in the cut's direction: at the spine end of each pair channel
+(Metal3 and Metal5, 238 tracks each in 100 um) and across the spine at seven
+heights (Metal2 and Metal4, 730 tracks each in 350 um). The router keeps 30% of
+Metal2 and Metal3 and 15% of Metal4 and Metal5 back for detailed routing, so a
+cut is full at about 77% of its tracks.
+
+====================  =========  =========  ==========  ==========
+figure                base       spine 300  channel 80  no regions
+====================  =========  =========  ==========  ==========
+spine width (um)      350        300        350         350
+pair channel (um)     100        100        80          100
+die (um)              2838 x     2787 x     2838 x      2838 x
+                      2185       2147       2185        2185
+busiest channel end   39%        41%        45%         61%
+channel overflow      0          0          0           1 gcell
+busiest spine cut     54%        61%        55%         54%
+spine overflow        0          1 gcell    2 gcells    5 gcells
+total overflow        452        1194       889         555
+routed slack (ns)     +0.250     -0.235     +0.236      +0.525
+====================  =========  =========  ==========  ==========
+
+Slack is the worst setup slack at the slow corner on global-route wires with
+an ideal clock. The base floorplan routes every pair channel and the spine
+without overflow,
+with the busiest channel end at half of what the router can use. A 300 um
+spine overflows three times as much in all and misses timing on the longer
+wires around it. An 80 um channel still routes, but it would save no area,
+because the die's height follows its width at 1.3:1 and the bands absorb the
+difference. We keep 100 um, since the pair channels have yet to take the hold
+buffers of the banks' inputs (see the clocking section), and 350 um for the
+spine.
+
+Without placement regions the global placer, which counts wire length as if
+the banks could be crossed vertically, left some bank registers in another
+pair's channel or beside a tile. Their wires then climbed the tile channels,
+and the busiest channel end reached 61%. Each pair's registers are therefore
+held in their own channel by a placement region (``regions.tcl``). The same
+region for the read selects in the spine made the placer spread them over its
+whole height, which cost about 7 ns of slack on the routed estimate, so the
+spine has none. Most of the remaining overflow lies in the 40 um channels beside the
+tiles, where wires turn to reach the tiles' lowest and highest ports. These
+figures rest on the tile's abstract and on global routes before the clock
+tree, so they are estimates.
+
+``make engine-grt`` writes the figures to ``route_figures.tsv`` and the
+congestion map to ``pictures/congestion.png`` in the build folder. The map
+shows for each gcell the busiest layer's share of its tracks, and the
+overflow counts are the router's own.
+
+Tiles
+-----
+
+=======  ===========  ===========  ==========================
+tile     corner       orientation  port edge
+=======  ===========  ===========  ==========================
+tile0    north-west   R0           east, towards the columns
+tile1    north-east   MY           west, towards the columns
+tile2    south-east   MY           west, towards the columns
+tile3    south-west   R0           east, towards the columns
+=======  ===========  ===========  ==========================
+
+Each tile sits in its corner of the core, with a 40 um plain channel to the
+bank block and a 5 um gap free of cells around it. The router judges the wires
+that cross a tile's edge only by the antenna areas of the tile's abstract,
+which leave out the wire inside the tile. Before global routing an
+``sg13g2_antennanp`` diode is therefore put beside every tile input and beside
+every gate that a tile drives (1160 diodes), then legalised.
+
+Host strip and bands
+--------------------
+
+The host strip is the 293.92 um between tile0 and tile3 on the west edge. It
+holds the stream ports, ``core_clk`` and ``core_rst_n``. The bands above and
+below the bank block are about 300 um tall. Global placement puts the APB
+slave, the exchange unit and the run control in the north band and in the
+spine by their connections. Only the pair registers have a placement region.
+
+Pins
+----
+
+==========  ==========================================  ===========  =======
+side        ports                                       layers       pitch
+==========  ==========================================  ===========  =======
+west        m_axis_*, core_clk, core_rst_n, s_axis_*    Metal3, 5    2.1 um
+            (137 pins over the host strip)
+north       apb_clk, apb_rst_n, apb_p* (83 pins over    Metal4, 2    2.4 um
+            the spine)
+south       scan_en, test_mode, scan_in, scan_out (20   Metal4, 2    4.8 um
+            pins over the spine)
+==========  ==========================================  ===========  =======
+
+Pins alternate between the two layers of their side, and buses run from the
+highest bit.
+
+Routing layers
+--------------
+
+=========  ===========  ====================================================
+layer      direction    use
+=========  ===========  ====================================================
+Metal1     horizontal   cell pins and rails
+Metal2     vertical     signals in the cell areas
+Metal3     horizontal   signals, pair channels, west pins
+Metal4     vertical     signals beside the banks, north and south pins
+Metal5     horizontal   signals over the banks and in the channels, bank
+                        supply straps
+TopMetal1  vertical     supply straps, which are the engine's supply pins
+TopMetal2  horizontal   the chip's
+=========  ===========  ====================================================
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the host strip. Its sinks are about
+4,400 top registers behind 108 clock gates, the 32 clock pins of the banks
+(``A_CLK`` and ``B_CLK``) and the clock pins of the four tiles, behind each of
+which the tile has its own tree. The tree starts in the host strip and runs a
+trunk east along the middle of the bank block to the spine, with branches to
+the pair channels, the bands and the tiles.
+
+- Each tile's clock pin is reached earlier than the top's registers by the
+  tile's own insertion, which its timing view gives, so that the tiles'
+  registers and the top's stand within the skew target.
+- The banks' clock pins hang on the register tree after the tree is built,
+  rather than on a tree of their own, so that ``A_CLK`` reaches a bank no later
+  than its read data register does. A later ``A_CLK`` comes straight off the
+  read path.
+- The bank inputs need 0.99 ns of hold at the slow corner, which the write
+  and address registers of the channel do not give with an ideal clock
+  (-0.81 ns). Hold buffers go into the pair channel after the tree.
+- Insertion delay is at most 5.1 ns and skew at most 0.7 ns, both measured
+  flat across tiles, banks and top registers.
+
+``apb_clk`` enters on the north edge and clocks only the APB slave in the
+north band, so its tree stays local. In shift mode both clocks run at 25 MHz.
+
+Power grid
+----------
+
+The engine's supply pins are its TopMetal1 straps, which the chip feeds from
+TopMetal2. The grid has three parts:
+
+- TopMetal1 straps 2.2 um wide at a pitch of 75.6 um, VDD and VSS 37.8 um
+  apart, over the whole die, tiles and banks included.
+- Metal1 rails on every row, joined to TopMetal1 by stacked vias where they
+  cross. Metal2 to Metal5 stay free between the straps.
+- A macro grid on each bank: one Metal5 strap, 3 um wide, for each supply pin,
+  laid across the height that all shapes of that pin share. That puts VDD!
+  23.5 um from the pin edge, VSS! at 68.5 um and VDDARRAY! at 95.2 um, mirrored
+  with the bank. Each strap crosses the pin's upright Metal4 shapes, and
+  TopMetal1 crosses the straps. VDD! and VDDARRAY! both join VDD.
+- On each tile, TopMetal1 crosses the tile's own Metal5 straps, which are its
+  supply pins.
+
+The three straps over a bank take about 24 of its 326 Metal5 tracks, which
+leaves Metal5 to the network. They carry little current: a bank draws about
+2 mA in the workload and at most 6.6 mA with a read and a write in every cycle
+(26 pJ a read and 33 pJ a write at 133 MHz), fed from nine TopMetal1 crossings,
+so the drop across a strap and its vias stays under 2 mV. The cells' current
+flows through the stacked vias and along the Metal1 rails, at most 37.8 um
+from a strap. On the placed engine, at the solver's default activity (46 mW in
+all), the worst static drop on VDD is 6.1 mV (0.56%), in the dense rows of the
+north band. The layout tool's own solver reads 21 mV (1.97%) at the same place
+on the same grid. If the workload's figure comes near the limit, the TopMetal1
+pitch over the cell areas halves to 37.8 um, which doubles the vias that feed
+each rail.
+
+The specification allows 3% of static drop per rail in all. We split it
+between the levels, since a tile's drop adds to the engine's at the tile's
+pins:
+
+=======  ==========  =========================================
+level    limit       fed from
+=======  ==========  =========================================
+tile     1.0%        its Metal5 pins
+engine   2.0%        its TopMetal1 pins
+total    3.0%
+=======  ==========  =========================================
