@@ -30,7 +30,7 @@ model-check:
 # with BENCH PASS.
 build/bench/lanes%/Vmce_tb: $(RTL) $(BENCH) $(CELL_MODELS)
 	mkdir -p $(@D)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module mce_tb \
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module mce_tb \
 	  +define+FUNCTIONAL +define+MCE_LANES=$* -Mdir $(@D) -o Vmce_tb \
 	  $(RTL) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; false; }
