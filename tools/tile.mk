@@ -9,8 +9,16 @@ TILE_LOGS := $(TILE_BUILD)/logs/ihp-sg13g2/mce_tile/base
 TILE_REPORTS := $(TILE_BUILD)/reports/ihp-sg13g2/mce_tile/base
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= $(shell command -v laypnr)
+TILE_THREADS := 8
+
+# laypnr's tree builder spends up to a tenth of the period on skew unless
+# -max_skew bounds it. CTS_ARGS replaces the flow's own options, so the
+# cluster size of the fanout limit is given again.
+TILE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
-  WORK_HOME=$(abspath $(TILE_BUILD)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 \
+  WORK_HOME=$(abspath $(TILE_BUILD)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TILE_THREADS) \
+  CTS_ARGS="$(TILE_CTS_ARGS)" \
   -o $(abspath $(TILE_RESULTS))/1_2_yosys.v -o $(abspath $(TILE_RESULTS))/1_2_yosys.sdc
 
 TILE_RTL := rtl/mce_pkg.sv rtl/mce_clock_gate.sv rtl/mce_reset_sync.sv rtl/mce_sync.sv \
@@ -18,7 +26,7 @@ TILE_RTL := rtl/mce_pkg.sv rtl/mce_clock_gate.sv rtl/mce_reset_sync.sv rtl/mce_s
   rtl/mce_tile_rows.sv rtl/mce_tile_lane.sv rtl/mce_tile.sv
 TILE_SDC := constraints/tile_flow.sdc constraints/tile_ports.sdc
 
-.PHONY: tile-synth tile-floorplan tile-place tile-report tile-ci-flow tile-views tile-eqcheck tile-early \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-report tile-ci-flow tile-views tile-eqcheck tile-early \
   tile-ci-flow-bad tile-check-floorplan tile-check-floorplan-bad tile-pictures tile-ci
 
 # SYNTHESIS
@@ -47,7 +55,7 @@ endef
 
 $(eval $(call tile-step,1_synth.odb,$(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc))
 $(eval $(call tile-step,2_1_floorplan.odb,$(TILE_RESULTS)/1_synth.odb $(TILE_CONFIG) \
-  flow/tile/floorplan.tcl flow/tile/pins.tcl flow/common/scan_swap.tcl))
+  flow/tile/floorplan.tcl flow/tile/pins.tcl flow/common/scan_swap.tcl flow/common/tracks.tcl flow/tile/fastroute.tcl))
 $(eval $(call tile-step,2_2_floorplan_macro.odb,$(TILE_RESULTS)/2_1_floorplan.odb))
 $(eval $(call tile-step,2_3_floorplan_tapcell.odb,$(TILE_RESULTS)/2_2_floorplan_macro.odb))
 $(eval $(call tile-step,2_4_floorplan_pdn.odb,$(TILE_RESULTS)/2_3_floorplan_tapcell.odb flow/tile/pdn.tcl))
@@ -60,66 +68,104 @@ $(eval $(call tile-step,3_4_place_resized.odb,$(TILE_RESULTS)/3_3_place_gp.odb))
 $(eval $(call tile-step,3_5_place_dp.odb,$(TILE_RESULTS)/3_4_place_resized.odb))
 $(eval $(call tile-step,3_place.odb,$(TILE_RESULTS)/3_5_place_dp.odb))
 $(eval $(call tile-step,3_place.sdc,$(TILE_RESULTS)/2_floorplan.sdc))
+$(eval $(call tile-step,4_1_cts.odb,$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc flow/tile/cts.tcl \
+  $(TILE_SDC)))
+$(eval $(call tile-step,4_cts.odb,$(TILE_RESULTS)/4_1_cts.odb))
+$(eval $(call tile-step,5_1_grt.odb,$(TILE_RESULTS)/4_cts.odb))
+$(eval $(call tile-step,5_2_route.odb,$(TILE_RESULTS)/5_1_grt.odb))
+$(eval $(call tile-step,5_3_fillcell.odb,$(TILE_RESULTS)/5_2_route.odb))
+$(eval $(call tile-step,5_route.odb,$(TILE_RESULTS)/5_3_fillcell.odb))
+$(eval $(call tile-step,5_route.sdc,$(TILE_RESULTS)/5_1_grt.odb))
+$(eval $(call tile-step,6_1_fill.odb,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc))
+$(eval $(call tile-step,6_1_fill.sdc,$(TILE_RESULTS)/5_route.sdc))
+$(eval $(call tile-step,6_final.sdc,$(TILE_RESULTS)/5_route.sdc))
+
+# The final report writes the final database, DEF, netlist and parasitics,
+# and KLayout merges the cells' GDS into the final one.
+$(TILE_LOGS)/6_report.log: $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill.sdc $(TILE_RESULTS)/6_final.sdc
+	$(TILE_ORFS) do-6_report
+
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v: $(TILE_LOGS)/6_report.log
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_LOGS)/6_report.log
+	$(TILE_ORFS) do-gds
 
 # DEF AND NETLIST OF A STEP
 $(TILE_RESULTS)/%.def $(TILE_RESULTS)/%.v: $(TILE_RESULTS)/%.odb
 	EXPORT_ODB=$< EXPORT_DEF=$(TILE_RESULTS)/$*.def EXPORT_NETLIST=$(TILE_RESULTS)/$*.v \
-	  $(LAYPNR) -threads 4 -exit -no_init flow/common/export.tcl > $(TILE_LOGS)/$*_export.log 2>&1
+	  $(LAYPNR) -threads $(TILE_THREADS) -exit -no_init flow/common/export.tcl > $(TILE_LOGS)/$*_export.log 2>&1
 
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_RESULTS)/3_place.def
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc
+tile-final: $(TILE_RESULTS)/6_final.gds
 
-# TIMING AT THE SLOW CORNER
+# TIMING
+# Both modes at both corners; a routed step is timed on the flow's extracted
+# parasitics.
 TILE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TILE_LIB_slow := $(TILE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TILE_LIB_typ := $(TILE_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TILE_LIB_fast := $(TILE_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TILE_LEFS := $(TILE_PLATFORM)/lef/sg13g2_tech.lef $(TILE_PLATFORM)/lef/sg13g2_stdcell.lef
 TILE_TIMING := $(TILE_BUILD)/reports/timing
+TILE_REPORT_STEP ?= 6_final
+TILE_REPORT_SPEF = $(if $(filter 6_final,$(TILE_REPORT_STEP)),$(TILE_RESULTS)/6_final.spef)
+TILE_REPORT_TREE = $(if $(filter 1_% 2_% 3_%,$(TILE_REPORT_STEP)),0,1)
 
-tile-report: $(TILE_RESULTS)/3_place.odb
+tile-report: $(TILE_RESULTS)/$(TILE_REPORT_STEP).odb
 	mkdir -p $(TILE_TIMING)
-	for mode in func shift; do \
-	  REPORT_ODB=$< REPORT_LIBS=$(TILE_LIB_slow) REPORT_SDC=constraints/tile_$$mode.sdc \
-	  REPORT_OUT=$(TILE_TIMING)/3_place_$${mode}_slow PLATFORM_DIR=$(TILE_PLATFORM) \
-	  $(LAYPNR) -threads 4 -exit -no_init flow/common/report_timing.tcl > $(TILE_TIMING)/3_place_$${mode}_slow.log 2>&1 || exit 1; \
-	  echo "$$mode, slow corner:"; cat $(TILE_TIMING)/3_place_$${mode}_slow.summary.rpt; \
-	done
+	for mode in func shift; do for corner in slow fast; do \
+	  name=$(TILE_REPORT_STEP)_$${mode}_$$corner; \
+	  libs=$(TILE_LIB_slow); [ $$corner = fast ] && libs=$(TILE_LIB_fast); \
+	  REPORT_ODB=$< REPORT_LIBS=$$libs REPORT_SDC=constraints/tile_$$mode.sdc REPORT_SPEF=$(TILE_REPORT_SPEF) REPORT_TREE=$(TILE_REPORT_TREE) \
+	  REPORT_OUT=$(TILE_TIMING)/$$name PLATFORM_DIR=$(TILE_PLATFORM) \
+	  $(LAYPNR) -threads $(TILE_THREADS) -exit -no_init flow/common/report_timing.tcl > $(TILE_TIMING)/$$name.log 2>&1 || exit 1; \
+	  echo "$$mode, $$corner corner:"; cat $(TILE_TIMING)/$$name.summary.rpt; \
+	done; done
 
 # PICTURES
 tile-pictures: $(TILE_RESULTS)/3_place.def flow/common/pictures.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_LEFS)" PICTURE_DEF=$< PICTURE_DIR=$(TILE_BUILD)/pictures \
-	  PICTURE_LAYERS=Metal2-Metal4 openroad -threads 4 -no_init flow/common/pictures.tcl > $(TILE_LOGS)/pictures.log 2>&1
+	  PICTURE_LAYERS=Metal2-Metal4 openroad -threads $(TILE_THREADS) -no_init flow/common/pictures.tcl > $(TILE_LOGS)/pictures.log 2>&1
 	ls $(TILE_BUILD)/pictures
 
 # VIEWS FOR THE ENGINE
-# One session for each corner; the abstract comes with the slow one.
+# One session for each corner; the abstract comes with the slow one. The
+# routed tile is timed on the flow's extracted parasitics.
 TILE_VIEWS := $(TILE_BUILD)/views
-TILE_VIEW_STEP ?= 3_place
+TILE_VIEW_STEP ?= 6_final
+TILE_VIEW_SPEF = $(if $(filter 6_final,$(TILE_VIEW_STEP)),$(TILE_RESULTS)/6_final.spef)
 
 tile-views: $(TILE_VIEWS)/mce_tile.lef $(TILE_VIEWS)/mce_tile_slow.lib $(TILE_VIEWS)/mce_tile_typ.lib \
-  $(TILE_VIEWS)/mce_tile_fast.lib
+  $(TILE_VIEWS)/mce_tile_fast.lib $(if $(filter 6_final,$(TILE_VIEW_STEP)),$(TILE_VIEWS)/mce_tile.gds)
 
 $(TILE_VIEWS)/mce_tile_%.lib: $(TILE_RESULTS)/$(TILE_VIEW_STEP).odb $(TILE_SDC) flow/common/views.tcl
 	mkdir -p $(TILE_VIEWS)
 	VIEWS_ODB=$< VIEWS_LIBS=$(TILE_LIB_$*) VIEWS_SDC=constraints/tile_flow.sdc VIEWS_CORNER=$* \
-	  VIEWS_DIR=$(TILE_VIEWS) VIEWS_LEF=$(if $(filter slow,$*),1,0) PLATFORM_DIR=$(TILE_PLATFORM) \
-	  $(LAYPNR) -threads 4 -exit -no_init flow/common/views.tcl > $(TILE_VIEWS)/$*.log 2>&1
+	  VIEWS_SPEF=$(TILE_VIEW_SPEF) VIEWS_DIR=$(TILE_VIEWS) VIEWS_LEF=$(if $(filter slow,$*),1,0) \
+	  PLATFORM_DIR=$(TILE_PLATFORM) \
+	  $(LAYPNR) -threads $(TILE_THREADS) -exit -no_init flow/common/views.tcl > $(TILE_VIEWS)/$*.log 2>&1
 
 $(TILE_VIEWS)/mce_tile.lef: $(TILE_VIEWS)/mce_tile_slow.lib
+
+$(TILE_VIEWS)/mce_tile.gds: $(TILE_RESULTS)/6_final.gds
+	mkdir -p $(TILE_VIEWS)
+	cp $< $@
 
 # EQUIVALENCE
 # The netlist of the last step, with scan_en held at 0 and without the scan
 # outputs, against the RTL. eqcheck runs in the real folder with its inputs below.
 TILE_EQ := $(TILE_BUILD)/eqcheck
-TILE_EQ_STEP ?= 3_place
+TILE_EQ_STEP ?= 6_final
 
 tile-eqcheck: $(TILE_RESULTS)/$(TILE_EQ_STEP).odb $(TILE_SYNTH)/mce_tile.v tools/tile_eqcheck.yaml
 	rm -rf $(TILE_EQ)
 	mkdir -p $(TILE_EQ)/in
 	STRIP_ODB=$< STRIP_PORTS='scan_out*' STRIP_NETLIST=$(TILE_EQ)/in/net.v \
-	  $(LAYPNR) -threads 4 -exit -no_init flow/common/strip_ports.tcl > $(TILE_EQ)/strip.log 2>&1
-	gatesyn ref --threads 4 --top mce_tile --lib $(TILE_LIB_slow) --remove-port scan_out -o $(TILE_EQ)/in/ref.v \
+	  $(LAYPNR) -threads $(TILE_THREADS) -exit -no_init flow/common/strip_ports.tcl > $(TILE_EQ)/strip.log 2>&1
+	gatesyn ref --threads $(TILE_THREADS) --top mce_tile --lib $(TILE_LIB_slow) --remove-port scan_out -o $(TILE_EQ)/in/ref.v \
 	  --findings $(TILE_EQ)/ref.findings $(TILE_RTL) > $(TILE_EQ)/ref.log 2>&1
 	cp $(TILE_LIB_slow) $(TILE_EQ)/in/cells.lib
 	cp -r $(TILE_SYNTH)/stages $(TILE_EQ)/in/stages
@@ -131,7 +177,7 @@ tile-eqcheck: $(TILE_RESULTS)/$(TILE_EQ_STEP).odb $(TILE_SYNTH)/mce_tile.v tools
 tile-ci-flow: $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.def
 	CHECK_ODB=$< CHECK_LIBS=$(TILE_LIB_slow) CHECK_SDC=constraints/tile_flow.sdc \
 	  CHECK_OUT=$(TILE_REPORTS)/3_place_check PLATFORM_DIR=$(TILE_PLATFORM) \
-	  $(LAYPNR) -threads 4 -exit -no_init flow/common/check_stage.tcl > $(TILE_LOGS)/3_place_check.log 2>&1; \
+	  $(LAYPNR) -threads $(TILE_THREADS) -exit -no_init flow/common/check_stage.tcl > $(TILE_LOGS)/3_place_check.log 2>&1; \
 	  status=$$?; grep -E '^(FAULT|CHECK)' $(TILE_LOGS)/3_place_check.log; exit $$status
 
 # The same check must fail on constraints with faults of each kind, and name each.
@@ -139,7 +185,7 @@ TILE_BAD_SDC := tests/cases/check_stage
 tile-ci-flow-bad: $(TILE_RESULTS)/3_place.odb
 	CHECK_ODB=$< CHECK_LIBS=$(TILE_LIB_slow) CHECK_SDC=$(TILE_BAD_SDC)/bad_constraints.sdc \
 	  CHECK_OUT=$(TILE_REPORTS)/3_place_check_bad PLATFORM_DIR=$(TILE_PLATFORM) \
-	  $(LAYPNR) -threads 4 -exit -no_init flow/common/check_stage.tcl > $(TILE_LOGS)/3_place_check_bad.log 2>&1; \
+	  $(LAYPNR) -threads $(TILE_THREADS) -exit -no_init flow/common/check_stage.tcl > $(TILE_LOGS)/3_place_check_bad.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "the check passed bad constraints"; exit 1; fi
 	while read -r line; do \
 	  grep '^FAULT' $(TILE_LOGS)/3_place_check_bad.log | grep -qF "$$line" || { echo "not found: $$line"; exit 1; }; \
@@ -152,11 +198,11 @@ tile-early: $(TILE_RESULTS)/3_place.def
 
 # FLOORPLAN AND SCAN TARGETS
 TILE_TARGETS := utilization 58 max_utilization 75 aspect 2.0 pin_edges east pin_layers {Metal3 Metal4} \
-  grid_layers {Metal1 Metal5} top_layer Metal4 macro_orients {} halo 0 chains 4 first_stage *meta_q*
+  grid_layers {Metal1 Metal4 Metal5} top_layer Metal4 macro_orients {} halo 0 chains 4 first_stage *meta_q*
 
 tile-check-floorplan: $(TILE_RESULTS)/3_place.def
 	CHECK_LEFS="$(TILE_LEFS)" CHECK_DEF=$< CHECK_CONFIG=flow/tile/config.mk CHECK_TARGETS="$(TILE_TARGETS)" \
-	  openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl > $(TILE_LOGS)/check_floorplan.log 2>&1; \
+	  openroad -threads $(TILE_THREADS) -exit -no_init scripts/check_floorplan.tcl > $(TILE_LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(NOTE|FAULT|FLOORPLAN)' $(TILE_LOGS)/check_floorplan.log; exit $$status
 
 # The check must fail on a tile with faults of every kind, and name each.
@@ -164,7 +210,7 @@ TILE_BAD_CASE := tests/cases/check_floorplan
 tile-check-floorplan-bad:
 	mkdir -p $(TILE_BUILD)
 	CHECK_LEFS="$(TILE_LEFS)" CHECK_DEF=$(TILE_BAD_CASE)/bad_tile.def CHECK_CONFIG=$(TILE_BAD_CASE)/config.mk \
-	  CHECK_TARGETS="$(TILE_TARGETS)" openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl \
+	  CHECK_TARGETS="$(TILE_TARGETS)" openroad -threads $(TILE_THREADS) -exit -no_init scripts/check_floorplan.tcl \
 	  > $(TILE_BUILD)/check_floorplan_bad.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "the check passed a bad tile"; exit 1; fi
 	while read -r line; do \
@@ -172,5 +218,37 @@ tile-check-floorplan-bad:
 	done < $(TILE_BAD_CASE)/expected_faults.txt
 	echo "the check failed on the bad tile as expected"
 
+# SCAN SHIFT ON THE FINAL NETLIST
+# Poppy runs the netlist on cell models that Yosys writes from the typical
+# Liberty, whose flops take their data at the clock edge as the silicon does.
+# The clock gate, a latch that read_liberty leaves out, has a model of its own.
+TILE_SCAN := $(TILE_BUILD)/scan_sim
+TILE_CHAINS := $(TILE_REPORTS)/scan_chains.rpt
+TILE_SCAN_LENGTHS = $(shell awk '{ printf "+length%d=%d ", $$2, $$4 }' $(TILE_CHAINS))
+TILE_SCAN_SOURCES := scripts/scan_shift_tb.sv scripts/scan_shift_cells.v $(TILE_SCAN)/cells.v
+
+.PHONY: tile-scan-sim tile-scan-sim-bad
+
+$(TILE_SCAN)/cells.v: $(TILE_LIB_typ)
+	mkdir -p $(TILE_SCAN)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(TILE_SCAN)/cells.log 2>&1
+
+tile-scan-sim: $(TILE_RESULTS)/6_final.v $(TILE_SCAN)/cells.v scripts/scan_shift_tb.sv scripts/scan_shift_cells.v
+	poppy sim --top scan_shift_tb --seed 1 $(TILE_SCAN_LENGTHS) $(TILE_SCAN_SOURCES) $< > $(TILE_SCAN)/sim.log 2>&1; \
+	  status=$$?; grep '^SCAN' $(TILE_SCAN)/sim.log; exit $$status
+
+# The same run must fail on a netlist whose chain 0 has its first and last
+# flops' scan inputs swapped, which leaves a chain of one flop.
+tile-scan-sim-bad: $(TILE_RESULTS)/6_final.v $(TILE_SCAN)/cells.v scripts/scan_shift_tb.sv scripts/scan_shift_cells.v
+	python3 scripts/scan_swap_pair.py $< $$(awk '$$2 == 0 { gsub(/\\/, ""); print $$6, $$8 }' $(TILE_CHAINS)) \
+	  $(TILE_SCAN)/swapped.v
+	poppy sim --top scan_shift_tb --seed 1 $(TILE_SCAN_LENGTHS) $(TILE_SCAN_SOURCES) $(TILE_SCAN)/swapped.v \
+	  > $(TILE_SCAN)/sim_bad.log 2>&1; \
+	  status=$$?; grep '^SCAN' $(TILE_SCAN)/sim_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the scan shift passed a broken chain"; exit 1; fi
+	grep -q '^SCAN FAIL' $(TILE_SCAN)/sim_bad.log || { echo "the broken chain did not reach the check"; exit 1; }
+	echo "the scan shift failed on the broken chain as expected"
+
 # CONTINUOUS INTEGRATION
-tile-ci: tile-ci-flow tile-ci-flow-bad tile-eqcheck tile-early tile-check-floorplan tile-check-floorplan-bad
+tile-ci: tile-ci-flow tile-ci-flow-bad tile-eqcheck tile-early tile-check-floorplan tile-check-floorplan-bad \
+  tile-scan-sim tile-scan-sim-bad
