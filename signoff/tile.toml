@@ -6,6 +6,11 @@ synth = "build/tile/synth/mce_tile.v"
 def = "build/tile/results/ihp-sg13g2/mce_tile/base/6_final.def"
 gds = "build/tile/results/ihp-sg13g2/mce_tile/base/6_final.gds"
 
+# The tile is tested where it stands, by the engine's testbench, which needs
+# the banks' model.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_func.sdc"]

@@ -135,3 +135,12 @@ for {set k 0} {$k < $chain_count} {incr k} {
   utl::info FLW 922 "scan chain $k: [llength $chain] flops"
 }
 close $report
+
+# PORT BUFFERS
+# The ports were buffered before the chains reached them, so each scan port
+# gets its own buffer here, beside its pin.
+for {set k 0} {$k < $chain_count} {incr k} {
+  set scan_in [[$block findBTerm "scan_in\[$k\]"] getNet]
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [$scan_in getName]] -buffer_name scan_in_buf -net_name scan_in_net
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_ports "scan_out\[$k\]"] -buffer_name scan_out_buf -net_name scan_out_net
+}

@@ -3,15 +3,20 @@
 # into the faster views.
 foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
 read_db $::env(VIEWS_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
+  read_spef $::env(VIEWS_SPEF)
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
 
 # The views leave the port drivers out, since write_timing_model would count
 # a driver into every arc of the block.
 rename set_driving_cell set_driving_cell_in_flow
 proc set_driving_cell {args} {}
 read_sdc $::env(VIEWS_SDC)
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # VIEWS
 set design [[ord::get_db_block] getName]
