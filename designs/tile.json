@@ -15,9 +15,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.518, "target_ns": 7.518}
+    {
+      "port": "core_clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "mce_tb",
     "files": [
@@ -31,16 +39,41 @@
       "tb/mce_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=load_dump +seed=1",
+      "+test=swaps",
+      "+test=edge +test_mode",
+      "+test=restart",
+      "+test=stall +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=apb_reset +seed=4",
+      "+test=reset_min",
+      "+test=reset_apb_race +seed=5",
+      "+test=errors"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mce_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
