@@ -52,3 +52,4 @@ clean-bench:
 
 -include tools/tile.mk
 -include tools/engine.mk
+-include tools/sim.mk
