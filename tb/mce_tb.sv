@@ -120,6 +120,16 @@ module mce_tb;
   real   core_period = 7.518;
   real   watchdog_us = 1500.0;
 
+  // PARALLEL BRANCHES
+  // Each fork ends with join_none and a wait on its own pair of done bits,
+  // because the bench runner's compiler splits long processes and then loses
+  // the synchronization of a plain fork-join.
+  bit [1:0] fork_done [0:8];
+  logic [31:0] fork_data;   // read data of an access inside a fork
+  int          fork_result; // its outcome
+  longint      fork_mark;   // beat count a branch waits for
+  bit          fork_flag;   // set by one branch, polled by the other
+
   // CLOCKS
   longint core_cycle = 0;  // number of the latest core_clk rising edge
   longint apb_cycle = 0;   // number of the latest apb_clk rising edge
@@ -932,14 +942,23 @@ module mce_tb;
       status_expect(DUMPING | LATTICE_VALID, "in mid-dump");
       reg_write_refused(ADDR_CTRL, CTRL_DUMP);
       reg_write_refused(ADDR_CTRL, CTRL_START);
+      fork_mark = beats_before + 1500;
+      fork_done[0] = 2'b00;
       fork
-        expect_dump(FROM_LATTICE, BEATS);
         begin
-          offer_beat(~lattice_data[0]);
-          wait (m_beats >= beats_before + 1500);
-          withdraw_beat();
+          expect_dump(FROM_LATTICE, BEATS);
+          fork_done[0][0] = 1'b1;
         end
-      join
+        begin
+          begin
+            offer_beat(~lattice_data[0]);
+            wait (m_beats >= fork_mark);
+            withdraw_beat();
+          end
+          fork_done[0][1] = 1'b1;
+        end
+      join_none
+      wait (fork_done[0] == 2'b11);
       wait_idle(200);
     end
     status_expect(LATTICE_VALID, "after the dump");
@@ -1085,15 +1104,24 @@ module mce_tb;
 
     // random back-pressure, and a long stall inside the second record
     ready_mode = READY_RANDOM;
+    fork_mark = beats_before + RECORD_BEATS + 6;
+    fork_done[1] = 2'b00;
     fork
-      expect_records(0, case_sweeps);
-      if (case_sweeps > 1) begin
-        wait (m_beats >= beats_before + RECORD_BEATS + 6);
-        ready_mode = READY_LOW;
-        wait_core_cycles(3000);
-        ready_mode = READY_RANDOM;
+      begin
+        expect_records(0, case_sweeps);
+        fork_done[1][0] = 1'b1;
       end
-    join
+      begin
+        if (case_sweeps > 1) begin
+          wait (m_beats >= fork_mark);
+          ready_mode = READY_LOW;
+          wait_core_cycles(3000);
+          ready_mode = READY_RANDOM;
+        end
+        fork_done[1][1] = 1'b1;
+      end
+    join_none
+    wait (fork_done[1] == 2'b11);
     wait_idle(200);
     if (record_first_cycle.size() > 1 && record_last_cycle.size() > 0) begin
       gap = record_first_cycle[1] - record_last_cycle[0];
@@ -1144,10 +1172,18 @@ module mce_tb;
     offer_beat(lattice_data[0]);
     wait_core_cycles(2);
     core_reset(RESET_CYCLES + random_below(RNG_MISC, 6));
+    fork_done[2] = 2'b00;
     fork
-      first_access_after_core_reset(1'b0, ADDR_RUN_SWEEPS, 0, 32'd1, '1);
-      send_beats(0, BEATS, BEATS - 1, 1'b0);
-    join
+      begin
+        first_access_after_core_reset(1'b0, ADDR_RUN_SWEEPS, 0, 32'd1, '1);
+        fork_done[2][0] = 1'b1;
+      end
+      begin
+        send_beats(0, BEATS, BEATS - 1, 1'b0);
+        fork_done[2][1] = 1'b1;
+      end
+    join_none
+    wait (fork_done[2] == 2'b11);
     expect_no_beats("after a core reset in mid-run");
     status_expect(LATTICE_VALID, "after a load that began as core reset ended");
     check_reset_values("after core reset");
@@ -1155,10 +1191,18 @@ module mce_tb;
     // mid-load
     send_beats(0, 900, BEATS - 1, 1'b1);
     core_reset(RESET_CYCLES + random_below(RNG_MISC, 6));
+    fork_done[3] = 2'b00;
     fork
-      first_access_after_core_reset(1'b1, ADDR_RUN_SWEEPS, 32'd3, 32'd1, '1);
-      send_beats(0, BEATS, BEATS - 1, 1'b0);
-    join
+      begin
+        first_access_after_core_reset(1'b1, ADDR_RUN_SWEEPS, 32'd3, 32'd1, '1);
+        fork_done[3][0] = 1'b1;
+      end
+      begin
+        send_beats(0, BEATS, BEATS - 1, 1'b0);
+        fork_done[3][1] = 1'b1;
+      end
+    join_none
+    wait (fork_done[3] == 2'b11);
     status_expect(LATTICE_VALID, "after a core reset in mid-load and a new load");
 
     // mid-dump, with m_axis held
@@ -1172,14 +1216,22 @@ module mce_tb;
     core_reset(RESET_CYCLES + random_below(RNG_MISC, 6));
     out_beats.delete();
     ready_mode = READY_HIGH;
+    fork_done[4] = 2'b00;
     fork
       begin
-        first_access_after_core_reset(1'b0, ADDR_STATUS, 0, 32'd0, ~LOADING);
-        reg_write_refused(ADDR_CTRL, CTRL_DUMP);
-        reg_write_refused(ADDR_CTRL, CTRL_START);
+        begin
+          first_access_after_core_reset(1'b0, ADDR_STATUS, 0, 32'd0, ~LOADING);
+          reg_write_refused(ADDR_CTRL, CTRL_DUMP);
+          reg_write_refused(ADDR_CTRL, CTRL_START);
+        end
+        fork_done[4][0] = 1'b1;
       end
-      send_beats(0, BEATS, BEATS - 1, 1'b0);
-    join
+      begin
+        send_beats(0, BEATS, BEATS - 1, 1'b0);
+        fork_done[4][1] = 1'b1;
+      end
+    join_none
+    wait (fork_done[4] == 2'b11);
     expect_no_beats("after a core reset in mid-dump");
 
     // reload and rerun
@@ -1200,19 +1252,28 @@ module mce_tb;
     hold = RESET_CYCLES + random_below(RNG_MISC, 5);
     phase = 1.0 + random_below(RNG_MISC, 18);
     base = apb_cycle + 3;
+    fork_done[5] = 2'b00;
     fork
       begin
-        wait_apb_cycle(base);
-        apb_access(write, addr, data, unused, result);
+        begin
+          wait_apb_cycle(base);
+          apb_access(write, addr, data, fork_data, fork_result);
+        end
+        fork_done[5][0] = 1'b1;
       end
       begin
-        wait_apb_cycle(base + offset);
-        #(phase);
-        apb_rst_n = 1'b0;
-        #(hold * APB_PERIOD);
-        apb_rst_n = 1'b1;
+        begin
+          wait_apb_cycle(base + offset);
+          #(phase);
+          apb_rst_n = 1'b0;
+          #(hold * APB_PERIOD);
+          apb_rst_n = 1'b1;
+        end
+        fork_done[5][1] = 1'b1;
       end
-    join
+    join_none
+    wait (fork_done[5] == 2'b11);
+    result = fork_result;
   endtask
 
   task automatic test_apb_reset();
@@ -1225,7 +1286,6 @@ module mce_tb;
     logic [31:0] value;
     logic [31:0] again;
     logic [31:0] unused;
-    bit records_done;
 
     start_up();
     load_case("swaps");
@@ -1274,30 +1334,38 @@ module mce_tb;
     // apb resets while the engine runs
     ready_mode = READY_HIGH;
     start_run(case_sweeps);
-    records_done = 1'b0;
+    fork_flag = 1'b0;
+    fork_done[6] = 2'b00;
     fork
       begin
-        expect_records(0, case_sweeps);
-        records_done = 1'b1;
+        begin
+          expect_records(0, case_sweeps);
+          fork_flag = 1'b1;
+        end
+        fork_done[6][0] = 1'b1;
       end
       begin
-        int trial;
-        trial = 0;
-        while (!records_done) begin
-          wait_core_cycles(1200 + random_below(RNG_MISC, 800));
-          if (records_done) break;
-          if (trial % 2 == 0) begin
-            apb_reset_during(1'b0, ADDR_STATUS, 0, random_below(RNG_MISC, length + 1), result);
-          end else begin
-            apb_reset_during(1'b1, word(ADDR_BETA, trial % TEMPERATURES), 32'h0000_7777,
-                             random_below(RNG_MISC, length + 1), result);
+        begin
+          int trial;
+          trial = 0;
+          while (!fork_flag) begin
+            wait_core_cycles(1200 + random_below(RNG_MISC, 800));
+            if (fork_flag) break;
+            if (trial % 2 == 0) begin
+              apb_reset_during(1'b0, ADDR_STATUS, 0, random_below(RNG_MISC, length + 1), result);
+            end else begin
+              apb_reset_during(1'b1, word(ADDR_BETA, trial % TEMPERATURES), 32'h0000_7777,
+                               random_below(RNG_MISC, length + 1), result);
+            end
+            reg_expect(ADDR_RUN_SWEEPS, shadow_run_sweeps, "RUN_SWEEPS read just after apb reset in a run");
+            trial = trial + 1;
           end
-          reg_expect(ADDR_RUN_SWEEPS, shadow_run_sweeps, "RUN_SWEEPS read just after apb reset in a run");
-          trial = trial + 1;
+          $display("%0d apb resets during the run", trial);
         end
-        $display("%0d apb resets during the run", trial);
+        fork_done[6][1] = 1'b1;
       end
-    join
+    join_none
+    wait (fork_done[6] == 2'b11);
     wait_idle(200);
     for (int i = 0; i < TEMPERATURES; i++) begin
       reg_expect(word(ADDR_BETA, i), shadow_beta[i], $sformatf("BETA[%0d] after the run", i));
@@ -1399,19 +1467,29 @@ module mce_tb;
     base = apb_cycle + hold + 12;
     f = base + offset;
     r = f + hold;
+    fork_done[7] = 2'b00;
     fork
       begin
-        wait_apb_cycle(base);
-        apb_access(write, ADDR_RUN_SWEEPS, WRITTEN, value, result);
+        begin
+          wait_apb_cycle(base);
+          apb_access(write, ADDR_RUN_SWEEPS, WRITTEN, fork_data, fork_result);
+        end
+        fork_done[7][0] = 1'b1;
       end
       begin
-        wait_apb_cycle(f);
-        #(phase);
-        core_rst_n = 1'b0;
-        #(hold * APB_PERIOD);
-        core_rst_n = 1'b1;
+        begin
+          wait_apb_cycle(f);
+          #(phase);
+          core_rst_n = 1'b0;
+          #(hold * APB_PERIOD);
+          core_rst_n = 1'b1;
+        end
+        fork_done[7][1] = 1'b1;
       end
-    join
+    join_none
+    wait (fork_done[7] == 2'b11);
+    value = fork_data;
+    result = fork_result;
     a = apb_start_cycle;
     e = apb_end_cycle;
     label = $sformatf("%s with core reset from cycle %0d to %0d of an access in %0d to %0d",
@@ -1488,7 +1566,6 @@ module mce_tb;
     logic [63:0] last_record [RECORD_BEATS];
     logic [11:0] unmapped [$];
     int last_seed;
-    bit done;
     start_up();
     load_case("workload");
     last_seed = 4 * lanes - 1;
@@ -1551,55 +1628,63 @@ module mce_tb;
     // every kind of write while running
     ready_mode = READY_HIGH;
     start_run(case_sweeps);
-    done = 1'b0;
+    fork_flag = 1'b0;
+    fork_done[8] = 2'b00;
     fork
       begin
-        expect_records(0, case_sweeps);
-        done = 1'b1;
+        begin
+          expect_records(0, case_sweeps);
+          fork_flag = 1'b1;
+        end
+        fork_done[8][0] = 1'b1;
       end
       begin
-        reg_write_refused(ADDR_RUN_SWEEPS, 32'd2);
-        reg_write_refused(ADDR_SWEEP_COUNT, 32'h100);
-        reg_write_refused(ADDR_XCHG_SEED, 32'h1357_9BDF);
-        reg_write_refused(ADDR_XCHG_SEED, 32'h0);
-        for (int i = 0; i < 16; i = i + 5) reg_write_refused(word(ADDR_J, i), 32'h0000_4321);
-        reg_write_refused(ADDR_H, 32'h0000_7FFF);
-        reg_write_refused(word(ADDR_H, 3), 32'h0000_8000);
-        reg_write_refused(ADDR_BETA, 32'h0000_FFFF);
-        reg_write_refused(word(ADDR_BETA, 15), 32'h0000_0000);
-        reg_write_refused(ADDR_PERM, 32'd15);
-        reg_write_refused(word(ADDR_PERM, 15), 32'd0);
-        reg_write_refused(ADDR_ETOTAL, 32'h1234_5678);
-        reg_write_refused(word(ADDR_ETOTAL, 15), 32'h0);
-        reg_write_refused(ADDR_LANE_SEED, 32'h2468_ACE1);
-        reg_write_refused(word(ADDR_LANE_SEED, last_seed), 32'hFFFF_FFFF);
-        reg_write_refused(ADDR_CTRL, CTRL_START);
-        reg_write_refused(ADDR_CTRL, CTRL_DUMP);
-        reg_write_refused(ADDR_CTRL, 32'h0);
-        reg_write_refused(ADDR_CTRL, CTRL_START | CTRL_STOP);
-        reg_write_refused(ADDR_ID, 32'h0);
-        reg_write_refused(12'h018, 32'h1);
-        reg_read_refused(12'h180);
-        reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+        begin
+          reg_write_refused(ADDR_RUN_SWEEPS, 32'd2);
+          reg_write_refused(ADDR_SWEEP_COUNT, 32'h100);
+          reg_write_refused(ADDR_XCHG_SEED, 32'h1357_9BDF);
+          reg_write_refused(ADDR_XCHG_SEED, 32'h0);
+          for (int i = 0; i < 16; i = i + 5) reg_write_refused(word(ADDR_J, i), 32'h0000_4321);
+          reg_write_refused(ADDR_H, 32'h0000_7FFF);
+          reg_write_refused(word(ADDR_H, 3), 32'h0000_8000);
+          reg_write_refused(ADDR_BETA, 32'h0000_FFFF);
+          reg_write_refused(word(ADDR_BETA, 15), 32'h0000_0000);
+          reg_write_refused(ADDR_PERM, 32'd15);
+          reg_write_refused(word(ADDR_PERM, 15), 32'd0);
+          reg_write_refused(ADDR_ETOTAL, 32'h1234_5678);
+          reg_write_refused(word(ADDR_ETOTAL, 15), 32'h0);
+          reg_write_refused(ADDR_LANE_SEED, 32'h2468_ACE1);
+          reg_write_refused(word(ADDR_LANE_SEED, last_seed), 32'hFFFF_FFFF);
+          reg_write_refused(ADDR_CTRL, CTRL_START);
+          reg_write_refused(ADDR_CTRL, CTRL_DUMP);
+          reg_write_refused(ADDR_CTRL, 32'h0);
+          reg_write_refused(ADDR_CTRL, CTRL_START | CTRL_STOP);
+          reg_write_refused(ADDR_ID, 32'h0);
+          reg_write_refused(12'h018, 32'h1);
+          reg_read_refused(12'h180);
+          reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
 
-        // reads while running
-        reg_expect(ADDR_RUN_SWEEPS, shadow_run_sweeps, "RUN_SWEEPS while running");
-        reg_expect(ADDR_ID, ID_BASE + lanes, "ID while running");
-        for (int t = 0; t < TEMPERATURES; t++) begin
-          reg_expect(word(ADDR_BETA, t), shadow_beta[t], $sformatf("BETA[%0d] while running", t));
-          reg_read(word(ADDR_PERM, t), value);
-          reg_read(word(ADDR_ETOTAL, t), value);
+          // reads while running
+          reg_expect(ADDR_RUN_SWEEPS, shadow_run_sweeps, "RUN_SWEEPS while running");
+          reg_expect(ADDR_ID, ID_BASE + lanes, "ID while running");
+          for (int t = 0; t < TEMPERATURES; t++) begin
+            reg_expect(word(ADDR_BETA, t), shadow_beta[t], $sformatf("BETA[%0d] while running", t));
+            reg_read(word(ADDR_PERM, t), value);
+            reg_read(word(ADDR_ETOTAL, t), value);
+          end
+          reg_read(ADDR_SWEEP_COUNT, value);
+          reg_read(ADDR_XCHG_SEED, value);
+          reg_read(ADDR_STATUS, value);
+          if (value !== (RUNNING | LATTICE_VALID)) begin
+            fail($sformatf("STATUS %h after the refused writes, expected %h; the run may have ended early",
+                           value, RUNNING | LATTICE_VALID));
+          end
+          if (fork_flag) fail("the run ended before every refused write was tried");
         end
-        reg_read(ADDR_SWEEP_COUNT, value);
-        reg_read(ADDR_XCHG_SEED, value);
-        reg_read(ADDR_STATUS, value);
-        if (value !== (RUNNING | LATTICE_VALID)) begin
-          fail($sformatf("STATUS %h after the refused writes, expected %h; the run may have ended early",
-                         value, RUNNING | LATTICE_VALID));
-        end
-        if (done) fail("the run ended before every refused write was tried");
+        fork_done[8][1] = 1'b1;
       end
-    join
+    join_none
+    wait (fork_done[8] == 2'b11);
     wait_idle(200);
 
     // state after the run agrees with the last record
