@@ -412,12 +412,30 @@ module mce_tile
   assign accept_parity = accept_color_q ^ accept_y_q[0] ^ accept_z_q[0];
   assign accept_offset = (accept_half_q ? HALF_STEP : 4'd0) + {3'd0, accept_parity};
 
+  // Each site of the row picks the lane that landed on it. The row is built
+  // site by site, because a part-select write at a computed position was
+  // read by the synthesis front end as writing nothing.
+  logic [LANES-1:0][3:0] lane_site;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_site
+    assign lane_site[lane] = 4'(2 * lane) + accept_offset;
+  end
+
+  for (genvar x = 0; x < 16; x++) begin : g_merge
+    always_comb begin
+      merged_row[2*x +: 2] = 2'b00;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_site[lane] == 4'(x)) begin
+          merged_row[2*x +: 2] = accept_species[lane];
+        end
+      end
+    end
+  end
+
   always_comb begin
-    merged_row = '0;
     delta_sum = '0;
     move_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      merged_row[{4'(2 * lane) + accept_offset, 1'b0} +: 2] = accept_species[lane];
       delta_sum = delta_sum + {{4{accept_delta[lane][15]}}, accept_delta[lane]};
       move_count = move_count + COUNT_BITS'(accept_move[lane]);
     end
