@@ -36,7 +36,7 @@ build/bench/lanes%/Vmce_tb: $(RTL) $(BENCH) $(CELL_MODELS)
 	  || { tail -30 $(@D)/build.log; false; }
 
 bench: build/bench/lanes4/Vmce_tb
-	scripts/run_bench.sh build/bench/lanes4 $(BENCH_RUNS)
+	scripts/run_bench.sh build/bench/lanes4
 
 bench-lanes8: build/bench/lanes8/Vmce_tb
 	scripts/run_bench.sh build/bench/lanes8 workload swaps edge restart
