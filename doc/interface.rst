@@ -95,7 +95,8 @@ An access ends with PSLVERR and changes nothing when:
 - DUMP is written while RUNNING, DUMPING or LOADING is 1, or LATTICE_VALID is 0;
 - the core is in reset, or leaves it during the access (see below).
 
-STOP while stopped, and reads while running, are OKAY.
+STOP while stopped, and reads while running, are OKAY. ``apb_pslverr`` is low
+whenever ``apb_pready`` is low.
 
 Run control
 -----------
@@ -184,7 +185,10 @@ While ``core_rst_n`` is low, and until its synchronizer releases,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. While ``apb_rst_n`` is low
 ``apb_pready`` is low. An access that starts in the first cycle after
 ``apb_rst_n`` rises is held with wait states until the APB side leaves
-reset, and then completes normally.
+reset, and then completes normally. With ``test_mode`` high the synchronizers are
+bypassed and the APB side leaves reset as ``apb_rst_n`` rises. Its copy of
+the core reset is synchronized in every mode and reads as reset for two
+more cycles, so such an access ends at once with PSLVERR.
 
 APB access against core reset
 -----------------------------

@@ -337,6 +337,9 @@ module mce_tb;
       end
     end
     if (outputs_judged && $isunknown(apb_pready)) fail("apb_pready unknown");
+    if (outputs_judged && apb_rst_n === 1'b1 && apb_pready === 1'b0 && apb_pslverr !== 1'b0) begin
+      fail("apb_pslverr high while apb_pready is low");
+    end
     if (outputs_judged && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1
         && $isunknown(apb_pslverr)) begin
       fail("apb_pslverr unknown at the end of an access");
@@ -345,6 +348,7 @@ module mce_tb;
 
   // APB MASTER
   longint apb_start_cycle = 0;  // cycle with PSEL first high
+  int     apb_last_waits = 0;   // wait states of the latest completed access
   longint apb_end_cycle = 0;    // last cycle of the access
 
   function automatic string result_name(input int result);
@@ -457,6 +461,7 @@ module mce_tb;
             break;
           end
           if (apb_pready === 1'b1) begin
+            apb_last_waits = waits;
             response_result = (apb_pslverr === 1'b1) ? APB_ERROR : APB_OKAY;
             response_data = apb_prdata;
             if (!request_write && response_result == APB_OKAY && $isunknown(apb_prdata)) begin
@@ -902,6 +907,27 @@ module mce_tb;
     reg_expect(ADDR_SWEEP_COUNT, shadow_sweep_count + case_sweeps, "SWEEP_COUNT after the run");
     dump_and_check(FROM_MODEL);
     expect_no_beats("after the dump");
+
+    // With test_mode high the APB reset bypasses its synchronizer, so an
+    // access in the first cycle after apb_rst_n rises is answered at once,
+    // with PSLVERR, because the core flag is still being synchronized.
+    if (test_mode) begin
+      logic [31:0] id;
+      int baseline;
+      int result;
+      reg_read(ADDR_ID, id);
+      baseline = apb_last_waits;
+      @(negedge apb_clk);
+      apb_rst_n = 1'b0;
+      repeat (RESET_CYCLES) @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      apb_access(1'b0, ADDR_ID, 32'h0, id, result);
+      if (result != APB_ERROR) fail({"first access after an APB reset in test mode: ", result_name(result), ", expected PSLVERR"});
+      if (apb_last_waits >= baseline) begin
+        fail($sformatf("first access after an APB reset in test mode took %0d wait states, others %0d",
+                       apb_last_waits, baseline));
+      end
+    end
 
     if (measure) begin
       intervals = record_first_cycle.size() - 1;
