@@ -42,7 +42,7 @@ bench-lanes8: build/bench/lanes8/Vmce_tb
 	scripts/run_bench.sh build/bench/lanes8 workload swaps edge restart
 
 # SIGN-OFF, FUNCTION ONLY
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/tile.toml --only $(FUNCTION_CHECKS) --out build/signoff/tile_function
 	signoff run signoff/engine.toml --only $(FUNCTION_CHECKS) --out build/signoff/engine_function
