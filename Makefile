@@ -13,7 +13,7 @@ BENCH_RUNS := workload load_dump swaps edge restart stall core_reset apb_reset r
 all: check
 
 # CONTINUOUS INTEGRATION
-CI_TARGETS := model-check bench-lanes8 signoff-function tile-ci engine-early
+CI_TARGETS := model-check bench-lanes8 signoff-function tile-ci tile-views engine-early
 
 check:
 	scripts/ci_steps.sh $(CI_TARGETS)
