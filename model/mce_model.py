@@ -969,8 +969,14 @@ def main():
     if args.check_cases:
         with tempfile.TemporaryDirectory() as folder:
             write_cases(folder, quiet=True)
-            differences = compare_trees(folder, args.cases) if os.path.isdir(args.cases) \
-                else [f"missing {args.cases}"]
+            differences = []
+            # Other checks keep their own inputs beside these folders
+            for lanes_folder in sorted(os.listdir(folder)):
+                committed = os.path.join(args.cases, lanes_folder)
+                if os.path.isdir(committed):
+                    differences += compare_trees(os.path.join(folder, lanes_folder), committed)
+                else:
+                    differences.append(f"missing {committed}")
         for line in differences:
             print(f"  {line}")
         print(f"cases: {'FAIL' if differences else 'ok, identical to ' + args.cases}")
