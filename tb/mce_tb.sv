@@ -659,8 +659,16 @@ module mce_tb;
     else if (addr[11:6] == ADDR_ETOTAL[11:6]) shadow_etotal[index] = data;
   endfunction
 
+  // Lane seeds go first, last lane first, and the tables after them, so a
+  // table or seed write that also reached another lane's state would show.
+  // The writes are independent, so their order does not change the result.
   task automatic configure();
-    foreach (config_writes[i]) reg_write(config_writes[i][43:32], config_writes[i][31:0]);
+    for (int i = config_writes.size() - 1; i >= 0; i--) begin
+      if (config_writes[i][43:41] == ADDR_LANE_SEED[11:9]) reg_write(config_writes[i][43:32], config_writes[i][31:0]);
+    end
+    foreach (config_writes[i]) begin
+      if (config_writes[i][43:41] != ADDR_LANE_SEED[11:9]) reg_write(config_writes[i][43:32], config_writes[i][31:0]);
+    end
   endtask
 
   task automatic check_readable(input string when);
