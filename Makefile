@@ -53,3 +53,4 @@ clean-bench:
 -include tools/tile.mk
 -include tools/engine.mk
 -include tools/sim.mk
+-include tools/handoff.mk
