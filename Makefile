@@ -44,6 +44,7 @@ bench-lanes8: build/bench/lanes8/Vmce_tb
 # SIGN-OFF, FUNCTION ONLY
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 signoff-function:
+	rm -rf build/signoff/tile_function build/signoff/engine_function
 	signoff run signoff/tile.toml --only $(FUNCTION_CHECKS) --out build/signoff/tile_function
 	signoff run signoff/engine.toml --only $(FUNCTION_CHECKS) --out build/signoff/engine_function
 
