@@ -48,6 +48,26 @@ signoff-function:
 	signoff run signoff/tile.toml --only $(FUNCTION_CHECKS) --out build/signoff/tile_function
 	signoff run signoff/engine.toml --only $(FUNCTION_CHECKS) --out build/signoff/engine_function
 
+# SIGN-OFF OF EVERY LEVEL
+# From a clean checkout: the tile to GDS and its views, the engine to GDS,
+# the whole sign-off command at both levels, then the project's own checks.
+# Each step runs even when an earlier sign-off is open, and the target fails
+# if any of them failed.
+SIGNOFF_STEPS := tile-final tile-views engine-final signoff-tile signoff-engine \
+  tile-scan-sim tile-scan-sim-bad engine-scan-sim engine-scan-sim-bad fourstate \
+  flat-timing clock-insertion clock-insertion-bad tile-check-floorplan handoff
+
+.PHONY: signoff signoff-tile signoff-engine
+
+signoff:
+	STEPS_LABEL=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+signoff-tile:
+	signoff run signoff/tile.toml -j 4
+
+signoff-engine:
+	signoff run signoff/engine.toml -j 4 --out build/signoff/engine
+
 clean-bench:
 	rm -rf build/bench
 
