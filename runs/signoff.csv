@@ -10,7 +10,7 @@ tile,exceptions,6
 tile,hold_slack_ns,0.086426
 tile,max_delays_ns,5
 tile,period_ns,7.518
-tile,power_mw,20.49
+tile,power_mw,20.4903
 tile,setup_slack_ns,0.352508
 tile,synth_cells,16859
 tile,timed_endpoints,9619

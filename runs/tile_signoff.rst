@@ -1,34 +1,27 @@
 Tile sign-off
 =============
 
-We ran ``signoff run signoff/tile.toml`` whole on the routed tile (16,836
-synthesized cells, 19,653 placed cells without fill, die 470.7 x 933.4 um).
-All checks of the layout, the timing, the logic and the decks pass. The
-checks of the function group are open, because the tile is tested where it
-stands, by the engine's testbench, and that testbench does not pass yet.
-The verdict is ``SIGNOFF OPEN`` with the rows of ``signoff/pending``.
+``signoff run signoff/tile.toml`` passes whole on the routed tile: 16,859
+synthesized cells, 19,703 placed cells without fill, die 470.7 x 933.4 um,
+72% utilization. The run was made at the commit that removed the last
+pending row of the tile, on the layout built from the tile RTL of the
+write-back merge fix (``r02_write_back_merge.rst``), and its figures are in
+``runs/signoff.csv``.
 
 ::
 
-  PASS  structure    7 of 7 items passed, 13 s
-  PASS  grid         7 of 7 items passed, 19 s
-  PASS  equiv        5 of 5 items passed, 27 s
-  PASS  electrical   19 of 19 items passed, 36 s
-  PASS  slack        39 of 39 items passed, 37 s
-  PASS  clocks       10 of 10 items passed, 63 s
-  PASS  sdc          20 of 20 items passed, 64 s
-  PASS  routing      6 of 6 items passed, 102 s
-  PASS  lvs          9 of 9 items passed, 134 s
-  PASS  rtl          6 of 6 items passed, 149 s
-          note: not a full proof: 64 of 6444 compare points rest on 20000 random cycles (g_lane[0].u_lane.product_scaled_q[0], ...)
-  PASS  drc          3 of 3 items passed, 198 s
-  OPEN  bench        0 of 1 items passed, 18 s
-          error run: make exited with 2: Vbench___024root__1.cpp:1009:79: error: '__Vfork_1__sync' was not declared in this scope
-  SIGNOFF OPEN tile (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir, record; not applicable: frozen, macros, rebuilt, levels, goals, faults
-
-The registers that reset to 1 and are held as their complement raised no
-objection in equiv or rtl. The 64 points that rest on random cycles are
-bits of the lanes' beta product registers.
+  PASS  equiv        5 of 5 items passed, 16 s
+  PASS  lvs          9 of 9 items passed, 322 s
+  PASS  slack        39 of 39 items passed, 326 s
+  PASS  rtl          6 of 6 items passed, 344 s
+  PASS  clocks       10 of 10 items passed, 387 s
+  PASS  coverage     3 of 3 items passed, 432 s
+  PASS  power        3 of 3 items passed, 490 s
+  PASS  ir           2 of 2 items passed, 508 s
+  PASS  gatesim      22 of 22 items passed, 510 s
+  PASS  drc          3 of 3 items passed, 514 s
+  PASS  mutants      2 of 2 items passed, 589 s
+  SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
 
 Figures
 -------
@@ -36,56 +29,41 @@ Figures
 =====================  ============  ===========  ===========
 figure                 slow          typical      fast
 =====================  ============  ===========  ===========
-setup slack, func      +0.382 ns     +0.924 ns    +1.236 ns
-setup slack, shift     +1.192 ns     +2.622 ns    +3.449 ns
-hold slack, func       +0.306 ns     +0.174 ns    +0.085 ns
-hold slack, shift      +0.306 ns     +0.174 ns    +0.085 ns
-mean clock arrival     1.074 ns      0.676 ns     0.446 ns
+setup slack, func      +0.353 ns     +0.966 ns    +1.264 ns
+setup slack, shift     +0.417 ns     +2.176 ns    +3.152 ns
+hold slack, func       +0.294 ns     +0.167 ns    +0.086 ns
+mean clock arrival     1.226 ns      0.768 ns     0.511 ns
 =====================  ============  ===========  ===========
 
-=====================  ============
-figure                 value
-=====================  ============
-clock skew             0.100 ns
-clock slew             64 ps
-port skew              0.045 ns
-utilization            72.2%
-wire length            744,366 um
-vias                   140,680
-router violations      0
-DRC markers            0
-=====================  ============
+=======================  ===================
+figure                   value
+=======================  ===================
+clock skew               0.118 ns
+clock slew               54 ps
+port skew                0.023 ns
+power, workload          20.5 mW
+static IR drop           0.33% (4.0 mV)
+wire length              746,025 um
+vias                     141,535
+lines and branches       100% and 100%
+mutants                  93% all, 70% control
+=======================  ===================
 
-The first whole run failed two checks that the flow and the configuration
-now meet. ``de_count[3]`` is 0 at LANES 4 and is listed under
-``[[allow]]``, and the stitch step now puts a buffer on each scan port
-(``tile_route.rst``).
+How it got there
+----------------
 
-==============  ==================================  ===============
-check           first whole run                     last whole run
-==============  ==================================  ===============
-structure       FAIL, constant ``de_count[3]``      PASS
-electrical      FAIL, 5 scan ports unbuffered       PASS
-function group  FAIL (engine's testbench)           OPEN
-verdict         SIGNOFF FAIL, 19 passed             SIGNOFF OPEN, 21 passed
-==============  ==================================  ===============
+==============  ==================================  ===================================
+check           first whole run                     fix
+==============  ==================================  ===================================
+structure       FAIL, constant ``de_count[3]``      port sized by the lane count
+electrical      FAIL, 5 scan ports unbuffered       buffer on each scan port at stitch
+function group  FAIL, the bench did not build       forks with their own done bits
+mutants         FAIL, bench failed on the RTL as    write-back row built site by site
+                the mutant check reads it
+mutants         65% of control mutants caught       lane seeds written first, in
+                                                    reverse
+==============  ==================================  ===================================
 
-Open checks
------------
-
-======================  =========================================================
-check                   state
-======================  =========================================================
-bench                   the engine's testbench did not compile in the last run
-                        (``__Vfork_1__sync`` not declared), and in the run before
-                        it failed on the RTL at 29,910 ns (STATUS after a load
-                        reads 0x14, expected 0x08)
-coverage, mutants       wait for that testbench
-gatesim                 waits for that testbench, which had stopped at 10 ns on
-                        both netlists (apb_pready not low during the APB reset)
-power, ir               the workload is that testbench, so no activity is known
-record                  ``runs/signoff.csv`` has no row for the tile yet
-======================  =========================================================
-
-Power and drop were therefore not measured, and the metal density rules
-were not checked (the configuration does not ask for them).
+The 64 compare points of ``rtl`` that rest on random cycles are bits of the
+lanes' beta product registers. The metal density rules were not checked,
+because the configuration does not ask for them.
