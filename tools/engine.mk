@@ -1,6 +1,6 @@
 # ENGINE FLOW
-# Trial builds set ENGINE_BUILD=build/engine_NAME with ENGINE_SPINE_UM or
-# ENGINE_CHANNEL_UM, which the floorplan scripts read.
+# Trial builds set ENGINE_BUILD=build/engine_NAME with ENGINE_SPINE_UM,
+# ENGINE_CHANNEL_UM or ENGINE_TILE_STRIP_UM, which the floorplan scripts read.
 ENGINE_BUILD ?= build/engine
 ENGINE_CONFIG := $(CURDIR)/flow/engine/config.mk
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth
@@ -30,21 +30,30 @@ $(addprefix $(ENGINE_PLACEHOLDER)/,$(ENGINE_TILE_NAMES)) &: flow/engine/tile_abs
 ifeq ($(ENGINE_TILE_SOURCE),$(ENGINE_PLACEHOLDER))
   $(shell test -f $(ENGINE_PLACEHOLDER)/mce_tile.lef || tclsh flow/engine/tile_abstract.tcl $(ENGINE_PLACEHOLDER))
 endif
-$(shell mkdir -p $(ENGINE_TILE_VIEWS); for view in $(ENGINE_TILE_NAMES); do \
-  cmp -s $(ENGINE_TILE_SOURCE)/$$view $(ENGINE_TILE_VIEWS)/$$view || cp $(ENGINE_TILE_SOURCE)/$$view $(ENGINE_TILE_VIEWS)/$$view; done)
+$(shell mkdir -p $(ENGINE_TILE_VIEWS); for view in $(ENGINE_TILE_NAMES) mce_tile.gds; do \
+  test ! -f $(ENGINE_TILE_SOURCE)/$$view || cmp -s $(ENGINE_TILE_SOURCE)/$$view $(ENGINE_TILE_VIEWS)/$$view \
+  || cp $(ENGINE_TILE_SOURCE)/$$view $(ENGINE_TILE_VIEWS)/$$view; done)
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
+# -max_sink_slew keeps the register pins sharp. CTS_ARGS replaces the flow's own
+# options, so the cluster size of the fanout limit is given again.
+ENGINE_CTS_ARGS := -sink_clustering_size 8 -max_skew 0.3 -max_sink_slew 0.18
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_CONFIG) \
   WORK_HOME=$(abspath $(ENGINE_BUILD)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 \
-  ENGINE_TILE_VIEWS=$(abspath $(ENGINE_TILE_VIEWS)) \
+  ENGINE_TILE_VIEWS=$(abspath $(ENGINE_TILE_VIEWS)) CTS_ARGS="$(ENGINE_CTS_ARGS)" \
+  PRE_FLOORPLAN_TCL=$(CURDIR)/tools/engine_floorplan.tcl \
   -o $(abspath $(ENGINE_RESULTS))/1_2_yosys.v -o $(abspath $(ENGINE_RESULTS))/1_2_yosys.sdc
 
 ENGINE_RTL := rtl/mce_pkg.sv rtl/mce_clock_gate.sv rtl/mce_reset_sync.sv rtl/mce_sync.sv \
   rtl/mce_xorshift.sv rtl/mce_neglog_rom.sv rtl/mce_exchange.sv rtl/mce_bank.sv rtl/mce_sched.sv \
   rtl/mce_net.sv rtl/mce_host.sv rtl/mce_apb.sv rtl/mce_engine.sv
 ENGINE_SDC := constraints/engine_func.sdc
+ENGINE_FLOW_SDC := constraints/engine_flow.sdc
 ENGINE_HOOKS := $(wildcard flow/engine/*.tcl)
 
-.PHONY: engine-synth engine-floorplan engine-place engine-grt engine-pictures engine-early engine-placeholder
+.PHONY: engine-synth engine-floorplan engine-place engine-grt engine-pictures engine-early engine-placeholder \
+  engine-cts engine-route engine-final engine-scan-sim engine-scan-sim-bad engine-flat-clock
 
 engine-placeholder: $(ENGINE_PLACEHOLDER)/mce_tile.lef
 
@@ -103,7 +112,7 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_SYNTH)/mce_engine.v
 	mkdir -p $(ENGINE_RESULTS)
 	cp $< $@
 
-$(ENGINE_RESULTS)/1_2_yosys.sdc: $(ENGINE_SDC)
+$(ENGINE_RESULTS)/1_2_yosys.sdc: $(ENGINE_FLOW_SDC) $(ENGINE_SDC)
 	mkdir -p $(ENGINE_RESULTS)
 	cp $< $@
 
@@ -116,7 +125,8 @@ endef
 
 $(eval $(call engine-step,1_synth.odb,$(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_TILE_FILES)))
 $(eval $(call engine-step,2_1_floorplan.odb,$(ENGINE_RESULTS)/1_synth.odb $(ENGINE_CONFIG) \
-  flow/engine/plan.tcl flow/engine/outline.tcl flow/engine/tracks.tcl flow/engine/layers.tcl flow/engine/pins.tcl))
+  flow/engine/plan.tcl flow/engine/outline.tcl flow/engine/tracks.tcl flow/engine/layers.tcl flow/engine/pins.tcl \
+  flow/engine/floorplan_hooks.tcl flow/engine/scan_swap.tcl tools/engine_floorplan.tcl))
 $(eval $(call engine-step,2_2_floorplan_macro.odb,$(ENGINE_RESULTS)/2_1_floorplan.odb flow/engine/macros.tcl \
   flow/engine/regions.tcl))
 $(eval $(call engine-step,2_3_floorplan_tapcell.odb,$(ENGINE_RESULTS)/2_2_floorplan_macro.odb))
@@ -125,11 +135,33 @@ $(eval $(call engine-step,2_floorplan.odb,$(ENGINE_RESULTS)/2_4_floorplan_pdn.od
 $(eval $(call engine-step,2_floorplan.sdc,$(ENGINE_RESULTS)/2_1_floorplan.odb))
 $(eval $(call engine-step,3_1_place_gp_skip_io.odb,$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc))
 $(eval $(call engine-step,3_2_place_iop.odb,$(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb))
-$(eval $(call engine-step,3_3_place_gp.odb,$(ENGINE_RESULTS)/3_2_place_iop.odb))
-$(eval $(call engine-step,3_4_place_resized.odb,$(ENGINE_RESULTS)/3_3_place_gp.odb))
+$(eval $(call engine-step,3_3_place_gp.odb,$(ENGINE_RESULTS)/3_2_place_iop.odb flow/engine/tile_nets_hold.tcl \
+  flow/engine/place_hooks.tcl flow/engine/tile_nets_release.tcl flow/engine/scan_stitch.tcl))
+$(eval $(call engine-step,3_4_place_resized.odb,$(ENGINE_RESULTS)/3_3_place_gp.odb flow/engine/tile_cells.tcl))
 $(eval $(call engine-step,3_5_place_dp.odb,$(ENGINE_RESULTS)/3_4_place_resized.odb))
 $(eval $(call engine-step,3_place.odb,$(ENGINE_RESULTS)/3_5_place_dp.odb))
 $(eval $(call engine-step,3_place.sdc,$(ENGINE_RESULTS)/2_floorplan.sdc))
+$(eval $(call engine-step,4_1_cts.odb,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc flow/engine/cts.tcl))
+$(eval $(call engine-step,4_cts.odb,$(ENGINE_RESULTS)/4_1_cts.odb))
+$(eval $(call engine-step,5_1_grt.odb,$(ENGINE_RESULTS)/4_cts.odb flow/engine/tile_antennas.tcl))
+$(eval $(call engine-step,5_2_route.odb,$(ENGINE_RESULTS)/5_1_grt.odb))
+$(eval $(call engine-step,5_3_fillcell.odb,$(ENGINE_RESULTS)/5_2_route.odb))
+$(eval $(call engine-step,5_route.odb,$(ENGINE_RESULTS)/5_3_fillcell.odb))
+$(eval $(call engine-step,5_route.sdc,$(ENGINE_RESULTS)/5_1_grt.odb))
+$(eval $(call engine-step,6_1_fill.odb,$(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc))
+$(eval $(call engine-step,6_1_fill.sdc,$(ENGINE_RESULTS)/5_route.sdc))
+$(eval $(call engine-step,6_final.sdc,$(ENGINE_RESULTS)/5_route.sdc))
+
+# FINAL DATABASE AND GDS
+# The final report writes the database, DEF, netlist and parasitics, and
+# KLayout merges the cells', banks' and tiles' GDS into the final one.
+$(ENGINE_LOGS)/6_report.log: $(ENGINE_RESULTS)/6_1_fill.odb $(ENGINE_RESULTS)/6_1_fill.sdc $(ENGINE_RESULTS)/6_final.sdc
+	$(ENGINE_ORFS) do-6_report
+
+$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.v: $(ENGINE_LOGS)/6_report.log
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_LOGS)/6_report.log
+	$(ENGINE_ORFS) do-gds
 
 # DEF AND NETLIST OF A STEP
 $(ENGINE_RESULTS)/%.def $(ENGINE_RESULTS)/%.v: $(ENGINE_RESULTS)/%.odb
@@ -169,6 +201,58 @@ engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 engine-place: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc
 engine-grt: $(ENGINE_REPORTS)/route_figures.tsv
 engine-pictures: $(ENGINE_PICTURES)/layout.png $(ENGINE_REPORTS)/route_figures.tsv
+engine-cts: $(ENGINE_RESULTS)/4_cts.odb
+engine-route: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc
+engine-final: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.def
+
+# SCAN SHIFT
+# The routed engine with the tile's routed netlist in each tile, cells from the
+# kit's Liberty and the banks' own model. A chain's length is its engine flops
+# and the two tile chains it passes.
+ENGINE_SCAN := $(ENGINE_BUILD)/scan_sim
+ENGINE_TILE_NETLIST ?= build/tile/results/ihp-sg13g2/mce_tile/base/6_final.v
+ENGINE_TILE_CHAINS ?= build/tile/reports/ihp-sg13g2/mce_tile/base/scan_chains.rpt
+ENGINE_CHAINS := $(ENGINE_REPORTS)/scan_chains.rpt
+ENGINE_SCAN_LENGTHS = $(shell awk 'FNR == NR { tile[$$2] = $$4; next } FNR > 1 { \
+  printf "+length%d=%d ", $$1, $$6 + ($$3 == "-" ? 0 : tile[$$4] + tile[$$5]) }' \
+  $(ENGINE_TILE_CHAINS) FS='\t' $(ENGINE_CHAINS))
+ENGINE_SCAN_SOURCES := scripts/engine_scan_tb.sv scripts/scan_shift_cells.v $(ENGINE_SCAN)/cells.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(ENGINE_TILE_NETLIST)
+
+$(ENGINE_SCAN)/cells.v: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	mkdir -p $(ENGINE_SCAN)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(ENGINE_SCAN)/cells.log 2>&1
+
+engine-scan-sim: $(ENGINE_RESULTS)/6_final.v $(ENGINE_SCAN)/cells.v scripts/engine_scan_tb.sv
+	poppy sim --top engine_scan_tb --seed 1 --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(ENGINE_SCAN_LENGTHS) $(ENGINE_SCAN_SOURCES) $< \
+	  > $(ENGINE_SCAN)/sim.log 2>&1; status=$$?; grep '^SCAN' $(ENGINE_SCAN)/sim.log; exit $$status
+
+# The same run must fail on a netlist whose chain 0 has its first and last
+# engine flops' scan inputs swapped.
+engine-scan-sim-bad: $(ENGINE_RESULTS)/6_final.v $(ENGINE_SCAN)/cells.v scripts/engine_scan_tb.sv
+	python3 scripts/scan_swap_pair.py $< $$(awk -F'\t' '$$1 == 0 { gsub(/\\/, ""); print $$7, $$8 }' $(ENGINE_CHAINS)) \
+	  $(ENGINE_SCAN)/swapped.v
+	poppy sim --top engine_scan_tb --seed 1 --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(ENGINE_SCAN_LENGTHS) $(ENGINE_SCAN_SOURCES) \
+	  $(ENGINE_SCAN)/swapped.v > $(ENGINE_SCAN)/sim_bad.log 2>&1; \
+	  status=$$?; grep '^SCAN' $(ENGINE_SCAN)/sim_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the scan shift passed a broken chain"; exit 1; fi
+	grep -q '^SCAN FAIL' $(ENGINE_SCAN)/sim_bad.log || { echo "the broken chain did not reach the check"; exit 1; }
+	echo "the scan shift failed on the broken chain as expected"
+
+# FLAT CLOCK ARRIVAL
+# Insertion delay and skew over the engine's and the tiles' registers, with the
+# tiles' routed netlists and parasitics, at each corner.
+ENGINE_TILE_SPEF ?= build/tile/results/ihp-sg13g2/mce_tile/base/6_final.spef
+
+$(ENGINE_REPORTS)/flat_clock_%.tsv: $(ENGINE_RESULTS)/6_final.v flow/engine/flat_clock.tcl
+	FLAT_CORNER=$* FLAT_OUT=$@ FLAT_TILE_NETLIST=$(ENGINE_TILE_NETLIST) FLAT_TILE_SPEF=$(ENGINE_TILE_SPEF) \
+	  FLAT_ENGINE_NETLIST=$(ENGINE_RESULTS)/6_final.v FLAT_ENGINE_SPEF=$(ENGINE_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -threads 4 -exit -no_init flow/engine/flat_clock.tcl > $(ENGINE_LOGS)/flat_clock_$*.log 2>&1
+	$(PYTHON) flow/engine/clock_figures.py $@
+
+engine-flat-clock: $(ENGINE_REPORTS)/flat_clock_slow.tsv $(ENGINE_REPORTS)/flat_clock_fast.tsv
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and placement of the globally placed engine, timed
