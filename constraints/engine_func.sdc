@@ -46,10 +46,16 @@ set_output_delay {*}$apb_outside -max 9.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # SCAN PORTS
-# The last register of each chain drives its scan_out in this mode too: chains
-# 0 to 7 end on core_clk registers and chain 8 on an apb_clk one.
+# The chains stay wired in this mode too: each scan_in drives the first register
+# of its chain and the last register drives its scan_out. Chains 0 to 7 run on
+# core_clk and chain 8 on apb_clk.
 set core_chains {0 1 2 3 4 5 6 7}
+set scan_core_inputs [get_ports [lmap chain $core_chains { string cat "scan_in\[$chain\]" }]]
 set scan_core_outputs [get_ports [lmap chain $core_chains { string cat "scan_out\[$chain\]" }]]
+set_input_delay {*}$core_outside -max 3.0 $scan_core_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_core_inputs
+set_input_delay {*}$apb_outside -max 3.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$core_outside -max 3.0 $scan_core_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_core_outputs
 set_output_delay {*}$apb_outside -max 3.0 [get_ports {scan_out[8]}]

@@ -37,7 +37,7 @@ up, so the two pin edges face each other across the pair channel.
 Derivation
 ~~~~~~~~~~
 
-The tile's own views give an outline of 471.06 x 934.12 um. The die follows
+The tile's own views give an outline of 471.07 x 934.14 um. The die follows
 from the contents and is then grown on its short side to 1.3:1. Extra width
 goes to the spine and extra height to the host strip and the bands. Core
 edges snap to the site (0.48 um) and row (3.78 um) grid, 10.08 um and
@@ -50,12 +50,12 @@ column width           702.83 + 2 x 10                                  722.83
 pair height            2 x 136.97 + 100                                 373.94
 column height          4 x 373.94 + 3 x 20                              1555.76
 bank block width       2 x 722.83 + 350                                 1795.66
-core width             2 x 471.06 + 2 x 40 + 1795.66, snapped to sites  2818.08
-core height needed     the larger of 2 x 934.12 + 150 and 1555.76 + 2   2055.76
+core width             2 x 471.07 + 2 x 40 + 1795.66, snapped to sites  2818.08
+core height needed     the larger of 2 x 934.14 + 150 and 1555.76 + 2   2055.76
                        x 250
 die, contents          2818.08 + 2 x 10.08 by 2055.76 + 2 x 11.34       2838.24 x 2078.44
 die at 1.3:1           height 2838.24 / 1.3, snapped to rows            2838.24 x 2184.84
-host strip             2162.16 - 2 x 934.12                             293.92
+host strip             2162.16 - 2 x 934.14                             293.88
 bands                  (2162.16 - 1555.76) / 2, snapped to rows         300.22, 306.18
 =====================  ===============================================  ==========
 
@@ -111,10 +111,21 @@ and the busiest channel end reached 61%. Each pair's registers are therefore
 held in their own channel by a placement region (``regions.tcl``). The same
 region for the read selects in the spine made the placer spread them over its
 whole height, which cost about 7 ns of slack on the routed estimate, so the
-spine has none. Most of the remaining overflow lies in the 40 um channels beside the
-tiles, where wires turn to reach the tiles' lowest and highest ports. These
-figures rest on the tile's abstract and on global routes before the clock
-tree, so they are estimates.
+spine has none. The regions serve global placement only and are dropped
+after it: the legalizer keeps every cell outside a group out of a region, so
+the channels' own clock and hold buffers would otherwise land beyond the
+banks.
+
+The table above rests on the tile's abstract and on global routes before
+the clock tree. With the tile's own views the 452 tracks of overflow all lay
+in the tile channels, where buffers that placement had put at the height of
+their spine drivers made each net to a tile climb the channel to its pin.
+The nets into and out of the tiles now get their buffers beside the pins
+(see the tiles section), so they cross the bank columns at their pins'
+height and climb in the spine instead. The placed engine then routes with
+181 tracks of overflow, 161 of them in the middle of the spine and 3 in the
+tile channels. The busiest spine cut is at 64% and the busiest channel end
+at 41%.
 
 ``make engine-grt`` writes the figures to ``route_figures.tsv`` and the
 congestion map to ``pictures/congestion.png`` in the build folder. The map
@@ -134,7 +145,18 @@ tile3    south-west   R0           east, towards the columns
 =======  ===========  ===========  ==========================
 
 Each tile sits in its corner of the core, with a 40 um plain channel to the
-bank block and a 5 um gap free of cells around it. The router judges the wires
+bank block and a 5 um gap free of cells around it. Only a 12 um strip of
+the channel beside the gap takes cells: the pin diodes and the buffers at
+the tile pins. The rest of the channel is blocked for placement and left to
+wires.
+
+A net at a tile pin is buffered beside the pin at the pin's height, never
+part-way along its run. Timing-driven global placement leaves these nets
+alone (``tile_nets_hold.tcl``), and after placement repair and again after
+the repair that follows the clock tree ``tile_cells.tcl`` moves the buffer
+that drives a tile input alone, or that a tile output drives alone, next
+to its pin. A buffer left at its driver's height anchored the net's
+vertical run in the tile channel. The router judges the wires
 that cross a tile's edge only by the antenna areas of the tile's abstract,
 which leave out the wire inside the tile. Before global routing an
 ``sg13g2_antennanp`` diode is therefore put beside every tile input and beside
@@ -143,7 +165,7 @@ every gate that a tile drives (1160 diodes), then legalised.
 Host strip and bands
 --------------------
 
-The host strip is the 293.92 um between tile0 and tile3 on the west edge. It
+The host strip is the 293.88 um between tile0 and tile3 on the west edge. It
 holds the stream ports, ``core_clk`` and ``core_rst_n``. The bands above and
 below the bank block are about 300 um tall. Global placement puts the APB
 slave, the exchange unit and the run control in the north band and in the
@@ -185,28 +207,63 @@ TopMetal2  horizontal   the chip's
 Clocking
 --------
 
-``core_clk`` enters at the middle of the host strip. Its sinks are about
-4,400 top registers behind 108 clock gates, the 32 clock pins of the banks
-(``A_CLK`` and ``B_CLK``) and the clock pins of the four tiles, behind each of
-which the tile has its own tree. The tree starts in the host strip and runs a
-trunk east along the middle of the bank block to the spine, with branches to
-the pair channels, the bands and the tiles.
+``core_clk`` enters at the middle of the host strip. Its sinks are 4,331
+top registers, 108 clock gates with their own registers behind them, the 32
+clock pins of the banks (``A_CLK`` and ``B_CLK``) and the clock pins of the
+four tiles, behind each of which the tile has its own tree. One tree serves
+them all, with leaf clusters of 8 sinks at most (IHP's fanout limit), all
+skew bounded at 0.3 ns and at most 0.18 ns of slew at a register pin.
 
 - Each tile's clock pin is reached earlier than the top's registers by the
   tile's own insertion, which its timing view gives, so that the tiles'
   registers and the top's stand within the skew target.
-- The banks' clock pins hang on the register tree after the tree is built,
-  rather than on a tree of their own, so that ``A_CLK`` reaches a bank no later
-  than its read data register does. A later ``A_CLK`` comes straight off the
-  read path.
+- The banks' clock pins are sinks of the same tree and arrive with the
+  channel registers. At the slow corner they arrive at 1.96 to 2.00 ns, and
+  at the worst bank ``A_CLK`` comes 0.03 ns after the earliest of its read
+  data registers. A later ``A_CLK`` comes straight off the read path, which
+  still meets setup.
 - The bank inputs need 0.99 ns of hold at the slow corner, which the write
   and address registers of the channel do not give with an ideal clock
-  (-0.81 ns). Hold buffers go into the pair channel after the tree.
+  (-0.81 ns). The repairs after the tree put about 2,850 hold buffers into
+  the pair channels, with a hold margin of 0.1 ns.
 - Insertion delay is at most 5.1 ns and skew at most 0.7 ns, both measured
   flat across tiles, banks and top registers.
 
+Measured flat on the routed levels, with the constraints' derates:
+
+======  =========  =====================  ==============================
+corner  insertion  skew of late arrivals  latest late against earliest
+                                          early
+======  =========  =====================  ==============================
+slow    2.314 ns   0.354 ns               0.540 ns
+fast    1.013 ns   0.163 ns               0.244 ns
+======  =========  =====================  ==============================
+
 ``apb_clk`` enters on the north edge and clocks only the APB slave in the
 north band, so its tree stays local. In shift mode both clocks run at 25 MHz.
+
+Scan
+----
+
+Every flop of the engine is a scan flop with ``scan_en`` as its enable, and
+``scan_en`` reaches all of them, the clock gates and the tiles through a
+buffer tree with a fanout of 8 at most. Nine chains are stitched by place
+after global placement:
+
+=======  ========  =========================================  ============
+chain    clock     path                                       length
+=======  ========  =========================================  ============
+0 to 7   core_clk  ``scan_in[k]``, two chains of tile k/2,    1603 to 1605
+                   the engine's flops of one eighth of the
+                   die, ``scan_out[k]``
+8        apb_clk   the APB slave's flops                      84
+=======  ========  =========================================  ============
+
+Chains 2k and 2k+1 pass tile k's chains 0 and 1 and chains 2 and 3. The core
+flops are cut into eighths by their angle about the die centre, starting
+from the west, so each pair of chains stays in its tile's quarter. No chain
+crosses a clock domain, and a synchronizer's first stage is always followed
+by its second stage.
 
 Power grid
 ----------
@@ -232,12 +289,14 @@ leaves Metal5 to the network. They carry little current: a bank draws about
 (26 pJ a read and 33 pJ a write at 133 MHz), fed from nine TopMetal1 crossings,
 so the drop across a strap and its vias stays under 2 mV. The cells' current
 flows through the stacked vias and along the Metal1 rails, at most 37.8 um
-from a strap. On the placed engine, at the solver's default activity (46 mW in
-all), the worst static drop on VDD is 6.1 mV (0.56%), in the dense rows of the
-north band. The layout tool's own solver reads 21 mV (1.97%) at the same place
-on the same grid. If the workload's figure comes near the limit, the TopMetal1
-pitch over the cell areas halves to 37.8 um, which doubles the vias that feed
-each rail.
+from a strap.
+
+On the routed engine at the workload's power (121.4 mW, of which 82.0 mW are
+the tiles' own and 9.1 mW the banks'), sign-off reads a worst static drop of
+1.30 mV (0.11% of 1.2 V) with the supply fed at the TopMetal1 pins. The
+flow's own solver, at its default activity (160 mW) and at 1.08 V, reads
+22.4 mV on VDD and 23.5 mV on VSS. Sign-off's figure is the one judged, and
+the TopMetal1 pitch stays at 75.6 um.
 
 The specification allows 3% of static drop per rail in all. We split it
 between the levels, since a tile's drop adds to the engine's at the tile's

@@ -3,11 +3,12 @@ design = "designs/engine.json"
 
 [vars]
 tile_views = "build/tile/views"
+build = "build/engine"
 
 [files]
-synth = "build/engine/synth/mce_engine.v"
-def = "build/engine/results/ihp-sg13g2/engine/base/6_final.def"
-gds = "build/engine/results/ihp-sg13g2/engine/base/6_final.gds"
+synth = "$build/synth/mce_engine.v"
+def = "$build/results/ihp-sg13g2/engine/base/6_final.def"
+gds = "$build/results/ihp-sg13g2/engine/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -40,6 +41,12 @@ driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "*_rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
@@ -98,6 +105,13 @@ reason = "held from the acknowledge until the next request; taken only after the
 
 # RESETS
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_tile*.core_rst_n"]
+modes = ["func"]
+reason = "each tile releases the core reset through its own two-flop synchronizer, which the tile's own run checks"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
 to = ["u_apb.u_core_reset_sync.meta_q"]
@@ -116,9 +130,15 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers, and the resets are held inactive while the chains shift"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB address is a byte address whose two low bits are ignored"
+
 # TEST
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by place after the first placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched by place after the first placement; the tiles' scan inputs, tied low in the RTL, join the chains"

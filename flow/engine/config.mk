@@ -19,13 +19,18 @@ export ADDITIONAL_GDS = $(BANK_VIEWS)/gds/$(BANK).gds $(wildcard $(ENGINE_TILE_V
 export CORNERS = slow fast
 
 # CONSTRAINTS
-export SDC_FILE = $(ENGINE_ROOT)/constraints/engine_func.sdc
+# The flow's constraints leave scan_en and test_mode free. Sign-off reads the
+# functional and the shift mode apart.
+export SDC_FILE = $(ENGINE_ROOT)/constraints/engine_flow.sdc
+export ENGINE_FLOW_SDC = $(SDC_FILE)
 
 # FLOORPLAN
+# The make include runs the outline through its own hook, which adds settings of
+# the tool.
 export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW)/outline.tcl
 export MAKE_TRACKS = $(ENGINE_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(ENGINE_FLOW)/layers.tcl
-export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/floorplan_hooks.tcl
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW)/regions.tcl
@@ -35,6 +40,32 @@ export PDN_TCL = $(ENGINE_FLOW)/grid.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Sign-off extracts the slow corner with 12% more capacitance than the flow,
+# so design repair keeps every driver 15% under its capacitance limit.
+export CAP_MARGIN = 15
+export PRE_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/tile_nets_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/place_hooks.tcl
+export POST_RESIZE_TCL = $(ENGINE_FLOW)/tile_cells.tcl
 
-# GLOBAL ROUTE
+# CLOCK TREE
+# IHP's fanout limit of 8 binds the tree too. Timing is repaired after the
+# tree in the hook, once the port delays follow the clock arrival.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/tile_antennas.tcl
+# Sign-off's extraction read the runs from the spine to the tile inputs up to
+# 0.67 ns slower than the flow's, so repair on the global routes aims 0.8 ns past
+# zero.
+export SETUP_SLACK_MARGIN = 0.8
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# FILL
+# Decap cells break the kit's rule M1.b, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -42,3 +42,12 @@ dict for {index inst} $plan::tiles {
   set gap $plan::tile_gap
   keep_out $inst $gap $gap $gap $gap
 }
+
+# TILE CHANNELS
+# Buffers that the placer put into a tile channel turned a net to the tile at its
+# driver's height, so that the net climbed the channel to its pin and overflowed
+# it. Cells are kept out of the channel but for a strip beside the tile's gap,
+# which holds the pin diodes and the buffers at the pins.
+foreach box $plan::tile_channels {
+  create_blockage -region $box
+}

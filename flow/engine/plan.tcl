@@ -6,6 +6,7 @@ namespace eval plan {
   variable pair_channel 100.0     ;# between the two banks of a pair
   variable spine 350.0            ;# between the two bank columns
   variable tile_channel 40.0      ;# between a tile and the bank block
+  variable tile_strip 12.0        ;# cells beside a tile's pins, out of the tile channel's blockage
   variable host_strip 150.0       ;# least height between tile0 and tile3
   variable band 250.0             ;# least height above and below the bank block
   variable margin_x 10.08         ;# die to core, 21 sites
@@ -20,6 +21,9 @@ namespace eval plan {
   }
   if {[info exists ::env(ENGINE_CHANNEL_UM)] && $::env(ENGINE_CHANNEL_UM) ne ""} {
     set pair_channel $::env(ENGINE_CHANNEL_UM)
+  }
+  if {[info exists ::env(ENGINE_TILE_STRIP_UM)] && $::env(ENGINE_TILE_STRIP_UM) ne ""} {
+    set tile_strip $::env(ENGINE_TILE_STRIP_UM)
   }
 }
 
@@ -60,6 +64,7 @@ proc plan::derive {} {
   variable pair_channel
   variable spine
   variable tile_channel
+  variable tile_strip
   variable host_strip
   variable band
   variable margin_x
@@ -144,6 +149,9 @@ proc plan::derive {} {
   variable spine_box [list [expr {$west_column + $column_width}] $block_bottom $east_column $block_top]
   variable host_box [list $core_left [expr {$core_bottom + $tile_height}] \
     [expr {$core_left + $tile_width}] [expr {$core_top - $tile_height}]]
+  variable tile_channels [list \
+    [list [expr {$core_left + $tile_width + $tile_gap + $tile_strip}] $core_bottom $west_column $core_top] \
+    [list [expr {$east_column + $column_width}] $core_bottom [expr {$core_right - $tile_width - $tile_gap - $tile_strip}] $core_top]]
   variable north_band [list [expr {$core_left + $tile_width}] $block_top [expr {$core_right - $tile_width}] $core_top]
   variable south_band [list [expr {$core_left + $tile_width}] $core_bottom [expr {$core_right - $tile_width}] $block_bottom]
 }

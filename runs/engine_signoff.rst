@@ -1,0 +1,109 @@
+Engine sign-off
+===============
+
+The routed engine was signed off whole with ``signoff run signoff/engine.toml
+-j 4 --record``, on the final DEF, the merged GDS and the synthesized
+netlist of ``build/engine``, with the tile's views from ``build/tile/views``.
+The run took 33 minutes and passed every check::
+
+  PASS  slack        45 of 45 items passed, 233 s
+  PASS  electrical   19 of 19 items passed, 226 s
+  PASS  clocks       16 of 16 items passed, 316 s
+  PASS  ir           2 of 2 items passed, 1017 s
+  PASS  rtl          7 of 7 items passed, 1027 s
+          note: not a full proof: 16 of 19159 compare points rest on 20000 random cycles (u_exchange.decide_product_q[0], ...)
+  PASS  lvs          11 of 11 items passed, 1447 s
+  PASS  drc          3 of 3 items passed, 1454 s
+          note: density was not checked
+  PASS  levels       1 of 1 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+No engine row goes into ``signoff/pending``. The record check wrote the
+engine's figures to ``runs/signoff.csv``, which is to be committed with this
+run.
+
+Figures
+-------
+
+=====================================  ==================
+figure                                 value
+=====================================  ==================
+setup slack, functional, slow          +0.472 ns
+hold slack, functional, fast           +0.047 ns
+setup slack, shift, slow               +4.581 ns
+hold slack, shift, fast                +0.047 ns
+clock latency, core_clk, slow          2.306 ns
+clock skew (engine registers)          0.159 ns
+clock slew at typical                  58 ps
+port skew                              0.062 ns
+power at the workload                  121.4 mW
+of which tiles and banks               91.0 mW
+static drop, worst rail                1.30 mV (0.11%)
+router markers                         0
+wire length                            3.958 m
+vias                                   248,542
+utilisation                            63.0%
+synthesized cells                      17,283
+cells at both levels                   80,943
+=====================================  ==================
+
+The drop is judged at the workload's power at the typical corner, with the
+supply fed over the 128 VDD and 111 VSS pin shapes on TopMetal1, against the
+engine's 2.0% share of the budget.
+
+First whole run
+---------------
+
+The first whole run, on the layout with a 0.6 ns repair margin, failed seven
+checks. Four were settings of the sign-off configuration, fixed in
+``signoff/engine.toml`` and passed with ``--only`` on that same layout before
+the second run:
+
+- ``structure``: ``apb_paddr[0]`` and ``apb_paddr[1]`` are read by nothing,
+  because the APB address is a byte address whose two low bits are ignored.
+  They are listed under ``[[allow]]``.
+- ``crossings``: ``core_rst_n`` reaches each tile's ``core_rst_n`` pin,
+  which is no flip-flop. Each tile releases the reset through its own
+  synchronizer, which the tile's run checks, so the tile pins have an entry
+  of their own.
+- ``equiv`` and ``rtl``: the tiles' ``scan_in`` pins, tied low in the RTL,
+  now carry the chains. The ``[[inserted]]`` entry holds them at 0 for the
+  comparison, as it holds ``scan_en``.
+
+The other three were the layout and the tile::
+
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axis_tvalid
+  fail mce_tile: build/signoff/tile/report.json says FAIL
+  error run: runs/signoff.csv has no row for engine: run once with --record, and commit it
+
+Repair had rebuilt the logic behind ``s_axis_tvalid`` and left the port
+without its buffer, so every port now keeps its buffer, and the margins
+changed as ``engine_route.rst`` tells. The tile's own run passed on the same
+GDS and RTL before the second run, and the second run recorded the engine's
+figures.
+
+=====================================  ===================  ===================
+check                                  first run            second run
+=====================================  ===================  ===================
+structure, crossings, equiv, rtl       failed (settings)    passed
+electrical                             s_axis_tvalid        passed
+levels                                 tile run failed      passed
+record                                 no row               written
+setup slack, slow                      +0.120 ns            +0.472 ns
+hold slack, fast                       +0.058 ns            +0.047 ns
+verdict                                FAIL                 PASS
+=====================================  ===================  ===================
+
+Not checked
+-----------
+
+- DRC does not check density, and the tile and the banks are black boxes to
+  both decks (the tile passed its own run).
+- Sixteen multiplier registers of the exchange unit rest on random runs in
+  ``rtl``, not on a proof.
+- Sign-off times the tiles by their Liberty views. The flat figures of
+  ``engine_cts.rst`` come from the flow's extraction.
+- The global route before detailed routing kept 155 edges one track over
+  the reduced capacity (``engine_route.rst``), which sign-off does not
+  judge.
