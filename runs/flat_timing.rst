@@ -16,6 +16,43 @@ Liberty is loaded in a session. The targets are in ``tools/handoff.mk``:
 - ``handoff`` writes the views into ``build/handoff``
   (``doc/integration.rst``).
 
+Signed-off databases
+--------------------
+
+We ran the three targets again on the databases that passed sign-off at
+both levels (engine ``6_final.v`` ``233700894fe9``, tile results of 23:59). These are
+the hand-off figures.
+
+=================================  ==============  ==============
+figure                             slow            fast
+=================================  ==============  ==============
+setup slack, functional            +0.283 ns       +3.085 ns
+hold slack, functional             +0.160 ns       +0.046 ns
+core_clk insertion, late, max      2.411 ns        see report
+core_clk skew, all 12,863 sinks    0.345 ns        see report
+=================================  ==============  ==============
+
+=======  ============  ==========  ===========  ======================
+tile     direction     setup (ns)  wire (um)    worst path
+=======  ============  ==========  ===========  ======================
+u_tile0  bank to tile  +0.815      3,257        bank 15 to in_rd1
+u_tile0  tile to bank  +1.079      2,662        out_wr_slot to u_net
+u_tile1  bank to tile  +0.937      4,241        bank 1 to in_rd0
+u_tile1  tile to bank  +1.283      2,780        out_wr_slot to u_net
+u_tile2  bank to tile  +0.573      2,804        bank 0 to in_rd2
+u_tile2  tile to bank  +1.584      2,603        out_wr_slot to u_net
+u_tile3  bank to tile  +0.743      2,887        bank 9 to in_rd1
+u_tile3  tile to bank  +1.184      2,585        out_wr_slot to u_net
+=======  ============  ==========  ===========  ======================
+
+Wire is the routed length of the worst path's nets, engine and tile
+together. The insertion and skew targets are 5.1 ns and 0.7 ns.
+
+The figures of the earlier copy below are kept for the record.
+
+Earlier copy
+------------
+
 Every target first copies the results of both levels into
 ``build/flat/inputs`` and stops if a flow rewrote them during the copy. That
 check fired once in this session, while the engine flow was running again,
