@@ -298,6 +298,15 @@ flow's own solver, at its default activity (160 mW) and at 1.08 V, reads
 22.4 mV on VDD and 23.5 mV on VSS. Sign-off's figure is the one judged, and
 the TopMetal1 pitch stays at 75.6 um.
 
+Inside the tile, Metal1 rails carry the cells and a Metal5 strap 1.2 um
+wide lies over every rail. Both run horizontally, so the Metal5 straps alone
+would leave each supply in 121 separate pieces inside the tile, which
+sign-off's grid check refuses for the tile on its own. Upright Metal4 straps,
+1.0 um wide every 90 um, therefore join the Metal5 straps of each net. They
+take about 1% of the tile's Metal4 tracks, and the tile's signals stay on
+Metal1 to Metal4. This departs from a tile grid on Metal5 alone
+(``runs/tile_route.rst``).
+
 The specification allows 3% of static drop per rail in all. We split it
 between the levels, since a tile's drop adds to the engine's at the tile's
 pins:
