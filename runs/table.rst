@@ -30,6 +30,8 @@ E04     engine routed, signed off  +0.472   0      +0.047  155 (a)   0      537,
                                                                                          ``engine_signoff.rst``
 F01     both   flat, signed-off    +0.283   0      +0.046  -         -      -            ``flat_timing.rst``
                databases
+S01     both   clean checkout,     +0.472   0      +0.047  155 (a)   0      -            ``s01_clean_signoff.rst``
+               both signed off
 B01     engine bench, workload     -        -      -       -         -      -            4,146 cycles a sweep
 ======  =====  ==================  =======  =====  ======  ========  =====  ===========  ========================
 
