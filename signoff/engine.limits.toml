@@ -63,3 +63,7 @@ against = "mean"
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 4200
+
+[[goal]]
+figure = "die_area_um2"
+max = 6201200
