@@ -1,208 +1,272 @@
-Flat timing and hand-off views
+Flat timing and hand-off paths
 ==============================
 
-The engine is timed flat with its four tiles. One session links the engine's
-final netlist with the tile's final netlist as the module ``mce_tile``, reads
-the engine's SPEF at the top and the tile's SPEF under each tile instance
-(``read_spef -path u_tileK``), then the engine's constraints of one mode with
-propagated clocks and the 5% derates that they set. Only one corner's
-Liberty is loaded in a session. The targets are in ``tools/handoff.mk``:
+The engine is timed flat with its four tiles. A session links the engine's
+netlist with the tile's netlist as the module ``mce_tile``, reads the
+engine's SPEF at the top and the tile's SPEF under each tile instance
+(``read_spef -path u_tileK``), then the constraints of one mode with
+propagated clocks and the 5% derates that they set. Only one corner is
+loaded in a session, Liberty included. The targets are in
+``tools/handoff.mk``:
 
 - ``flat-timing`` times both modes at both corners, then the bank-to-tile
-  and tile-to-bank paths at the slow corner with their routed wire
-  (``build/flat/handoff_paths.rpt``).
-- ``clock-insertion`` measures ``core_clk`` from its port to every engine
-  register, tile register and bank clock pin at both corners.
-- ``handoff`` writes the views into ``build/handoff``
-  (``doc/integration.rst``).
+  and tile-to-bank paths of each tile (setup at the slow corner, hold at the
+  fast corner) with their routed wire (``build/flat/handoff_paths.rpt``).
+- ``clock-insertion`` measures ``core_clk`` and ``apb_clk`` from their ports
+  at both corners (``build/flat/clock_insertion.rpt``).
+- ``flat-timing-bad`` and ``clock-insertion-bad`` must fail.
 
-Signed-off databases
---------------------
+All figures below come from run F02, at commit COMMIT, on the signed-off
+databases of both levels.
 
-We ran the three targets again on the databases that passed sign-off at
-both levels (engine ``6_final.v`` ``233700894fe9``, tile results of 23:59). These are
-the hand-off figures.
+Inputs
+------
 
-=================================  ==============  ==============
-figure                             slow            fast
-=================================  ==============  ==============
-setup slack, functional            +0.283 ns       +3.085 ns
-hold slack, functional             +0.160 ns       +0.046 ns
-core_clk insertion, late, max      2.411 ns        see report
-core_clk skew, all 12,863 sinks    0.345 ns        see report
-=================================  ==============  ==============
+The sessions read what the sign-off command wrote for each level, so they
+time exactly the netlist and parasitics that sign-off timed. Per level these
+are ``layout/final.v`` and ``layout/final.def`` and one
+``parasitics/CORNER.spef`` for each corner, under ``SIGNOFF_TILE`` and
+``SIGNOFF_ENGINE`` (``build/signoff/tile`` and ``build/signoff/engine``
+unless set). Sign-off writes each corner's capacitance into the SPEF's
+``C_UNIT`` (1.12 pF at the slow corner, 0.88 pF at the fast one), so the
+files are read as they are. The script that scaled the flow's nominal SPEF
+is gone.
 
-=======  ============  ==========  ===========  ======================
-tile     direction     setup (ns)  wire (um)    worst path
-=======  ============  ==========  ===========  ======================
-u_tile0  bank to tile  +0.815      3,257        bank 15 to in_rd1
-u_tile0  tile to bank  +1.079      2,662        out_wr_slot to u_net
-u_tile1  bank to tile  +0.937      4,241        bank 1 to in_rd0
-u_tile1  tile to bank  +1.283      2,780        out_wr_slot to u_net
-u_tile2  bank to tile  +0.573      2,804        bank 0 to in_rd2
-u_tile2  tile to bank  +1.584      2,603        out_wr_slot to u_net
-u_tile3  bank to tile  +0.743      2,887        bank 9 to in_rd1
-u_tile3  tile to bank  +1.184      2,585        out_wr_slot to u_net
-=======  ============  ==========  ===========  ======================
+Every target first copies the inputs into ``build/flat/inputs`` with their
+sha256 and stops when a file is missing, when a DEF or netlist is older
+than its ``final.odb``, when a SPEF is older than its level's DEF or
+netlist, or when a file changes during the copy.
 
-Wire is the routed length of the worst path's nets, engine and tile
-together. The insertion and skew targets are 5.1 ns and 0.7 ns.
+======  ========================  ============  ============  ============
+level   sign-off run              final.v       final.def     slow / fast SPEF
+======  ========================  ============  ============  ============
+tile    ``build/signoff/tile``    ff1d94bc19ae  5334ba2b1d1c  906686f4b1b9 /
+                                                              70101b60994f
+engine  ``build/signoff/engine``  447262fe485b  888314c11f17  e3a5a541955f /
+                                                              a34b47e83af9
+======  ========================  ============  ============  ============
 
-The figures of the earlier copy below are kept for the record.
+Every loaded net is annotated. The 514 drivers without parasitics reach no
+load: the 512 unused ``B_DOUT`` pins of the banks and ``apb_paddr[1:0]``.
+The tile SPEF now matches the tile netlist, so the warnings about antenna
+diodes missing from the netlist are gone. In each tile, ``scan_out[0]`` and
+``scan_out[2]`` feed the tile's own ``scan_in[1]`` and ``scan_in[3]``
+through the engine, so the reader sums the parasitics of both tile nets
+on those two flat nets.
 
-Earlier copy
-------------
+Constraints
+-----------
 
-Every target first copies the results of both levels into
-``build/flat/inputs`` and stops if a flow rewrote them during the copy. That
-check fired once in this session, while the engine flow was running again,
-and the hand-off stopped with ``a flow rewrote its results while they were
-copied``. The figures below come from one copy: the tile's results of 23:59
-and the engine's final report of 00:15 (``6_final.v`` ``ec30fc52c1a4``,
-``6_final.spef`` ``41fb8ec0dd05``, GDS ``936dbca0a51e``). The engine flow was
-still being rerun after that, so later runs will give other figures. Each
-session took 3 to 7 s, and the four targets together took 56 s.
+We compared the constraints of each flat session (``write_sdc``, kept as
+``build/flat/MODE_CORNER.sdc``) with ``timing/MODE/CORNER/effective.sdc`` of
+the engine's sign-off run. Apart from the reference pins of the port delays
+they agree line for line in both modes at both corners. Sign-off applies
+nothing more from its port entries in this design, because the SDCs already
+set every budget and driver that those entries give. The only other
+difference is the maximum transition of 1.5 ns that the constraints gained
+after that sign-off run, a design rule that does not enter the slack. Recovery, removal and clock gating checks are switched on as in
+sign-off.
 
-Parasitics
-----------
+The port delays count from the register with the mean ``core_clk`` or
+``apb_clk`` arrival (``at_mean_arrival`` of the sign-off SDC procedures).
+Sign-off times the engine with the tile's Liberty model, so its mean covers
+the engine's own registers. The flat mean also covers the 8,500 tile
+registers and falls earlier, so the stream budgets start earlier in the
+flat session. This moves the stream port slacks by 30 ps at most. The
+functional setup at the fast corner below is a stream input path, and it
+is 9 ps above sign-off's for this reason.
 
-The kit's extraction rules are nominal, and sign-off times the slow corner
-with 1.12 times their capacitance and the fast corner with 0.88 times. We
-scale both levels' SPEF the same way (``scripts/handoff_spef.py``), so the
-flat figures are taken as sign-off takes them. On the same databases:
+========  ==========================================  ==============================================  =======
+corner    flat reference and its mean arrival         sign-off reference and its flat arrival         offset
+========  ==========================================  ==============================================  =======
+slow      ``u_tile3/u_rows.g_slot[1].plane_q[11]``,   ``u_exchange.g_replica[5].energy_q[12]``,       -29 ps
+          2.278 ns                                    2.307 ns
+fast      ``g_bank[5].u_bank.write_mask_q[4]``,       ``u_exchange.g_beta_data[11].beta_data_q[3]``,  -10 ps
+          0.986 ns                                    0.995 ns
+========  ==========================================  ==============================================  =======
 
-==========================  ==================  ===================
-figure (ns)                 nominal SPEF        corner capacitance
-==========================  ==================  ===================
-setup, functional, slow     +0.415              +0.202
-hold, functional, slow      +0.107              +0.114
-setup, functional, fast     +3.114              +3.178
-hold, functional, fast      +0.050              +0.039
-mean insertion, slow        2.095               2.191
-mean insertion, fast        0.933               0.891
-==========================  ==================  ===================
+The ``apb_clk`` references differ by less than 1 ps.
 
-Routed engine
--------------
+``check_setup`` reports the same items in both modes at both corners.
+Sign-off leaves each of them the same way, so ``flat_timing.tcl`` accepts
+exactly these and fails on any other item:
 
-Every loaded net was annotated. 528 drivers have no parasitics because
-nothing loads them: the 512 unused ``B_DOUT`` pins of the banks and 16 tie
-cells in the engine (``u_tile0_3531`` to ``u_tile3_3546``) whose nets have no
-load left. The tile's SPEF names 9 antenna diodes that the tile's netlist
-does not contain, so their pin capacitance is missing from these figures.
+===========================================  ======================  =====================================
+item                                         report                  reason
+===========================================  ======================  =====================================
+``apb_rst_n``, ``core_rst_n``                no input delay          Sign-off sets none either. Their
+                                                                     paths are bounded by ``set_max_delay``
+                                                                     from the ports (7.5 ns functional,
+                                                                     20 ns shift) and hold is not checked.
+``u_apb.u_core_reset_sync.meta_q/D``         unconstrained endpoint  Its only fanin is ``core_rst_n``, so
+                                                                     its one path is that bounded one,
+                                                                     which ``check_setup`` does not count.
+                                                                     It is timed: +5.484 ns at the slow
+                                                                     corner (sign-off +5.485 ns).
+``apb_paddr[1:0]``                           unconstrained endpoint  Byte address bits that the APB slave
+                                                                     never reads. The sign-off
+                                                                     configuration lists them as unread
+                                                                     inputs.
+===========================================  ======================  =====================================
 
-=======  ======  ============  ===========
-mode     corner  setup (ns)    hold (ns)
-=======  ======  ============  ===========
-func     slow    +0.202        +0.114
-func     fast    +3.178        +0.039
-shift    slow    +6.368        +0.114
-shift    fast    +7.056        +0.039
-=======  ======  ============  ===========
+Results
+-------
 
-All four passed, with no negative total. The worst setup path is a bank
-read into ``u_tile0`` (below). ``check_setup`` reports two ports without an
-input delay (``apb_rst_n``, ``core_rst_n``, which carry only the bounded
-reset paths) and three unconstrained endpoints (``apb_paddr[0]``,
-``apb_paddr[1]`` and the first stage of ``u_apb.u_core_reset_sync``). These
-belong to the engine's constraints and were left as they are.
+=======  ======  ==========  =========  ====================================================
+mode     corner  setup (ns)  hold (ns)  worst setup path, worst hold path
+=======  ======  ==========  =========  ====================================================
+func     slow    +0.352      +0.152     inside ``u_tile3`` (``state_q`` to
+                                        ``propose_coupling_q[66]``), bank 7 write mask
+func     fast    +3.059      +0.048     ``s_axis_tvalid`` to ``u_host.s_ready_q``, bank 10
+                                        read address
+shift    slow    +4.582      +0.152     ``u_apb.core_rdata_q[7]`` to ``prdata_q[7]``, bank 7
+                                        write mask
+shift    fast    +6.517      +0.048     as at the slow corner, bank 10 read address
+=======  ======  ==========  =========  ====================================================
+
+No total is negative, and all four sessions print ``FLAT PASS``. The worst
+setup path lies inside a tile and is the tile's own worst path (its
+sign-off gives +0.353 ns). The engine's own worst path, a read of bank 0
+into ``u_tile2``, has +0.503 ns flat and +0.472 ns in the engine's sign-off,
+which ends it at the tile's Liberty pin. The hold paths are the bank input
+paths that the engine's sign-off reports. From the logs and reports::
+
+  FLAT func slow_1p08V_125C setup 0.352 ns (total 0.000) hold 0.152 ns (total 0.000)
+  FLAT func fast_1p32V_m40C setup 3.059 ns (total 0.000) hold 0.048 ns (total 0.000)
+  FLAT shift slow_1p08V_125C setup 4.582 ns (total 0.000) hold 0.152 ns (total 0.000)
+  FLAT shift fast_1p32V_m40C setup 6.517 ns (total 0.000) hold 0.048 ns (total 0.000)
+
+  Endpoint: u_tile3/g_lane[1].u_lane.propose_coupling_q[66]$_DFF_P_
+     ...  8.899   data arrival time
+     ...  9.251   data required time
+     ...  0.352   slack (MET)
+
+  Endpoint: g_bank[10].u_bank.u_sram    (fast corner, hold)
+     0.006    0.957 ^ g_bank[10].u_bank.read_address_q[6]$_DFF_P_/CLK
+     0.136    1.343 ^ hold17306/X (sg13g2_dlygate4sd2_1)
+     0.001    1.344 ^ g_bank[10].u_bank.u_sram/A_ADDR[6]
+              0.048   slack (MET)
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Run F01 read the layout flow's own netlists and SPEF, scaled by a script
+for each corner. Its record mixed figures of two engine databases (the
+engine flow was run again between two copies) and of two treatments of the
+parasitics, so one slow-corner setup slack stood as +0.283, +0.202 and
++0.415 ns and the fast hold as +0.046 and +0.039 ns. F02 reads one copy of
+the sign-off command's files, and every figure in this record comes from it.
+
+=====================================  ===============  ========  ================
+figure                                 F01              F02       engine sign-off
+=====================================  ===============  ========  ================
+setup, func, slow (ns)                 +0.283 (a)       +0.352    +0.472 (b)
+hold, func, slow (ns)                  +0.160           +0.152    +0.152
+setup, func, fast (ns)                 +3.085           +3.059    +3.050
+hold, func, fast (ns)                  +0.046 (a)       +0.048    +0.047
+setup, shift, slow (ns)                +6.368 (d)       +4.582    +4.581
+hold, shift, fast (ns)                 +0.039 (d)       +0.048    +0.047
+core_clk late insertion, slow (ns)     2.411            2.504     not measured
+core_clk skew, all sinks, slow (ns)    0.345            0.351     0.159 (c)
+=====================================  ===============  ========  ================
+
+(a) Also given as +0.202 and +0.415 ns, and +0.039 ns, in the F01 record.
+
+(b) Ends at the tile's Liberty pin.
+
+(c) The engine's own registers only.
+
+(d) From the earlier engine copy of F01.
 
 Bank and tile paths
 -------------------
 
-Worst setup path of each tile and direction at the slow corner, functional
-mode, with the worst hold slack of the same group. Bank-to-tile paths start
-at ``rd_data_q`` of any bank and end at ``in_rd*_q`` of the tile.
-Tile-to-bank paths start at ``out_wr_*_q`` and end at ``u_net.wr_*_q`` or
-a bank's ``write_*_q``. The wire is the routed length of every net on the
-path, branches included, summed from the engine's and the tile's DEF.
+Bank-to-tile paths start at ``rd_data_q`` of any bank and end at
+``in_rd*_q`` of the tile. Tile-to-bank paths start at ``out_wr_*_q`` and end
+at ``u_net.wr_*_q`` or a bank's ``write_*_q``. The wire is the routed length
+of every net on the path, branches included, summed from the engine's and
+the tile's ``final.def``. Functional mode.
 
-=======  =============  =========  ========  ===========  =========  ======
-tile     direction      setup ns   hold ns   engine um    tile um    nets
-=======  =============  =========  ========  ===========  =========  ======
-u_tile0  bank to tile   +0.202     +2.452    3841.9       49.3       10
-u_tile0  tile to bank   +1.370     +1.387    2142.2       486.8      14
-u_tile1  bank to tile   +0.426     +2.423    4099.1       37.3       11
-u_tile1  tile to bank   +1.865     +1.395    2119.9       505.9      15
-u_tile2  bank to tile   +1.343     +2.044    3343.0       59.6       11
-u_tile2  tile to bank   +2.179     +1.222    2028.0       486.8      12
-u_tile3  bank to tile   +1.107     +1.984    2967.9       49.3       9
-u_tile3  tile to bank   +2.110     +1.258    2067.4       486.8      13
-=======  =============  =========  ========  ===========  =========  ======
+=======  =============  ==========  =========  =======  ==========  =========  =======
+tile     direction      setup slow  wire (um)  nets     hold fast   wire (um)  nets
+=======  =============  ==========  =========  =======  ==========  =========  =======
+u_tile0  bank to tile   +0.675      3,257      10       +0.895      2,210      10
+u_tile0  tile to bank   +1.109      2,662      13       +0.514      1,629      6
+u_tile1  bank to tile   +0.802      4,241      11       +0.927      2,541      10
+u_tile1  tile to bank   +1.256      2,780      16       +0.537      1,666      6
+u_tile2  bank to tile   +0.503      2,804      10       +0.643      1,325      8
+u_tile2  tile to bank   +1.557      2,603      13       +0.510      1,640      6
+u_tile3  bank to tile   +0.652      2,887      10       +0.643      1,310      8
+u_tile3  tile to bank   +1.190      2,585      16       +0.503      1,597      6
+=======  =============  ==========  =========  =======  ==========  =========  =======
 
 ::
 
-  u_tile0  bank_to_tile  0.202  2.452  3841.9  49.3  3891.2  10
-    g_bank[9].u_bank.rd_data_q[22]$_DFF_P_/Q -> u_tile0/in_rd1_data_q[22]$_DFF_P_/D
+  u_tile2  bank_to_tile  slow_1p08V_125C  setup  0.503  2754.7  49.6  2804.3  10
+    g_bank[0].u_bank.rd_data_q[13]$_DFF_P_/Q -> u_tile2/in_rd2_data_q[13]$_DFF_P_/D
+  u_tile3  tile_to_bank  fast_1p32V_m40C  hold   0.503  1568.3  28.3  1596.6   6
+    u_tile3/out_wr_color_q$_DFF_P_/Q -> u_net.wr_color_q[3]$_DFF_P_/D
 
-The worst path of the engine is a read from bank 9 in the east column into
-the north-west tile, which crosses the spine and the west column. The tile
-side of the tile-to-bank paths is the net of ``out_wr_slot_q`` to its output
-buffer. The lengths read from the DEF agree with the database's own wire
-lengths to within 1.3 um a net on the nets of the first two paths.
+The longest read path is bank 1 into ``u_tile1`` (4,241 um), which crosses
+the spine. On the tile-to-bank paths about 490 um lie inside the tile, on
+the net from ``out_wr_slot_q`` to its output buffer.
 
 Clock insertion
 ---------------
 
-=======  =====  =========  =========  =========  ==========  =========
-corner   sinks  max (ns)   min (ns)   mean (ns)  late (ns)   skew (ns)
-=======  =====  =========  =========  =========  ==========  =========
-slow     12863  2.354      2.001      2.191      2.471       0.353
-fast     12863  0.954      0.789      0.891      1.001       0.165
-=======  =====  =========  =========  =========  ==========  =========
+Insertion is the mean of a sink's early and late arrival, and skew is the
+spread of that mean within a group. The late column is the largest late
+arrival, with derates. The targets (5.1 ns late insertion, 0.7 ns skew)
+apply to all ``core_clk`` sinks and are met at both corners. The stream
+port registers are the 199 ``core_clk`` registers that capture an
+``s_axis_*`` or ``m_axis_*`` input or drive such an output (68 of them drive
+one). They are also part of the engine's group. The figures include the
+driver that the constraints put on each clock port.
 
-The sinks are 4,331 engine registers, 2,125 registers in each tile and the
-32 clock pins of the banks. A sink's insertion is the mean of its early and
-late arrival, and the late column is the largest arrival with the late
-derate, which is held to 5.1 ns. The skew is the spread of the means, held
-to 0.7 ns. Both corners pass. The banks' clock pins are the earliest sinks
-(2.001 ns at the slow corner), and the latest are write registers in the
-pair channel of bank 0 (2.354 ns). The figures include the driver that the
-constraints put on the ``core_clk`` port.
+==========  =========  ======  ===========================  ===========================
+clock       group      sinks   slow: min, max, skew (ns)    fast: min, max, skew (ns)
+==========  =========  ======  ===========================  ===========================
+core_clk    engine     4,331   2.227, 2.385, 0.158          0.934, 1.039, 0.105
+core_clk    u_tile0    2,125   2.148, 2.265, 0.118          0.909, 0.959, 0.049
+core_clk    u_tile1    2,125   2.214, 2.332, 0.118          0.960, 1.010, 0.049
+core_clk    u_tile2    2,125   2.242, 2.360, 0.118          0.977, 1.027, 0.049
+core_clk    u_tile3    2,125   2.238, 2.355, 0.118          0.959, 1.009, 0.049
+core_clk    banks      32      2.034, 2.103, 0.069          0.878, 0.942, 0.064
+core_clk    all        12,863  2.034, 2.385, 0.351          0.878, 1.039, 0.161
+core_clk    stream     199     2.276, 2.352, 0.077          0.967, 1.025, 0.058
+apb_clk     registers  84      0.759, 0.777, 0.018          0.314, 0.332, 0.017
+==========  =========  ======  ===========================  ===========================
 
-Placed engine
--------------
-
-The same scripts also run on the engine's placed database
-(``FLAT_ENGINE_STEP=3_place``, here the one of 00:15), with the netlist
-exported from it and no engine SPEF. They print that the engine's wires are unannotated (24,665
-loaded drivers without parasitics) and that it has no clock tree, and they
-mark the result as an estimate instead of judging it. Setup was -7.568 ns
-(functional, slow) and hold -13.591 ns, because ``core_clk`` reached the
-registers through one unbuffered net. The clock check on that database
-failed both targets (12.158 ns, skew 3.992 ns), which is expected without
-a tree. The hand-off refuses any step but the final one.
+The late insertion of all ``core_clk`` sinks is 2.504 ns at the slow corner
+and 1.091 ns at the fast one. The banks' clock pins are the earliest sinks.
+The latest are registers in the pair channels (write data of bank 9 at the
+slow corner, read address of bank 0 at the fast one). The stream
+registers' mean is 2.303 ns at the slow corner and 0.991 ns at the fast one.
 
 Checks seen to fail
 -------------------
 
-- ``make -f tools/handoff.mk clock-insertion CLOCK_MAX_SKEW=0.1`` failed at
-  both corners (``FLAT FAIL: core_clk at the slow corner, skew 0.353 ns over
-  0.100 ns``), with exit status 2 from make.
-- ``clock-insertion-bad`` sets an insertion target of 0.1 ns and must see
-  the check fail: ``insertion 2.471 ns over 0.100 ns``.
 - ``flat-timing-bad`` removes the first 2,000 nets from the engine's slow
-  SPEF and claims a routed run. The script stopped with ``1712 loaded nets
-  are unannotated in a run that is taken as routed``.
-- ``scripts/handoff_gds.py`` failed on a copy of the engine's GDS whose
-  ``mce_tile`` cell had been emptied with KLayout (``GDS FAULT: mce_tile has
-  no shapes``).
-- With ``HANDOFF_ENGINE_RESULTS`` pointing at an empty folder, the targets
-  stop at once and name the four missing files. The script alone stops with
-  ``FLAT ERROR: missing ... (FLAT_TILE_SPEF)``.
+  SPEF. The session stopped with ``FLAT ERROR: 1601 loaded nets are
+  unannotated in a routed run``.
+- ``flat-timing-bad`` also drops the stream input delays from a copy of the
+  functional constraints. The session stopped with ``FLAT FAIL: check_setup
+  reports 131 items that sign-off does not leave open``, naming
+  ``m_axis_tready`` and the ``s_axis_*`` inputs.
+- ``clock-insertion-bad`` sets an insertion target of 0.1 ns and failed
+  with ``insertion 2.504 ns over 0.100 ns``.
+- ``make flat-inputs SIGNOFF_TILE=DIR``, with ``DIR`` a copy of the tile's
+  sign-off files whose fast SPEF was given an earlier date (``touch -d``),
+  stopped with ``.../fast_1p32V_m40C.spef is older than
+  .../layout/final.def: they are not from the same sign-off run``. With
+  ``SIGNOFF_ENGINE`` set to an empty folder it named the five missing files.
 
-Hand-off
---------
+The four targets took 16, 5, 5 and 4 s, each session 2 to 5 s.
 
-``make handoff`` wrote the GDS (4 tiles and 16 banks placed, each with its
-own layout), the LEF (2838.24 x 2184.84 um, supplies on TopMetal1), the
-netlist, the slow and fast SPEF of both levels, the slow and fast Liberty
-models and the clock report. The slow model gives a clock to
-``m_axis_tvalid`` of 3.40 to 5.33 ns over its table, and the fast one 1.30 ns
-and up. Writing the models warns that exceptions with ``-through`` or
-``-to`` are left out, so they can be tighter than the flat timing.
+Not checked
+-----------
 
-Not checked: DRC and LVS of the handed-off GDS, a read of the views by a chip
-top, the models' arcs against the flat timing, and a typical corner. The
-antenna diodes missing from the tile's netlist would also be missing in an
-LVS against ``mce_engine.v``.
+- The typical corner, which sign-off times and these targets do not.
+- The stream port budgets against the sign-off reference pins (offset
+  above).
+- The hand-off views, which are built by another make include.

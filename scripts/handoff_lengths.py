@@ -18,14 +18,16 @@ def split_pin(full_name, tiles):
 
 def read_paths(path):
     paths = []
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
-        if fields[0] == "path":
-            tile, direction, setup, hold, start, end = fields[1:]
-            paths.append({"tile": tile, "direction": direction, "setup": float(setup), "hold": float(hold),
-                          "start": start, "end": end, "hops": []})
-        elif fields[0] == "hop":
+        if fields[0] == "path" and len(fields) == 8:
+            tile, direction, corner, check, slack, start, end = fields[1:]
+            paths.append({"tile": tile, "direction": direction, "corner": corner, "check": check,
+                          "slack": float(slack), "start": start, "end": end, "hops": []})
+        elif fields[0] == "hop" and len(fields) == 3 and paths:
             paths[-1]["hops"].append((fields[1], fields[2]))
+        else:
+            sys.exit(f"{path}:{number}: line not understood")
     return paths
 
 
@@ -84,16 +86,20 @@ def read_nets(def_path, wanted):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("paths")
     parser.add_argument("engine_def")
     parser.add_argument("tile_def")
     parser.add_argument("report")
+    parser.add_argument("paths", nargs="+")
     parser.add_argument("--note", default="")
     args = parser.parse_args()
 
-    paths = read_paths(args.paths)
-    if not paths:
-        sys.exit(f"no paths in {args.paths}")
+    paths = []
+    for name in args.paths:
+        found = read_paths(name)
+        if not found:
+            sys.exit(f"no paths in {name}")
+        paths += found
+    paths.sort(key=lambda path: (path["tile"], path["direction"], path["check"] != "setup", path["corner"]))
     tiles = {path["tile"] for path in paths}
 
     # Each hop's driver names the engine net or the tile net it starts, and its
@@ -110,11 +116,9 @@ def main():
     lines = []
     if args.note:
         lines.append(args.note)
-    lines.append(f"{'tile':8} {'direction':13} {'setup ns':>9} {'hold ns':>8} {'engine um':>10} {'tile um':>8} "
-                 f"{'total um':>9} {'nets':>5}  startpoint -> endpoint")
-    any_unrouted = False
+    lines.append(f"{'tile':8} {'direction':13} {'corner':16} {'check':6} {'slack ns':>9} {'engine um':>10} "
+                 f"{'tile um':>8} {'total um':>9} {'nets':>5}  startpoint -> endpoint")
     for path in paths:
-        unrouted = False
         seen = set()
         length = {"engine": 0.0, "tile": 0.0}
         for driver, load in path["hops"]:
@@ -129,16 +133,12 @@ def main():
                     continue
                 seen.add((level, net))
                 if wire is None:
-                    unrouted = True
-                else:
-                    length[side] += wire
-        any_unrouted |= unrouted
-        engine = f"{length['engine']:.1f}" if not unrouted else "unrouted"
-        lines.append(f"{path['tile']:8} {path['direction']:13} {path['setup']:9.3f} {path['hold']:8.3f} "
-                     f"{engine:>10} {length['tile']:8.1f} {length['engine'] + length['tile']:9.1f} {len(seen):5}  "
+                    sys.exit(f"net {net} of the {side} DEF has no routed wire")
+                length[side] += wire
+        lines.append(f"{path['tile']:8} {path['direction']:13} {path['corner']:16} {path['check']:6} "
+                     f"{path['slack']:9.3f} {length['engine']:10.1f} {length['tile']:8.1f} "
+                     f"{length['engine'] + length['tile']:9.1f} {len(seen):5}  "
                      f"{plain(path['start'])} -> {plain(path['end'])}")
-    if any_unrouted:
-        lines.append("Nets marked unrouted have no wires in the DEF, so their lengths are left out of the totals.")
     open(args.report, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
