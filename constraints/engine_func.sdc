@@ -24,6 +24,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# TRANSITIONS
+# The read network runs up to 3 mm from the spine to the tile pins. Its edges
+# are held to a fifth of the core_clk period, so that their delay stays close
+# to what the extraction predicts (doc/floorplan.rst, Margins).
+set_max_transition 1.5 [current_design]
+
 # STREAMS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

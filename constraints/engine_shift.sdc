@@ -24,6 +24,10 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# TRANSITIONS
+# The same limit as in the functional mode, since the wires are the same.
+set_max_transition 1.5 [current_design]
+
 # STREAMS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
