@@ -36,13 +36,19 @@ export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW)/regions.tcl
 export PDN_TCL = $(ENGINE_FLOW)/grid.tcl
 
+# WIRES
+# Layer values fitted to the sign-off extraction, with its corner factors on
+# the capacitance, take the place of the platform's.
+export LAYER_PARASITICS_FILE = $(ENGINE_FLOW)/rc.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Sign-off extracts the slow corner with 12% more capacitance than the flow,
-# so design repair keeps every driver 15% under its capacitance limit.
-export CAP_MARGIN = 15
+# Margins cover what remains between the estimate on global routes and the
+# sign-off extraction (doc/floorplan.rst, Margins).
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 25
 export PRE_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/tile_nets_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/place_hooks.tcl
 export POST_RESIZE_TCL = $(ENGINE_FLOW)/tile_cells.tcl
@@ -53,16 +59,15 @@ export POST_RESIZE_TCL = $(ENGINE_FLOW)/tile_cells.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/tile_antennas.tcl
-# Sign-off's extraction read the runs from the spine to the tile inputs up to
-# 0.67 ns slower than the flow's, so repair on the global routes aims 0.8 ns past
-# zero.
-export SETUP_SLACK_MARGIN = 0.8
+# Repair on global routes aims past zero by the largest residual that sign-off's
+# extraction left on the worst paths.
+export SETUP_SLACK_MARGIN = 0.35
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
