@@ -16,11 +16,23 @@ report_clock_skew -hold -digits 3
 # which the pair channels hold beside the write registers.
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# REPAIR ON GLOBAL ROUTES
+# The long runs around the banks are far longer than their placement estimate.
+# Their slew, load and setup repairs are made here on global routes, so that the
+# buffers they need can be set beside the tile pins before the route step,
+# whose own repair then has little left to do.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 # Repair buffers the nets at the tile pins afresh, so their buffers are set
 # beside the pins again.
 source [file join [file dirname [info script]] tile_cells.tcl]
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

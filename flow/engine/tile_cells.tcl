@@ -3,15 +3,16 @@ plan::derive
 
 # TILE PIN CELLS
 # A buffer that repair puts on a net into a tile lands wherever the placer finds
-# room, often far below or above the pin, and the net then climbs the tile
-# channel to reach it. The buffer that drives a tile input alone, and the one
-# that a tile output drives alone, are moved beside the pin at its height. The
-# long net behind them then turns in the spine and crosses the banks at the
-# pin's height.
+# room, often far below or above the pins, and the net then climbs the tile
+# channel to reach them. Every tile input therefore gets a buffer of its own
+# tile beside its pins, and the buffer that a tile output drives alone stands
+# beside that pin. The long net behind them turns in the spine and crosses the
+# banks at the pins' height.
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set offset [expr {$plan::tile_gap + 1.0}]
+# Hooks are sourced inside a procedure, so the procedures below read these as globals.
+set ::tile_cell_step [expr {round(($plan::tile_gap + 1.0) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set moved 0
+set inserted 0
 
 proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
@@ -27,23 +28,87 @@ proc signal_pins {net} {
   return $pins
 }
 
-dict for {index tile} $plan::tiles {
+proc tile_of {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "mce_tile"} { return "" }
+  return [$inst getName]
+}
+
+# Position beside a tile's pins: outside the keep-out, at their mean height.
+proc beside {tile pins width height} {
   set box [$tile getBBox]
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set sum 0
+  set x 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set sum [expr {$sum + $y}]
+  }
+  set y [expr {$sum / [llength $pins]}]
+  set step $::tile_cell_step
+  set x [expr {$x > $middle ? $x + $step : $x - $step - $width}]
+  return [list $x [expr {$y - $height / 2}]]
+}
+
+# BROADCAST NETS
+# A net that reaches more than one tile, or a tile and other cells, gets one
+# buffer for each tile, which then takes only that tile's pins.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set nets {}
+dict for {index tile} $plan::tiles {
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set groups {}
+  set others 0
+  foreach pin [signal_pins $net] {
+    if {[$pin isOutputSignal]} continue
+    set tile [tile_of $pin]
+    if {$tile eq ""} { incr others; continue }
+    dict lappend groups $tile $pin
+  }
+  if {[dict size $groups] + $others < 2} continue
+  dict for {tile pins} $groups {
+    set names [lmap pin $pins { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $names] \
+      -buffer_name tile_pin_buffer -net_name tile_pin_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    lassign [beside [$block findInst $tile] $pins [$buffer_master getWidth] [$buffer_master getHeight]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr inserted
+  }
+}
+
+# TILE PIN REPEATERS
+dict for {index tile} $plan::tiles {
   foreach iterm [$tile getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set pins [signal_pins $net]
-    if {[llength $pins] != 2} continue
-    set other [lindex $pins [expr {[lindex $pins 0] eq $iterm}]]
-    set inst [$other getInst]
+    set drivers [lmap pin $pins { if {[$pin isOutputSignal]} { set pin } else continue }]
+    if {[llength $drivers] != 1} continue
+    set driver [lindex $drivers 0]
+    set tile_pins [lmap pin $pins { if {[tile_of $pin] eq [$tile getName]} { set pin } else continue }]
+    if {$driver in $tile_pins} {
+      # Output: the repeater that the pin drives alone.
+      if {[llength $pins] != 2} continue
+      set inst [[lindex [lmap pin $pins { if {$pin ne $driver} { set pin } else continue }] 0] getInst]
+    } else {
+      # Input: the repeater that drives only this tile's pins.
+      if {[llength $tile_pins] != [llength $pins] - 1} continue
+      if {[lindex $tile_pins 0] ne $iterm} continue
+      set inst [$driver getInst]
+    }
     if {![is_repeater $inst] || [$inst isFixed]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} continue
-    set step [expr {round($offset * $dbu)}]
-    set x [expr {$x > $middle ? $x + $step : $x - $step - [[$inst getMaster] getWidth]}]
-    $inst setLocation $x [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    set master [$inst getMaster]
+    lassign [beside $tile $tile_pins [$master getWidth] [$master getHeight]] x y
+    $inst setLocation $x $y
     incr moved
   }
 }
-puts "tile_cells: $moved buffers moved beside their tile pins"
+puts "tile_cells: $inserted buffers inserted for tiles on shared nets, $moved buffers moved beside their tile pins"
