@@ -28,8 +28,9 @@ up, so the two pin edges face each other across the pair channel.
 - The pair channel between the pin edges is 100 um and holds the pair's bank
   channel registers (read address and enable, read data, write data, mask and
   address) with their hold buffers. It keeps a 2 um gap to each pin edge.
-- The other three sides of each bank keep a 10 um halo free of cells, so the
-  pairs of a column stand 20 um apart.
+- The bank's outer long edge keeps a 10 um halo free of cells, so the pairs
+  of a column stand 20 um apart. Its short sides, which carry no pins, keep
+  4 um, and the width that this saves goes to the spine.
 - The read data register takes ``A_DOUT`` with nothing but wire in front of
   it, and the macro's clock-to-output leaves about 0.5 ns of slack at the slow
   corner, so the register must stay in its pair channel.
@@ -46,10 +47,10 @@ edges snap to the site (0.48 um) and row (3.78 um) grid, 10.08 um and
 =====================  ===============================================  ==========
 size                   derivation                                       um
 =====================  ===============================================  ==========
-column width           702.83 + 2 x 10                                  722.83
+column width           702.83 + 2 x 4                                   710.83
 pair height            2 x 136.97 + 100                                 373.94
 column height          4 x 373.94 + 3 x 20                              1555.76
-bank block width       2 x 722.83 + 350                                 1795.66
+bank block width       2 x 710.83 + 374                                 1795.66
 core width             2 x 471.07 + 2 x 40 + 1795.66, snapped to sites  2818.08
 core height needed     the larger of 2 x 934.14 + 150 and 1555.76 + 2   2055.76
                        x 250
@@ -57,7 +58,12 @@ die, contents          2818.08 + 2 x 10.08 by 2055.76 + 2 x 11.34       2838.24 
 die at 1.3:1           height 2838.24 / 1.3, snapped to rows            2838.24 x 2184.84
 host strip             2162.16 - 2 x 934.14                             293.88
 bands                  (2162.16 - 1555.76) / 2, snapped to rows         300.22, 306.18
+spine                  2818.08 - 2 x 471.07 - 2 x 40 - 2 x 710.83       374.28
 =====================  ===============================================  ==========
+
+The spine was 350 um with 10 um halos on every side of a bank until run C4
+(``runs/engine_correlation.rst``), which moved 24 um from the short sides of
+the banks into the spine. The die did not change.
 
 With the planned tile of 500 x 1025 um the same rules give 2895.84 x
 2230.20 um, which is the plan's figure of about 2890 x 2220 um.
@@ -225,7 +231,7 @@ skew bounded at 0.3 ns and at most 0.18 ns of slew at a register pin.
 - The bank inputs need 0.99 ns of hold at the slow corner, which the write
   and address registers of the channel do not give with an ideal clock
   (-0.81 ns). The repairs after the tree put about 2,850 hold buffers into
-  the pair channels, with a hold margin of 0.1 ns.
+  the pair channels, with a hold margin of 0.15 ns (see Margins).
 - Insertion delay is at most 5.1 ns and skew at most 0.7 ns, both measured
   flat across tiles, banks and top registers.
 
@@ -241,6 +247,40 @@ fast    1.013 ns   0.163 ns               0.244 ns
 
 ``apb_clk`` enters on the north edge and clocks only the APB slave in the
 north band, so its tree stays local. In shift mode both clocks run at 25 MHz.
+
+Margins
+-------
+
+The flow times its wires with layer values fitted to the sign-off
+extraction and with sign-off's factors of 1.12 and 0.88 on the capacitance
+of the slow and fast corners (``flow/engine/rc.tcl``). Each margin then
+covers what remains between the estimate on global routes, where the flow
+repairs, and sign-off's extraction of the routed layout. The residuals are
+those of run C4 (``runs/engine_correlation.rst``).
+
+=====================  =============================================  ========
+setting                derivation                                     value
+=====================  =============================================  ========
+max transition         a fifth of the core_clk period, 7.518 / 5      1.5 ns
+SLEW_MARGIN            sign-off reads long nets' edges up to 1.305    25%
+                       times the estimate (95th percentile), and
+                       1 - 1 / 1.305 = 23%
+CAP_MARGIN             the same ratio, since the edge follows the     25%
+                       load
+SETUP_SLACK_MARGIN     the estimate reads at most 0.332 ns more       0.35 ns
+                       slack than sign-off on the worst 50 endpoints
+                       of any group
+HOLD_SLACK_MARGIN      0.083 ns of estimate over sign-off on the      0.15 ns
+                       worst 50 hold endpoints, plus 0.05 ns kept at
+                       sign-off for flat timing, rounded up
+=====================  =============================================  ========
+
+Note that the estimate errs on the pessimistic side on average (-0.34 ns on
+the paths into the tiles), so the repair often spends more than the margin.
+The residuals rest on the weakly coupled majority of nets. A net whose
+detailed route changes layer far more often than its global route (177
+vias on one 3.9 mm net in run C2) can still fall outside them, which the
+transition limit and the margin on it catch.
 
 Scan
 ----

@@ -30,11 +30,12 @@ proc keep_out {inst left bottom right top} {
 
 dict for {index inst} $plan::banks {
   set halo $plan::halo
+  set side $plan::side_halo
   set gap $plan::pin_gap
   if {[$inst getOrient] eq "R0"} {
-    keep_out $inst $halo $gap $halo $halo
+    keep_out $inst $side $gap $side $halo
   } else {
-    keep_out $inst $halo $halo $halo $gap
+    keep_out $inst $side $halo $side $gap
   }
 }
 

@@ -1,10 +1,11 @@
 namespace eval plan {
   # SIZES IN MICRONS
-  variable halo 10.0              ;# bank keep-out on the sides without pins
+  variable halo 10.0              ;# bank keep-out above and below a pair
+  variable side_halo 4.0          ;# bank keep-out towards the spine and the tile channels
   variable pin_gap 2.0            ;# keep-out at the bank's pin edge
   variable tile_gap 5.0           ;# keep-out around a tile
   variable pair_channel 100.0     ;# between the two banks of a pair
-  variable spine 350.0            ;# between the two bank columns
+  variable spine 374.0            ;# between the two bank columns
   variable tile_channel 40.0      ;# between a tile and the bank block
   variable tile_strip 12.0        ;# cells beside a tile's pins, out of the tile channel's blockage
   variable host_strip 150.0       ;# least height between tile0 and tile3
@@ -21,6 +22,9 @@ namespace eval plan {
   }
   if {[info exists ::env(ENGINE_CHANNEL_UM)] && $::env(ENGINE_CHANNEL_UM) ne ""} {
     set pair_channel $::env(ENGINE_CHANNEL_UM)
+  }
+  if {[info exists ::env(ENGINE_SIDE_HALO_UM)] && $::env(ENGINE_SIDE_HALO_UM) ne ""} {
+    set side_halo $::env(ENGINE_SIDE_HALO_UM)
   }
   if {[info exists ::env(ENGINE_TILE_STRIP_UM)] && $::env(ENGINE_TILE_STRIP_UM) ne ""} {
     set tile_strip $::env(ENGINE_TILE_STRIP_UM)
@@ -59,6 +63,7 @@ proc plan::numbered {pattern word count} {
 
 proc plan::derive {} {
   variable halo
+  variable side_halo
   variable pin_gap
   variable tile_gap
   variable pair_channel
@@ -86,7 +91,7 @@ proc plan::derive {} {
 
   # BANK BLOCK
   # Two columns of four face-to-face pairs with the spine between them.
-  variable column_width [expr {$bank_width + 2 * $halo}]
+  variable column_width [expr {$bank_width + 2 * $side_halo}]
   variable pair_height [expr {2 * $bank_height + $pair_channel}]
   variable column_height [expr {4 * $pair_height + 3 * 2 * $halo}]
   variable block_width [expr {2 * $column_width + $spine}]
@@ -135,7 +140,7 @@ proc plan::derive {} {
     set column [expr {$bank / 8 ? $east_column : $west_column}]
     set pair [expr {($bank % 8) / 2}]
     set pair_top [expr {$block_top - $pair * ($pair_height + 2 * $halo)}]
-    set x [expr {$column + $halo}]
+    set x [expr {$column + $side_halo}]
     if {$bank % 2 == 0} {
       dict set bank_places $bank [list $x [expr {$pair_top - $bank_height}] R0]
     } else {
