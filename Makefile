@@ -54,8 +54,8 @@ signoff-function:
 # Each step runs even when an earlier sign-off is open, and the target fails
 # if any of them failed.
 SIGNOFF_STEPS := tile-final tile-views engine-final signoff-tile signoff-engine \
-  tile-scan-sim tile-scan-sim-bad engine-scan-sim engine-scan-sim-bad fourstate \
-  flat-timing clock-insertion clock-insertion-bad tile-check-floorplan handoff
+  tile-scan-sim tile-scan-sim-bad engine-scan-sim engine-scan-sim-bad engine-eqcheck engine-eqcheck-bad \
+  fourstate flat-timing flat-timing-bad clock-insertion clock-insertion-bad tile-check-floorplan handoff
 
 .PHONY: signoff signoff-tile signoff-engine
 
@@ -75,3 +75,5 @@ clean-bench:
 -include tools/engine.mk
 -include tools/sim.mk
 -include tools/handoff.mk
+-include tools/engine_eqcheck.mk
+-include tools/views.mk

@@ -87,16 +87,19 @@ First review
      - high
      - 100 um channels; the write mask is built in the channel from the
        colour and half bits.
-     - Engine global route with no channel overflow; congestion map in
-       ``runs/``.
+     - Engine global route of run C5 (``runs/engine_correlation.rst``): no
+       pair channel overflows; congestion map in
+       ``doc/pictures/engine_congestion.png``.
    * - R9
      - A 200 um spine needed 63 to 88% of its area and about 700,000 um of
        vertical wire for the crossbar.
      - high
      - The crossbar stays; the spine is about 350 um and the die about
        2890 x 2220 um, revisited at trial placement.
-     - Engine global route with no spine overflow, spine utilization
-       reported in ``runs/``.
+     - Engine global route of run C5 (``runs/engine_correlation.rst``): the
+       374 um spine carries about 1,000 wires across its middle and ends 71
+       tracks over the router's reduced capacity, none over the real one.
+       Open in ``signoff/pending`` with the attempts C1 to C7.
    * - R10
      - With replicas interleaved by cycle, the second half of row (15,15)
        was written 16 cycles after its read, beyond the 12-cycle loop.
