@@ -61,36 +61,65 @@ Correlation
 Worst 50 endpoints of each group, estimate on global routes minus sign-off,
 in ns, slow corner for setup and fast corner for hold.
 
-==================  ==========================  ==========================  ==========================
-group               E04, platform values        E04, fitted values          C4, fitted values
-                    mean, least, most           mean, least, most           mean, least, most
-==================  ==========================  ==========================  ==========================
-into the tiles      +0.815, +0.331, +1.469      -0.162, -0.593, +0.675      -0.343, -0.990, +0.321
-out of the tiles    +0.330, +0.152, +0.591      +0.028, -0.227, +0.299      +0.040, -0.501, +0.332
-inside the engine   +0.134, -0.091, +0.478      -0.367, -0.779, +0.101      -0.171, -0.409, +0.214
-ports               +0.026, -0.078, +0.299      -0.199, -0.492, +0.013      -0.237, -0.613, -0.064
-hold, fast          +0.059, +0.016, +0.146      +0.032, -0.011, +0.083      +0.022, -0.011, +0.083
-==================  ==========================  ==========================  ==========================
+==================  ======================  ======================  ======================  ======================
+group               E04, platform values    E04, fitted values      C4, fitted values       C5, final
+                    mean, least, most       mean, least, most       mean, least, most       mean, least, most
+==================  ======================  ======================  ======================  ======================
+into the tiles      +0.815, +0.331, +1.469  -0.162, -0.593, +0.675  -0.343, -0.990, +0.321  -0.363, -1.285, +0.051
+out of the tiles    +0.330, +0.152, +0.591  +0.028, -0.227, +0.299  +0.040, -0.501, +0.332  -0.144, -0.492, +0.410
+inside the engine   +0.134, -0.091, +0.478  -0.367, -0.779, +0.101  -0.171, -0.409, +0.214  -0.077, -0.387, +0.100
+ports               +0.026, -0.078, +0.299  -0.199, -0.492, +0.013  -0.237, -0.613, -0.064  -0.316, -0.882, -0.152
+hold, fast          +0.059, +0.016, +0.146  +0.032, -0.011, +0.083  +0.022, -0.011, +0.083  -0.004, -0.026, +0.080
+==================  ======================  ======================  ======================  ======================
 
 The fitted values take the mean error from +0.8 ns to below zero. What
 remains on E04 (+0.675 ns at most) sits on the weakly driven runs, and the
-transition limit of C4 halves it.
+transition limit of C4 halves it. The margins were set from C4. In C5 one
+path out of a tile reads 0.410 ns better on the estimate than at sign-off,
+beyond the 0.35 ns margin, but the worst 50 of that group keep +1.50 ns at
+sign-off, so the margin does not bind there.
 
 Transitions of the nets longer than 1 mm at sign-off's slow corner:
 
-==========================  ======  ======
-figure                      E04     C4
-==========================  ======  ======
-nets longer than 1 mm       985     876
-worst transition (ns)       2.216   1.323
-over 1.5 ns                 30      0
-over 1.2 ns                 143     9
-median (ns)                 0.828   0.706
-sign-off over estimate,     1.639   1.305
+==========================  ======  ======  ======
+figure                      E04     C4      C5
+==========================  ======  ======  ======
+nets longer than 1 mm       985     876     944
+worst transition (ns)       2.216   1.323   1.295
+over 1.5 ns                 30      0       0
+over 1.2 ns                 143     9       6
+median (ns)                 0.828   0.706   0.706
+sign-off over estimate,     1.639   1.305   1.333
 95th percentile (a)
-==========================  ======  ======
+==========================  ======  ======  ======
 
 (a) For E04 on the platform's values; with the fitted values it is 1.233.
+
+Results
+-------
+
+=====================================  ================  ================
+figure                                 E04               C5
+=====================================  ================  ================
+setup margin on global routes          0.8 ns            0.35 ns
+hold margin                            0.1 ns            0.15 ns
+slew and load margins                  0, 15%            25%, 25%
+transition limit                       none              1.5 ns
+buffers of repair on global routes     1,395             1,199
+hold buffers                           2,964             3,047
+buffers beside tile pins (added)       0                 869
+overflow, edges and tracks             154, 155          163, 169
+router markers                         0                 0
+flow setup, slow, global routes        -                 +0.60 ns
+flow setup, slow, final extraction     +1.07 ns          +1.09 ns
+sign-off setup, slow, func / shift     +0.472 / +4.581   +1.097 / +6.443
+sign-off hold, fast, func / shift      +0.047 / +0.047   +0.076 / +0.076
+=====================================  ================  ================
+
+Buffers of repair on global routes count the slew, load and setup repairs
+(after the tree in C5, after the route step's first pass in E04). The worst
+setup path of C5 is now a bank's read data into its channel register
+(``A_DOUT[17]`` of bank 2), not a run into a tile.
 
 Runs
 ----

@@ -7,9 +7,9 @@ routed runs on the router's extracted parasitics or the sign-off command's.
 Area is the standard-cell area without fill. A dash means the stage did not
 produce the figure.
 
-======  =====  ==================  =======  =====  ======  ========  =====  ===========  ========================
+======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 run     level  stage reached       WNS      TNS    hold    overflow  DRC    area (um2)   record
-======  =====  ==================  =======  =====  ======  ========  =====  ===========  ========================
+======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 R01     tile   synthesis, LANES 4  +0.18    0      -       -         -      248,606      ``r01_lanes.rst``
 R01     tile   synthesis, LANES 8  +0.16    0      -       -         -      -            ``r01_lanes.rst``
 T01     tile   detailed placement  +0.435   0      +0.198  0         -      293,508      ``tile_cts.rst``
@@ -17,24 +17,40 @@ T02     tile   clock tree, repair  +0.349   0      +0.101  -         -      301,
 T03     tile   routed, sign-off    +0.382   0      +0.085  0         0      306,352      ``tile_route.rst``
                open on the bench
 T04     tile   routed, signed off  +0.353   0      +0.086  0         0      307,013      ``tile_signoff.rst``
-               after the merge fix
+               after merge fix
 E01     engine global route        +0.250   0      -       452       -      see record   ``doc/floorplan.rst``
 E01a    engine spine 300 um        -0.235   -      -       1,194     -      -            ``doc/floorplan.rst``
 E01b    engine channels 80 um      +0.236   0      -       889       -      -            ``doc/floorplan.rst``
 E01c    engine no placement        +0.525   0      -       555       -      -            ``doc/floorplan.rst``
-        regions
+               regions
 E02     engine placed, tile pins   -        -      -       181       -      -            ``engine_overflow.rst``
-               buffered at the pins
+               buffered at pins
 E03     engine clock tree, repair  +0.28    0      +0.10   -         -      -            ``engine_cts.rst``
 E04     engine routed, signed off  +0.472   0      +0.047  155 (a)   0      537,284      ``engine_route.rst``,
                                                                                          ``engine_signoff.rst``
-F01     both   flat, signed-off    +0.283   0      +0.046  -         -      -            ``flat_timing.rst``
+F01     both   flat, signed-off    +0.283   0      +0.046  -         -      -            replaced by F02
                databases
+F02     both   flat on sign-off's  +0.352   0      +0.048  -         -      -            ``flat_timing.rst``
+               extraction, E04
+C1      engine global route,       -        -      -       440       -      -            ``engine_correlation.rst``
+               fitted wire values
+C2      engine repair in the tree  +0.983   0      +0.105  346       0      -            ``engine_correlation.rst``
+               step, tile buffers
+C3      engine exchange and host   -        -      -       29,381    -      -            ``engine_correlation.rst``
+               held in the bands
+C4      engine spine 374 um        +0.986   0      +0.098  159       0      -            ``engine_correlation.rst``
+C5      engine C4 with derived     +1.097   0      +0.076  169 (a)   0      -            ``engine_correlation.rst``
+               margins
+C6      engine tiles mirrored top  -        -      -       177       -      -            ``engine_correlation.rst``
+               to bottom
+C7      engine spine 392 um        -        -      -       456       -      -            ``engine_correlation.rst``
 S01     both   clean checkout,     +0.472   0      +0.047  155 (a)   0      -            ``s01_clean_signoff.rst``
                both signed off
 B01     engine bench, workload     -        -      -       -         -      -            4,146 cycles a sweep
-======  =====  ==================  =======  =====  ======  ========  =====  ===========  ========================
+======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
-(a) Edges one track over the global router's reduced capacity, none over
-the real capacity; detailed routing ends with no marker. Listed in
-``signoff/pending``.
+(a) Tracks over the global router's reduced capacity, none over the real
+capacity; detailed routing ends with no marker. Listed in
+``signoff/pending``. Overflow of C1 to C7 counts tracks; C slack is
+sign-off's at the slow corner and hold at the fast one, from its slack
+check alone.
