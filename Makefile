@@ -62,11 +62,14 @@ SIGNOFF_STEPS := tile-final tile-views engine-final signoff-tile signoff-engine 
 signoff:
 	STEPS_LABEL=signoff scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
+# SIGNOFF_ARGS=--release applies the release bars at both levels.
+SIGNOFF_ARGS ?=
+
 signoff-tile:
-	signoff run signoff/tile.toml -j 4
+	signoff run signoff/tile.toml -j 4 $(SIGNOFF_ARGS)
 
 signoff-engine:
-	signoff run signoff/engine.toml -j 4 --out build/signoff/engine
+	signoff run signoff/engine.toml -j 4 --out build/signoff/engine $(SIGNOFF_ARGS)
 
 clean-bench:
 	rm -rf build/bench
