@@ -66,7 +66,8 @@
       "+test=apb_reset +seed=4",
       "+test=reset_min",
       "+test=reset_apb_race +seed=5",
-      "+test=errors"
+      "+test=errors",
+      "+test=table_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1594,6 +1594,36 @@ module mce_tb;
     status_expect(0, "after the race trials");
   endtask
 
+  // TEST: TABLES AFTER CORE RESET
+  // The case leaves J[2][2] and J[3][3] unwritten, so both must keep their
+  // reset value of 0. Each round writes one of them last before a core
+  // reset, which leaves its address and data on the configuration bus while
+  // the tiles leave reset. The case's betas also take every Booth digit.
+  task automatic test_table_reset();
+    int entries [2] = '{10, 15};
+    start_up();
+    case_root = $sformatf("tests/cases/mutants/lanes%0d", lanes);
+    load_case("table_reset");
+    foreach (config_writes[i]) begin
+      if (config_writes[i][43:32] == word(ADDR_J, 10) || config_writes[i][43:32] == word(ADDR_J, 15)) begin
+        fail($sformatf("the table_reset case writes 0x%03h, which must keep its reset value", config_writes[i][43:32]));
+      end
+    end
+
+    foreach (entries[n]) begin
+      reg_write(word(ADDR_J, entries[n]), 32'h0000_7FFF);
+      core_reset(RESET_CYCLES);
+      repeat (6) @(posedge apb_clk);
+      configure();
+      send_data = lattice_data;
+      load_lattice(LATTICE_VALID);
+      ready_mode = READY_HIGH;
+      run_and_check(0, case_sweeps);
+      dump_and_check(FROM_MODEL);
+      expect_no_beats($sformatf("after the round with J entry %0d", entries[n]));
+    end
+  endtask
+
   // TEST: ERRORS
   task automatic test_errors();
     logic [31:0] value;
@@ -1785,6 +1815,7 @@ module mce_tb;
       "reset_min": selected = 8;
       "reset_apb_race": selected = 9;
       "errors": selected = 10;
+      "table_reset": selected = 11;
       default: begin
         fail({"unknown test ", test_name});
         finish_bench();
@@ -1857,6 +1888,12 @@ module mce_tb;
   initial begin
     wait (selected == 10);
     test_errors();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 11);
+    test_table_reset();
     finish_bench();
   end
 

@@ -1,0 +1,1 @@
+/u_product_gate (/,/);/s/\.rst_n       (rst_n)/.rst_n       (1'b0)/
