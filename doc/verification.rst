@@ -32,6 +32,14 @@ edge      2       extreme coefficients, saturation both ways, beta 0 and  47%
 Each case exists for LANES 4 and LANES 8, since the lane count changes the
 random streams.
 
+One more case, ``table_reset``, serves a single run of the testbench. It is
+written by ``scripts/table_reset_case.py`` from the model into
+``tests/cases/mutants/`` (``--check`` regenerates it and compares). It is one
+sweep with ``J[2][2]`` and ``J[3][3]`` left out of the configuration, so both
+keep their reset value of 0. Tile 0's replicas have betas with bits 3:1 at
+``100`` (Booth digit 1 at -2), and the 16 betas together take all 60 digit
+and bit-triplet pairs that a 16-bit beta can give.
+
 Testbench runs
 --------------
 
@@ -50,6 +58,8 @@ test=reset_min                 both resets at exactly their minimum length, from
                                state, alone and together
 test=reset_apb_race +seed=5    core reset in each apb_clk cycle of a read and of a write
 test=errors                    every PSLVERR rule, results bit-exact after refused writes
+test=table_reset               a core reset just after a write to J[2][2], then to J[3][3]:
+                               unwritten entries read 0 afterwards; betas over all Booth digits
 =============================  ==============================================================
 
 Every run checks the AXI-Stream hold rule, control outputs free of X after
@@ -77,6 +87,156 @@ mode). Two cannot be caught by any input:
 - A tile's table write enable stuck at 1 for one entry: the entry then
   reloads the held configuration word whenever the held address selects it,
   and that word was written to it already.
+
+Tile mutants
+------------
+
+The tile's mutant check draws 30 mutants over all of the tile's modules and
+20 in its control logic. The draw follows the RTL text alone, so a longer
+bench does not move it. Before ``test=table_reset`` the bench caught 28 of 30
+and 14 of 20, exactly at the control bar of 70%. The run catches three of the
+eight survivors. The other five change no result that any input can reach,
+and the table gives the reason for each. Mutant 16 was proved equivalent by
+the sign-off command itself.
+
+======  =================================================  =======================================  ==========================
+mutant  change                                             answer                                   kind
+======  =================================================  =======================================  ==========================
+1       lane 0, Booth digit 0: bit 0 of the doubled        unreachable (the product moves by one    reasoning, with an
+        magnitude stuck at 1                               only where no acceptance can change)     exhaustive check
+24      Booth digit 1 takes bits 3:1 = ``100`` as 0        caught by ``test=table_reset``           test
+        instead of -2
+94      beta input register not clocked during reset       unreachable (stale beta never reaches    reasoning
+                                                           a valid write-back)
+95      write enable of table entry 15 (``J[3][3]``)       caught by ``test=table_reset``           test
+        inverted
+97      ``accept_valid_q`` without reset                   unreachable (cleared by the first edge   reasoning, with a formal
+                                                           of every reset)                          proof
+98      write enable of table entry 10 (``J[2][2]``)       caught by ``test=table_reset``           test
+        inverted
+99      product stage clock gate always open               unreachable (extra loads reach only      reasoning, with a formal
+                                                           write-backs without ``wr_valid``)        proof
+101     ``propose_valid_q`` without reset                  unreachable (cleared by the first edge   reasoning, with a formal
+                                                           of every reset)                          proof
+======  =================================================  =======================================  ==========================
+
+With ``test=table_reset`` in both designs' run lists, the sign-off mutant
+check on the tile gives the figures below (same draw, same seed).
+
+===================  ===============  ===============
+bench                all modules      control logic
+===================  ===============  ===============
+11 runs              28 of 30, 93%    14 of 20, 70%
+12 runs              29 of 30, 97%    16 of 20, 80%
+===================  ===============  ===============
+
+``scripts/mutant_replay.sh`` shows the caught mutants. It applies each of
+``tests/cases/mutants/{24,95,98}.sed`` to a copy of the tile in tile 0 alone,
+builds the bench as ``make bench`` does and runs ``test=table_reset``, which
+passes on the RTL and fails on each mutant. Mutant 24 fails on the records
+and the dump of both rounds, 95 on the round with ``J[3][3]`` and 98 on the
+round with ``J[2][2]``.
+
+Entries 10 and 15 are caught through a reset. The configuration bus keeps
+its address and data through a core reset, because the APB side's access
+register has no reset and the host reloads the bus from it while the core is
+in reset. With the enable inverted, the entry loads the held data in the
+first cycle after the tile leaves reset and keeps it. Between ordinary
+writes the inverted entry only loads one cycle late, and configuration
+writes are at least one ``apb_clk`` access apart, so no other test sees it.
+
+Mutant 1
+~~~~~~~~
+
+Digit 0 of the beta ``b`` has the triplet ``(b1, b0, 0)``. In the real
+design the forced bit is ``beta_one[0] & d[0]``, where ``d`` is the
+saturated energy change. Where that was 0, the mutant adds 1 to the product
+``b*d``, or subtracts 1 for a negative digit (``b1 = 1``). The acceptance can
+only change if the high half ``p`` moves, so if ``b*d`` ends in ``0xFFFF``
+(for +1) or in ``0x0000`` (for -1).
+
+- ``b1 = 0``: the bit was 0 only for ``b0 = 0`` or ``d`` even, and then ``b*d``
+  is even.
+- ``b1 = 1, b0 = 0``: ``b`` is twice an odd number, so ``b*d`` ends in
+  ``0x0000`` only for ``d = 0`` or ``d = -32768``.
+- ``b1 = 1, b0 = 1``: the bit was 0 only for ``d`` even, and with ``b`` odd
+  ``b*d`` ends in ``0x0000`` only for ``d = 0``.
+
+In the remaining cases ``p`` goes from 0 to -1, or from ``-b/2`` to
+``-b/2 - 1``. Both values are at most 0, and every threshold ``T[u]`` is at
+least 0, so the move is accepted in both designs. ``product_scaled_q`` feeds
+only the acceptance, so no output changes.
+
+``scripts/booth_mutant_check.py`` checks this over all 2^32 pairs of beta and
+energy change. It transcribes the product stage bit for bit, confirms that
+the transcription gives ``(b*d) >> 16`` for every pair, and then compares the
+acceptance with and without the forced bit for any threshold from 0 to 4095.
+With bit 0 forced, no pair decides differently (the full run takes about 15
+minutes). With ``--digit 7`` the same bit of digit 7 is forced, and the
+check fails on its first betas (beta 0x0002, energy change 24576: product 0
+against 1), which shows that it can see a change. Bit 1 of digit 0 is also
+masked, for the same reasons of parity.
+
+Mutants 94 and 99
+~~~~~~~~~~~~~~~~~
+
+Both change when a stage register loads, never what it loads.
+``in_beta_data_q`` (94) has no reset, and the real design also loads it at
+every edge in reset. Its only reader is the delta stage's Booth register,
+which matters only when loaded with ``energy_valid_q`` high. That flag is high
+three edges after an edge with ``rd_valid`` high and no reset in between,
+since reset clears the valid chain, and that edge loaded ``in_beta_data_q``
+in both designs. The product stage (99) loads in every cycle instead of with
+``delta_valid_q`` or in reset. The accept stage reads it only with
+``product_valid_q`` high or in reset, and ``product_valid_q`` high means the
+previous edge loaded the product stage in both designs with the same data.
+
+In both cases the registers may differ only while the valid bit of their
+stage is low, and this holds from stage to stage up to the output register.
+A difference therefore reaches ``wr_*``, ``de_sum`` and ``de_count`` only
+while ``wr_valid`` is low, where :doc:`interface` defines no value and the
+network and exchange unit take nothing. The bench checks the engine's ports
+only, so no test can see either mutant.
+
+Mutants 97 and 101
+~~~~~~~~~~~~~~~~~~
+
+Without its reset, ``propose_valid_q`` still loads ``update`` at each edge,
+and ``update`` is 0 while the tile is in reset because ``in_rd_valid_q`` is
+cleared asynchronously. Every reset spans at least one ``core_clk`` edge with
+the tile's reset low: the synchronizer holds it for two edges after
+``core_rst_n`` rises, and with ``test_mode`` high the minimum length of 8
+cycles applies. Before that edge the flag drives only ``energy_valid_q``,
+which the reset holds at 0, and the enable of the energy stage's gate,
+which the reset has already opened. From that edge on both designs hold the
+same state. ``accept_valid_q`` (97) is the same case one stage later, with
+``product_valid_q``, ``out_wr_valid_q`` and the output gate.
+
+``scripts/mutant_proof.sh`` checks 97, 99 and 101 formally, and 94 when
+it is named. The miter
+``tests/cases/mutants/tile_miter.sv`` holds the tile and its mutated copy,
+fed by the same inputs and compared whenever ``wr_valid`` is high, with scan
+off and ``test_mode`` low. Both copies start from zeros and any input
+sequence follows, resets included. The clock gates keep their latches, so
+the clocks become data on one global step. The sequential equivalence
+prover of abc (``dprove``) must then find the miter's output constant.
+
+======  ===============================  ============
+mutant  prover's result                  time
+======  ===============================  ============
+97      equivalent                       55 s
+99      equivalent                       167 s
+101     equivalent                       46 s
+94      undecided at its default limits  248 s
+24      not equivalent (bad input)       190 s
+======  ===============================  ============
+
+For mutant 24 the prover finds the miter's output asserted in step 39, so
+the check can fail. Mutant 94 rests on the reasoning alone. The prover
+starts both copies from zeros. The tile's registers without reset are loaded
+from its inputs before their values are used, so we take that start to
+stand for the state after any reset, but this step is an argument and not
+part of the proof.
 
 Known weaknesses
 ----------------
