@@ -6,14 +6,14 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/engine.json"))["files"]))')
 BENCH := tb/mce_tb.sv
 CELL_MODELS := tb/cells/sg13g2_slgcp_1.v
-BENCH_RUNS := workload load_dump swaps edge restart stall core_reset apb_reset reset_min reset_apb_race errors
+BENCH_RUNS := workload load_dump swaps edge restart stall core_reset apb_reset reset_min reset_apb_race errors table_reset
 
 .PHONY: all check model-check bench bench-lanes8 signoff-function clean-bench
 
 all: check
 
 # CONTINUOUS INTEGRATION
-CI_TARGETS := model-check bench-lanes8 signoff-function tile-ci tile-views engine-early
+CI_TARGETS := model-check bench-lanes8 mutant-replay signoff-function tile-ci tile-views engine-early
 
 check:
 	scripts/ci_steps.sh $(CI_TARGETS)
@@ -24,6 +24,7 @@ model-check:
 	$(PYTHON) model/mce_model.py --check-rom
 	$(PYTHON) model/mce_model.py --check-mapping
 	$(PYTHON) model/mce_model.py --check-cases
+	$(PYTHON) scripts/table_reset_case.py --check
 
 # BENCH
 # Each build is the bench and the RTL at one lane count; every run must end
@@ -39,7 +40,17 @@ bench: build/bench/lanes4/Vmce_tb
 	scripts/run_bench.sh build/bench/lanes4
 
 bench-lanes8: build/bench/lanes8/Vmce_tb
-	scripts/run_bench.sh build/bench/lanes8 workload swaps edge restart
+	scripts/run_bench.sh build/bench/lanes8 workload swaps edge restart table_reset
+
+# MUTANT ANSWERS
+# The tile's survivors of the sign-off draw: the runs that now catch some of
+# them, and the proofs that no input reaches others.
+.PHONY: mutant-replay mutant-proof
+mutant-replay:
+	scripts/mutant_replay.sh build/mutant_replay
+
+mutant-proof:
+	scripts/mutant_proof.sh build/mutant_proof
 
 # SIGN-OFF, FUNCTION ONLY
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -55,7 +66,7 @@ signoff-function:
 # if any of them failed.
 SIGNOFF_STEPS := tile-final tile-views engine-final signoff-tile signoff-engine \
   tile-scan-sim tile-scan-sim-bad engine-scan-sim engine-scan-sim-bad engine-eqcheck engine-eqcheck-bad \
-  fourstate flat-timing flat-timing-bad clock-insertion clock-insertion-bad tile-check-floorplan handoff
+  mutant-proof fourstate flat-timing flat-timing-bad clock-insertion clock-insertion-bad tile-check-floorplan handoff
 
 .PHONY: signoff signoff-tile signoff-engine
 
