@@ -16,8 +16,9 @@ loaded in a session, Liberty included. The targets are in
   at both corners (``build/flat/clock_insertion.rpt``).
 - ``flat-timing-bad`` and ``clock-insertion-bad`` must fail.
 
-All figures below come from run F02, at commit COMMIT, on the signed-off
-databases of both levels.
+All figures below come from run F03, at commit 6373fb4, on the signed-off
+databases of both levels (tile T04, engine C5). Run F02 timed the earlier
+engine E04 in the same way.
 
 Inputs
 ------
@@ -40,10 +41,10 @@ netlist, or when a file changes during the copy.
 ======  ========================  ============  ============  ============
 level   sign-off run              final.v       final.def     slow / fast SPEF
 ======  ========================  ============  ============  ============
-tile    ``build/signoff/tile``    ff1d94bc19ae  5334ba2b1d1c  906686f4b1b9 /
-                                                              70101b60994f
-engine  ``build/signoff/engine``  447262fe485b  888314c11f17  e3a5a541955f /
-                                                              a34b47e83af9
+tile    ``build/signoff/tile``    ff1d94bc19ae  5334ba2b1d1c  72df128f7e35 /
+                                                              9b08f6fea2f0
+engine  ``build/signoff/engine``  1d340b3c5fb3  003730d97381  255008604044 /
+                                                              d35bc6db90e7
 ======  ========================  ============  ============  ============
 
 Every loaded net is annotated. The 514 drivers without parasitics reach no
@@ -62,19 +63,17 @@ We compared the constraints of each flat session (``write_sdc``, kept as
 the engine's sign-off run. Apart from the reference pins of the port delays
 they agree line for line in both modes at both corners. Sign-off applies
 nothing more from its port entries in this design, because the SDCs already
-set every budget and driver that those entries give. The only other
-difference is the maximum transition of 1.5 ns that the constraints gained
-after that sign-off run, a design rule that does not enter the slack. Recovery, removal and clock gating checks are switched on as in
-sign-off.
+set every budget and driver that those entries give. Recovery, removal and
+clock gating checks are switched on as in sign-off.
 
 The port delays count from the register with the mean ``core_clk`` or
 ``apb_clk`` arrival (``at_mean_arrival`` of the sign-off SDC procedures).
 Sign-off times the engine with the tile's Liberty model, so its mean covers
 the engine's own registers. The flat mean also covers the 8,500 tile
 registers and falls earlier, so the stream budgets start earlier in the
-flat session. This moves the stream port slacks by 30 ps at most. The
-functional setup at the fast corner below is a stream input path, and it
-is 9 ps above sign-off's for this reason.
+flat session. This moved the stream port slacks by 30 ps at most in F02,
+whose reference pins the table gives. In F03 the functional setup at the
+fast corner is a stream input path, and it is 9 ps below sign-off's.
 
 ========  ==========================================  ==============================================  =======
 corner    flat reference and its mean arrival         sign-off reference and its flat arrival         offset
@@ -101,8 +100,7 @@ item                                         report                  reason
 ``u_apb.u_core_reset_sync.meta_q/D``         unconstrained endpoint  Its only fanin is ``core_rst_n``, so
                                                                      its one path is that bounded one,
                                                                      which ``check_setup`` does not count.
-                                                                     It is timed: +5.484 ns at the slow
-                                                                     corner (sign-off +5.485 ns).
+                                                                     It is timed through that bound.
 ``apb_paddr[1:0]``                           unconstrained endpoint  Byte address bits that the APB slave
                                                                      never reads. The sign-off
                                                                      configuration lists them as unread
@@ -115,37 +113,25 @@ Results
 =======  ======  ==========  =========  ====================================================
 mode     corner  setup (ns)  hold (ns)  worst setup path, worst hold path
 =======  ======  ==========  =========  ====================================================
-func     slow    +0.352      +0.152     inside ``u_tile3`` (``state_q`` to
-                                        ``propose_coupling_q[66]``), bank 7 write mask
-func     fast    +3.059      +0.048     ``s_axis_tvalid`` to ``u_host.s_ready_q``, bank 10
-                                        read address
-shift    slow    +4.582      +0.152     ``u_apb.core_rdata_q[7]`` to ``prdata_q[7]``, bank 7
+func     slow    +0.352      +0.317     inside ``u_tile3`` (``state_q`` to
+                                        ``propose_coupling_q[66]``), bank 5 write mask
+func     fast    +3.094      +0.075     ``s_axis_tvalid`` to ``u_host.dump_issue_q[10]``,
+                                        bank 12 read data into its write data scan input
+shift    slow    +6.443      +0.317     ``u_apb.core_error_q`` to ``pslverr_q``, bank 5
                                         write mask
-shift    fast    +6.517      +0.048     as at the slow corner, bank 10 read address
+shift    fast    +7.077      +0.075     as at the slow corner, bank 12 scan input
 =======  ======  ==========  =========  ====================================================
 
 No total is negative, and all four sessions print ``FLAT PASS``. The worst
 setup path lies inside a tile and is the tile's own worst path (its
-sign-off gives +0.353 ns). The engine's own worst path, a read of bank 0
-into ``u_tile2``, has +0.503 ns flat and +0.472 ns in the engine's sign-off,
-which ends it at the tile's Liberty pin. The hold paths are the bank input
-paths that the engine's sign-off reports. From the logs and reports::
+sign-off gives +0.353 ns). The engine's own worst path at the slow corner,
+a bank's read data into its channel register, has +1.097 ns in the engine's
+sign-off, and the worst read into a tile has +1.137 ns flat. From the logs::
 
-  FLAT func slow_1p08V_125C setup 0.352 ns (total 0.000) hold 0.152 ns (total 0.000)
-  FLAT func fast_1p32V_m40C setup 3.059 ns (total 0.000) hold 0.048 ns (total 0.000)
-  FLAT shift slow_1p08V_125C setup 4.582 ns (total 0.000) hold 0.152 ns (total 0.000)
-  FLAT shift fast_1p32V_m40C setup 6.517 ns (total 0.000) hold 0.048 ns (total 0.000)
-
-  Endpoint: u_tile3/g_lane[1].u_lane.propose_coupling_q[66]$_DFF_P_
-     ...  8.899   data arrival time
-     ...  9.251   data required time
-     ...  0.352   slack (MET)
-
-  Endpoint: g_bank[10].u_bank.u_sram    (fast corner, hold)
-     0.006    0.957 ^ g_bank[10].u_bank.read_address_q[6]$_DFF_P_/CLK
-     0.136    1.343 ^ hold17306/X (sg13g2_dlygate4sd2_1)
-     0.001    1.344 ^ g_bank[10].u_bank.u_sram/A_ADDR[6]
-              0.048   slack (MET)
+  FLAT func slow_1p08V_125C setup 0.352 ns (total 0.000) hold 0.317 ns (total 0.000)
+  FLAT func fast_1p32V_m40C setup 3.094 ns (total 0.000) hold 0.075 ns (total 0.000)
+  FLAT shift slow_1p08V_125C setup 6.443 ns (total 0.000) hold 0.317 ns (total 0.000)
+  FLAT shift fast_1p32V_m40C setup 7.077 ns (total 0.000) hold 0.075 ns (total 0.000)
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -157,22 +143,24 @@ parasitics, so one slow-corner setup slack stood as +0.283, +0.202 and
 +0.415 ns and the fast hold as +0.046 and +0.039 ns. F02 reads one copy of
 the sign-off command's files, and every figure in this record comes from it.
 
-=====================================  ===============  ========  ================
-figure                                 F01              F02       engine sign-off
-=====================================  ===============  ========  ================
-setup, func, slow (ns)                 +0.283 (a)       +0.352    +0.472 (b)
-hold, func, slow (ns)                  +0.160           +0.152    +0.152
-setup, func, fast (ns)                 +3.085           +3.059    +3.050
-hold, func, fast (ns)                  +0.046 (a)       +0.048    +0.047
-setup, shift, slow (ns)                +6.368 (d)       +4.582    +4.581
-hold, shift, fast (ns)                 +0.039 (d)       +0.048    +0.047
-core_clk late insertion, slow (ns)     2.411            2.504     not measured
-core_clk skew, all sinks, slow (ns)    0.345            0.351     0.159 (c)
-=====================================  ===============  ========  ================
+=====================================  ===============  ========  ========  ================
+figure                                 F01              F02       F03       engine sign-off,
+                                                                            C5
+=====================================  ===============  ========  ========  ================
+setup, func, slow (ns)                 +0.283 (a)       +0.352    +0.352    +1.097 (b)
+hold, func, slow (ns)                  +0.160           +0.152    +0.317    +0.317
+setup, func, fast (ns)                 +3.085           +3.059    +3.094    +3.103
+hold, func, fast (ns)                  +0.046 (a)       +0.048    +0.075    +0.076
+setup, shift, slow (ns)                +6.368 (d)       +4.582    +6.443    +6.443
+hold, shift, fast (ns)                 +0.039 (d)       +0.048    +0.075    +0.076
+core_clk late insertion, slow (ns)     2.411            2.504     2.450     not measured
+core_clk skew, all sinks, slow (ns)    0.345            0.351     0.440     0.269 (c)
+=====================================  ===============  ========  ========  ================
 
 (a) Also given as +0.202 and +0.415 ns, and +0.039 ns, in the F01 record.
 
-(b) Ends at the tile's Liberty pin.
+(b) The engine alone, with the tiles as their Liberty models. The worst
+flat path lies inside a tile.
 
 (c) The engine's own registers only.
 
@@ -190,24 +178,29 @@ the tile's ``final.def``. Functional mode.
 =======  =============  ==========  =========  =======  ==========  =========  =======
 tile     direction      setup slow  wire (um)  nets     hold fast   wire (um)  nets
 =======  =============  ==========  =========  =======  ==========  =========  =======
-u_tile0  bank to tile   +0.675      3,257      10       +0.895      2,210      10
-u_tile0  tile to bank   +1.109      2,662      13       +0.514      1,629      6
-u_tile1  bank to tile   +0.802      4,241      11       +0.927      2,541      10
-u_tile1  tile to bank   +1.256      2,780      16       +0.537      1,666      6
-u_tile2  bank to tile   +0.503      2,804      10       +0.643      1,325      8
-u_tile2  tile to bank   +1.557      2,603      13       +0.510      1,640      6
-u_tile3  bank to tile   +0.652      2,887      10       +0.643      1,310      8
-u_tile3  tile to bank   +1.190      2,585      16       +0.503      1,597      6
+u_tile0  bank to tile   +1.266      4,048      12       +0.823      2,796      11
+u_tile0  tile to bank   +2.037      2,408      14       +0.415      1,596      6
+u_tile1  bank to tile   +1.137      3,848      11       +0.862      3,134      10
+u_tile1  tile to bank   +1.888      2,955      12       +0.491      1,624      6
+u_tile2  bank to tile   +1.463      3,328      11       +0.684      2,137      8
+u_tile2  tile to bank   +1.756      2,674      13       +0.419      1,665      6
+u_tile3  bank to tile   +1.774      3,354      11       +0.727      2,300      9
+u_tile3  tile to bank   +1.784      3,516      15       +0.414      1,556      6
 =======  =============  ==========  =========  =======  ==========  =========  =======
 
 ::
 
-  u_tile2  bank_to_tile  slow_1p08V_125C  setup  0.503  2754.7  49.6  2804.3  10
-    g_bank[0].u_bank.rd_data_q[13]$_DFF_P_/Q -> u_tile2/in_rd2_data_q[13]$_DFF_P_/D
-  u_tile3  tile_to_bank  fast_1p32V_m40C  hold   0.503  1568.3  28.3  1596.6   6
-    u_tile3/out_wr_color_q$_DFF_P_/Q -> u_net.wr_color_q[3]$_DFF_P_/D
+  u_tile1  bank_to_tile  slow_1p08V_125C  setup  1.137  3619.3  228.5  3847.8  11
+    g_bank[1].u_bank.rd_data_q[10]$_DFF_P_/Q -> u_tile1/in_rd2_data_q[10]$_DFF_P_/D
+  u_tile3  tile_to_bank  fast_1p32V_m40C  hold   0.414  1513.9   42.4  1556.3   6
+    u_tile3/out_wr_data_q[31]$_DFF_P_/Q -> u_net.wr_data_q[63]$_DFF_P_/D
 
-The longest read path is bank 1 into ``u_tile1`` (4,241 um), which crosses
+Every read into a tile now keeps more than 1.1 ns at the slow corner,
+against +0.503 ns in F02, because the runs from the spine are held to
+1.5 ns edges and repaired against sign-off's extraction
+(``engine_correlation.rst``).
+
+The longest read path is bank 9 into ``u_tile0`` (4,048 um), which crosses
 the spine. On the tile-to-bank paths about 490 um lie inside the tile, on
 the net from ``out_wr_slot_q`` to its output buffer.
 
@@ -226,22 +219,24 @@ driver that the constraints put on each clock port.
 ==========  =========  ======  ===========================  ===========================
 clock       group      sinks   slow: min, max, skew (ns)    fast: min, max, skew (ns)
 ==========  =========  ======  ===========================  ===========================
-core_clk    engine     4,331   2.227, 2.385, 0.158          0.934, 1.039, 0.105
-core_clk    u_tile0    2,125   2.148, 2.265, 0.118          0.909, 0.959, 0.049
-core_clk    u_tile1    2,125   2.214, 2.332, 0.118          0.960, 1.010, 0.049
-core_clk    u_tile2    2,125   2.242, 2.360, 0.118          0.977, 1.027, 0.049
-core_clk    u_tile3    2,125   2.238, 2.355, 0.118          0.959, 1.009, 0.049
-core_clk    banks      32      2.034, 2.103, 0.069          0.878, 0.942, 0.064
-core_clk    all        12,863  2.034, 2.385, 0.351          0.878, 1.039, 0.161
-core_clk    stream     199     2.276, 2.352, 0.077          0.967, 1.025, 0.058
-apb_clk     registers  84      0.759, 0.777, 0.018          0.314, 0.332, 0.017
+core_clk    engine     4,331   2.064, 2.333, 0.269          0.893, 1.090, 0.197
+core_clk    u_tile0    2,125   2.199, 2.317, 0.118          0.976, 1.026, 0.049
+core_clk    u_tile1    2,125   2.213, 2.330, 0.118          0.988, 1.037, 0.049
+core_clk    u_tile2    2,125   2.179, 2.297, 0.118          0.980, 1.029, 0.049
+core_clk    u_tile3    2,125   2.204, 2.322, 0.118          0.983, 1.032, 0.049
+core_clk    banks      32      1.893, 2.070, 0.177          0.820, 0.984, 0.164
+core_clk    all        12,863  1.893, 2.333, 0.440          0.820, 1.090, 0.270
+core_clk    stream     199     2.161, 2.333, 0.172          0.946, 1.090, 0.144
+apb_clk     registers  84      0.830, 0.849, 0.019          0.344, 0.358, 0.014
 ==========  =========  ======  ===========================  ===========================
 
-The late insertion of all ``core_clk`` sinks is 2.504 ns at the slow corner
-and 1.091 ns at the fast one. The banks' clock pins are the earliest sinks.
-The latest are registers in the pair channels (write data of bank 9 at the
-slow corner, read address of bank 0 at the fast one). The stream
-registers' mean is 2.303 ns at the slow corner and 0.991 ns at the fast one.
+The late insertion of all ``core_clk`` sinks is 2.450 ns at the slow corner
+and 1.145 ns at the fast one. The banks' clock pins are the earliest sinks
+(bank 4), and the host's load data registers the latest. The stream
+registers' mean is 2.251 ns at the slow corner and 1.041 ns at the fast one.
+Skew over all sinks rose from 0.351 ns in F02 to 0.440 ns, within the 0.7 ns
+target. The engine's own tree is bounded at 0.3 ns and came out at 0.269 ns,
+and its earliest sinks are now the banks.
 
 Checks seen to fail
 -------------------
@@ -254,7 +249,7 @@ Checks seen to fail
   reports 131 items that sign-off does not leave open``, naming
   ``m_axis_tready`` and the ``s_axis_*`` inputs.
 - ``clock-insertion-bad`` sets an insertion target of 0.1 ns and failed
-  with ``insertion 2.504 ns over 0.100 ns``.
+  with ``insertion 2.450 ns over 0.100 ns`` (2.504 ns in F02).
 - ``make flat-inputs SIGNOFF_TILE=DIR``, with ``DIR`` a copy of the tile's
   sign-off files whose fast SPEF was given an earlier date (``touch -d``),
   stopped with ``.../fast_1p32V_m40C.spef is older than
