@@ -133,6 +133,19 @@ height and climb in the spine instead. The placed engine then routes with
 tile channels. The busiest spine cut is at 64% and the busiest channel end
 at 41%.
 
+The signed-off engine (run C5, ``runs/engine_correlation.rst``) ends its
+global route, after every repair, with 169 tracks over the router's reduced
+capacity: 71 in the spine, 92 in the tile channels and 6 at bank edges. The
+busiest spine cut carries 1,049 wires across 1,560 tracks (67%), and no pair
+channel end overflows (at most 41%). Detailed routing ends with no marker.
+The overflow stands open in ``signoff/pending``.
+
+.. image:: pictures/engine_congestion.png
+   :width: 600
+
+The map shows the global route of C5 after its repairs. Red marks gcells at
+or near the router's reduced capacity, and white ones over it.
+
 ``make engine-grt`` writes the figures to ``route_figures.tsv`` and the
 congestion map to ``pictures/congestion.png`` in the build folder. The map
 shows for each gcell the busiest layer's share of its tracks, and the

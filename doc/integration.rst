@@ -137,12 +137,13 @@ exceptions in the layout's constraints are left out: ``core_rst_n`` and
 Results
 ~~~~~~~
 
-From ``make handoff`` on the signed-off layouts of both levels:
+From ``make handoff`` on the signed-off layouts of both levels (tile T04,
+engine C5):
 
 =================  ================================================
 check              result
 =================  ================================================
-netlist, engine    31,340 of 179,985 components (148,645 fill), equal
+netlist, engine    32,048 of 180,720 components (148,672 fill), equal
 netlist, tile      19,703 of 35,399 components (15,696 fill), equal
 abstract           2838.24 x 2184.84 um, 240 signal pins for 240
                    ports, 239 supply shapes on TopMetal1
@@ -150,16 +151,16 @@ GDS                4 tiles and 16 banks placed, each with its shapes
 =================  ================================================
 
 Each constraint file came back with 2 clocks, 246 input delays, 222 output
-delays, 3 ``set_max_delay``, 3 ``set_false_path`` and 2
-``set_case_analysis``, and every port slack within 1 ps:
+delays, 3 ``set_max_delay``, 3 ``set_false_path``, 2 ``set_case_analysis``
+and the 1.5 ns ``set_max_transition``, and every port slack within 1 ps:
 
 =====  ======  ==========  =========
 mode   corner  setup (ns)  hold (ns)
 =====  ======  ==========  =========
-func   slow    +0.472      +0.152
-func   fast    +3.050      +0.047
-shift  slow    +4.581      +0.152
-shift  fast    +6.517      +0.047
+func   slow    +1.097      +0.317
+func   fast    +3.103      +0.076
+shift  slow    +6.443      +0.317
+shift  fast    +7.077      +0.076
 =====  ======  ==========  =========
 
 Worst slack at the chip top against the budgets, in ns:
@@ -167,32 +168,95 @@ Worst slack at the chip top against the budgets, in ns:
 =========  ==========  =========  ==========  =========
 ports      slow setup  slow hold  fast setup  fast hold
 =========  ==========  =========  ==========  =========
-streams    +1.005      +0.352     +3.050      +0.099
-APB        +6.395      +0.289     +9.002      +0.079
-scan       +1.623      +0.739     +3.228      +0.226
+streams    +1.184      +0.425     +3.104      +0.081
+APB        +8.341      +0.436     +9.621      +0.136
+scan       +1.907      +0.674     +3.363      +0.216
 =========  ==========  =========  ==========  =========
 
-The engine's own timing at the slow corner gives +1.002 ns of setup at
-``s_axis_tvalid`` and +2.267 ns at ``m_axis_tdata[46]``, against +1.005 ns
-and +2.260 ns at the chip top. The models differ from flat timing by at
-most 4.7 ps at the slow corner (``scan_out[2]`` setup) and 1.4 ps at the
-fast one, over 464 port checks a corner.
+The models differ from flat timing by at most 6.5 ps at the slow corner
+(``m_axis_tdata[39]`` setup) and 1.9 ps at the fast one, over 464 port
+checks a corner.
 
 ``make handoff-picture`` draws the routed engine from the sign-off DEF into
 ``doc/pictures/engine_routed.png``.
 
-Clock and reset
----------------
+Pins and keep-outs
+------------------
 
-- ``core_clk`` enters on the west edge. Its insertion delay to every
-  register, bank and tile register is at most 5.1 ns and its skew at most
-  0.7 ns, measured flat across the tiles. The host interface block balances
-  its stream registers to the insertion given in the clock report.
-- ``apb_clk`` enters on the north edge and clocks only the APB slave. It is
-  asynchronous to ``core_clk``.
-- Both resets must be held low for at least 8 ``apb_clk`` cycles (160 ns).
-  A core reset leaves the banks undefined, so the host must load a complete
-  lattice before the next START or DUMP (STATUS.LATTICE_VALID shows it).
+The engine is 2838.24 x 2184.84 um. Every signal pin sits on the die edge:
+
+=====  ======================================  =====  ===============  ==============================
+side   ports                                   pins   layers           place and pitch
+=====  ======================================  =====  ===============  ==============================
+west   ``m_axis_*``, ``core_clk``,             137    Metal3, Metal5   y = 950.5 to 1234.4 um, about
+       ``core_rst_n``, ``s_axis_*``                   alternating      2.1 um apart, between tile0
+                                                                       and tile3
+north  ``apb_*``                               83     Metal4, Metal2   x = 1319.5 to 1516.3 um,
+                                                      alternating      2.4 um apart, over the spine
+south  ``scan_en``, ``test_mode``,             20     Metal4, Metal2   x = 1371.4 to 1462.6 um,
+       ``scan_in[8:0]``, ``scan_out[8:0]``            alternating      4.8 um apart
+=====  ======================================  =====  ===============  ==============================
+
+- The east edge has no pins.
+- The LEF blocks Metal1 to TopMetal1 over the whole die. The chip may
+  route over the engine on TopMetal2 only, and must keep its own cells
+  outside the die.
+- Inside the die the tiles keep a 5 um gap, the banks 10 um
+  above and below and 4 um at their short sides. The chip sees none of it.
+
+Clocks
+------
+
+``core_clk`` enters on the west edge and reaches every register of the
+engine, the clock pins of the 16 banks and the tiles' own trees. The flat
+clock report (``clock_insertion.rpt``) gives, for run F03 (``runs/flat_timing.rst``), the
+insertion range and skew in ns:
+
+=================================  ======================  ======================
+sinks                              slow: insertion, skew   fast: insertion, skew
+=================================  ======================  ======================
+engine registers (4,331)           2.064 to 2.333, 0.269   0.893 to 1.090, 0.197
+tile registers (4 x 2,125)         2.179 to 2.330, 0.151   0.976 to 1.037, 0.061
+bank clock pins (32)               1.893 to 2.070, 0.177   0.820 to 0.984, 0.164
+all sinks (12,863)                 1.893 to 2.333, 0.440   0.820 to 1.090, 0.270
+stream port registers (199)        2.161 to 2.333, 0.172   0.946 to 1.090, 0.144
+=================================  ======================  ======================
+
+Insertion is the mean of a sink's early and late arrival. The largest late
+arrival, with the constraints' derates, is 2.450 ns at the slow corner and
+1.145 ns at the fast one. The stream port registers are the 199 that
+capture an ``s_axis_*`` or ``m_axis_*`` input or drive such an output, with
+a mean of 2.251 ns (slow) and 1.041 ns (fast).
+
+Insertion is at most 5.1 ns and skew at most 0.7 ns over all sinks at both
+corners. The host interface block balances its own stream registers to the
+stream registers' insertion in the report, which it reads as the engine's
+clock latency at the stream ports. The port budgets below count from the
+same arrival.
+
+- ``apb_clk`` enters on the north edge and clocks only the APB slave and its
+  synchronizers (84 registers, 0.830 to 0.849 ns at the slow corner, 0.344 to 0.358 ns at
+  the fast one). It is asynchronous to ``core_clk``.
+- In shift mode both clocks run at 25 MHz. Chains 0 to 7 shift on
+  ``core_clk`` and chain 8 on ``apb_clk``.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers, one in each domain and one in each tile. Each must be held
+low for at least 8 ``apb_clk`` cycles (160 ns), which also covers 8
+``core_clk`` cycles, and the clocks must run during the reset.
+
+- ``core_rst_n`` alone returns every core register to its reset value and
+  abandons a run, load or dump. The banks are left undefined, so the host
+  must load a whole lattice before the next START or DUMP
+  (``STATUS.LATTICE_VALID`` shows it).
+- ``apb_rst_n`` alone returns the APB slave to idle. The core keeps its
+  state, and an access in flight either completes as issued or has no
+  effect.
+- Neither port accepts a transfer while the logic behind it is in reset.
+  ``doc/interface.rst`` gives the outcome of an access that meets a reset.
 
 Port budgets
 ------------
@@ -203,24 +267,76 @@ ports               budget outside the engine    reference
 ``s_axis_*``        3.0 ns in and out            mean core_clk arrival
 ``m_axis_*``        3.0 ns in and out            mean core_clk arrival
 ``apb_p*``          9.0 ns in and out            mean apb_clk arrival
+``scan_in[7:0]``,   3.0 ns in and out            mean core_clk arrival
+``scan_out[7:0]``
+``scan_in[8]``,     3.0 ns in and out            mean apb_clk arrival
+``scan_out[8]``
 ==================  ===========================  ==========================
 
-Drivers are taken as ``sg13g2_buf_2`` and loads as 20 fF.
+Drivers are taken as ``sg13g2_buf_2`` and loads as 20 fF. In shift mode the
+scan ports have 10 ns on either side of the 40 ns period.
 
 Power
 -----
 
-The engine's supply pins are its TopMetal1 straps. TopMetal2 belongs to the
-chip, which feeds those straps from above. The static IR-drop budget of 3%
-per rail is split as 1.0% inside each tile and 2.0% in the engine's own
-grid, measured from the TopMetal1 pins, so the chip's grid must deliver the
-supply at those pins.
+The engine's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``, 2.2 um
+wide every 75.6 um). TopMetal2 belongs to the chip, which must feed every
+strap from above. The static drop of 3% per rail is shared out between the
+levels: 1.0% inside each tile, measured from its Metal5 pins, and 2.0% in the
+engine's grid, measured from the TopMetal1 pins. The chip's grid must deliver
+the supply at those pins.
+
+==================================  ==========  ==========
+figure                              VDD         VSS
+==================================  ==========  ==========
+drop in the engine (limit 2.0%)     0.097%      0.081%
+drop in the tile (limit 1.0%)       0.332%      0.152%
+sum of the levels (limit 3.0%)      0.429%      0.233%
+supply current at the workload      101 mA      101 mA
+==================================  ==========  ==========
+
+The workload draws 121.1 mW, of which the four tiles and sixteen banks take
+91.0 mW, so each rail carries about 101 mA at 1.2 V.
+
+Power is that of the workload run at 133 MHz at the typical corner, from the
+sign-off command's power check of both levels (runs T04 and C5).
 
 Test
 ----
 
-``scan_en`` and ``test_mode`` are plain inputs on the south edge, with
-``scan_in[8:0]`` and ``scan_out[8:0]``. Chain 8 is on ``apb_clk``; chains 0
-to 7 are on ``core_clk``, and each passes through two of one tile's four
-chains. In shift mode both clocks run at 25 MHz, and ``test_mode`` bypasses
-the reset synchronizers so that the resets are controllable from the pins.
+Every flop is a scan flop. ``scan_en`` selects the chain inputs and
+``test_mode`` bypasses the reset synchronizers, so that the resets are
+controlled from their pins. Both are plain inputs, held at 0 in function.
+
+=======  ========  ============  ================  =================
+chain    clock     length        input             output
+=======  ========  ============  ================  =================
+0        core_clk  1,604         ``scan_in[0]``    ``scan_out[0]``
+1        core_clk  1,604         ``scan_in[1]``    ``scan_out[1]``
+2        core_clk  1,604         ``scan_in[2]``    ``scan_out[2]``
+3        core_clk  1,604         ``scan_in[3]``    ``scan_out[3]``
+4        core_clk  1,604         ``scan_in[4]``    ``scan_out[4]``
+5        core_clk  1,603         ``scan_in[5]``    ``scan_out[5]``
+6        core_clk  1,605         ``scan_in[6]``    ``scan_out[6]``
+7        core_clk  1,603         ``scan_in[7]``    ``scan_out[7]``
+8        apb_clk   84            ``scan_in[8]``    ``scan_out[8]``
+=======  ========  ============  ================  =================
+
+Chains 0 to 7 each pass through two of the four chains of one tile. The
+chains shift at 25 MHz, with 10 ns for the tester on either side of each
+chain port. ``make engine-scan-sim`` shifts a pattern through every chain of
+the final netlist.
+
+Not checked
+-----------
+
+- Metal density rules were not run. The kit's density check needs fill
+  over the whole die, which the chip adds.
+- No flat DRC or LVS of the merged GDS beyond the sign-off command's, which
+  reads the engine with the tiles and banks as cells.
+- No typical-corner timing model is handed over, and the flat timing and
+  clock report cover the slow and fast corners only.
+- The stricter antenna deck of the closing notes was not run on the merged
+  GDS.
+- The port budgets of the streams rest on the host interface block's own
+  figures, which were not measured here.
