@@ -77,16 +77,33 @@ Sign-off's function checks
 
 The sign-off command runs the bench on the RTL and on both netlists, and
 measures coverage and mutants. On the engine's RTL the bench covers 100% of
-lines and 99.7% of branches. The mutant runs caught 27 of 30 drawn over
-all modules and 19 of 20 in control logic. Two survivors led to better
-checks (``apb_pslverr`` outside an access, and the APB reset bypass in test
-mode). Two cannot be caught by any input:
+lines and 99.7% of branches. With the twelve runs of the release the
+mutant runs caught 29 of 30 drawn over all modules and 19 of 20 in control
+logic (27 of 30 and 19 of 20 with eleven runs). The command set two mutants
+aside (a test enable of a clock gate held at 0, and ``rd_dump_q`` without
+reset) and proved one equivalent. Two earlier survivors led to better checks
+(``apb_pslverr`` outside an access, and the APB reset bypass in test mode).
+The two survivors cannot be caught by any input:
 
 - ``access_address[2]`` stuck at 0 in the lane-seed range compare
   (``< 16``), whose result never depends on that bit.
 - A tile's table write enable stuck at 1 for one entry: the entry then
   reloads the held configuration word whenever the held address selects it,
   and that word was written to it already.
+
+Equivalence
+-----------
+
+Sign-off's own equivalence check of the engine leaves the 16 bits of
+``u_exchange.decide_product_q`` on 20,000 random cycles, not a proof.
+``make engine-eqcheck`` proves the engine's routed netlist against its RTL
+with the equivalence tool, the tiles and banks compared at their pins,
+``scan_en`` held at 0 and the scan outputs taken off both sides. It proves
+all 6,238 compare points, those 16 bits included, in a few seconds
+(EQUIVALENT, 0 open, 0 different). ``make engine-eqcheck-bad`` changes one
+gate behind ``apb_prdata`` and must end not equivalent, which it does with
+the changed gate named. A gate changed inside the product's logic ended
+without an answer after 6 minutes, which the target counts as a failure.
 
 Tile mutants
 ------------
