@@ -1,6 +1,21 @@
 Tile sign-off
 =============
 
+Run R1 signed the same tile off again from a clean checkout, with the
+release bars and the die-area goal of the frozen outline (at most
+440,100 um2 against 440,045 um2), and with the twelfth bench run::
+
+  PASS  bench        15 of 15 items passed, 330 s
+  PASS  coverage     3 of 3 items passed, 347 s
+  PASS  mutants      2 of 2 items passed, 468 s
+  PASS  goals        1 of 1 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The mutant check caught 29 of 30 and 16 of 20 in control logic, against 28
+of 30 and 14 of 20 below (``doc/verification.rst``). The layout and its
+figures are unchanged. The earlier whole run follows.
+
 ``signoff run signoff/tile.toml`` passes whole on the routed tile: 16,859
 synthesized cells, 19,703 placed cells without fill, die 470.7 x 933.4 um,
 72% utilization. The run was made at the commit that removed the last
