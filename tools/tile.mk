@@ -99,7 +99,9 @@ tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_RESULTS)/3_place.def
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-route: $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc
-tile-final: $(TILE_RESULTS)/6_final.gds
+# The DEF and netlist are made here, ahead of sign-off, so that no later
+# target writes them again after sign-off has read them.
+tile-final: $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v
 
 # TIMING
 # Both modes at both corners; a routed step is timed on the flow's extracted
