@@ -69,8 +69,8 @@ stand above them in the source.
 ========  ========  =====================  =====================
 clock     register  slow, late / early     fast, late / early
 ========  ========  =====================  =====================
-core_clk  exchange  2.422 / 2.191 ns       1.045 / 0.945 ns
-apb_clk   APB       0.803 / 0.727 ns       0.342 / 0.309 ns
+core_clk  exchange  2.310 / 2.090 ns       1.048 / 0.948 ns
+apb_clk   APB       0.880 / 0.796 ns       0.370 / 0.335 ns
 ========  ========  =====================  =====================
 
 Timing models

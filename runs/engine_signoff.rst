@@ -22,8 +22,8 @@ the synthesized netlist of ``build/engine``, with the tile's views from
 
 The record check wrote the engine's figures to ``runs/signoff.csv``. The
 die-area goal of the frozen outline (at most 6,201,200 um2) passed with
-6,201,100 um2. Run R1 repeated the whole run from a clean checkout with the
-release bars (``r1_release.rst``).
+6,201,100 um2. Runs R1 and R2 repeated the whole run from a clean checkout
+with the release bars (``release_1_0.rst``).
 
 Figures
 -------

@@ -46,6 +46,11 @@ C6      engine tiles mirrored top  -        -      -       177       -      -   
 C7      engine spine 392 um        -        -      -       456       -      -            ``engine_correlation.rst``
 F03     both   flat on sign-off's  +0.352   0      +0.075  -         -      -            ``flat_timing.rst``
                extraction, C5
+R1      both   clean checkout,     +1.097   0      +0.076  169 (a)   0      -            ``release_1_0.rst``
+               release bars,
+               hand-off refused
+R2      both   clean checkout,     +1.097   0      +0.076  169 (a)   0      550,901      ``release_1_0.rst``
+               release 1.0
 S01     both   clean checkout,     +0.472   0      +0.047  155 (a)   0      -            ``s01_clean_signoff.rst``
                both signed off
 B01     engine bench, workload     -        -      -       -         -      -            4,146 cycles a sweep

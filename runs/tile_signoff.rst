@@ -1,7 +1,7 @@
 Tile sign-off
 =============
 
-Run R1 signed the same tile off again from a clean checkout, with the
+Runs R1 and R2 of the release signed the same tile off again from a clean checkout, with the
 release bars and the die-area goal of the frozen outline (at most
 440,100 um2 against 440,045 um2), and with the twelfth bench run::
 
