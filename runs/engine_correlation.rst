@@ -110,12 +110,17 @@ hold buffers                           2,964             3,047
 buffers beside tile pins (added)       0                 869
 overflow, edges and tracks             154, 155          163, 169
 router markers                         0                 0
-flow setup, slow, global routes        -                 +0.60 ns
+flow setup, slow, global routes        +0.779 ns         +0.497 ns
+flow hold, fast, global routes         +0.100 ns         +0.094 ns
 flow setup, slow, final extraction     +1.07 ns          +1.09 ns
 sign-off setup, slow, func / shift     +0.472 / +4.581   +1.097 / +6.443
 sign-off hold, fast, func / shift      +0.047 / +0.047   +0.076 / +0.076
 =====================================  ================  ================
 
+The flow's figures on global routes come from ``scripts/correlate.tcl`` on
+the routed layout, with the platform's layer values for E04 and the fitted
+ones for C5. The flow times both modes in one session (its constraints
+leave ``scan_en`` free), so it has one figure where sign-off has two.
 Buffers of repair on global routes count the slew, load and setup repairs
 (after the tree in C5, after the route step's first pass in E04). The worst
 setup path of C5 is now a bank's read data into its channel register
