@@ -37,7 +37,7 @@ $(shell mkdir -p $(ENGINE_TILE_VIEWS); for view in $(ENGINE_TILE_NAMES) mce_tile
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
 # -max_sink_slew keeps the register pins sharp. CTS_ARGS replaces the flow's own
 # options, so the cluster size of the fanout limit is given again.
-ENGINE_CTS_ARGS := -sink_clustering_size 8 -max_skew 0.3 -max_sink_slew 0.18
+ENGINE_CTS_ARGS := -sink_clustering_size 8 -max_skew 0.15 -max_sink_slew 0.18
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_CONFIG) \
   WORK_HOME=$(abspath $(ENGINE_BUILD)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 \
@@ -141,9 +141,11 @@ $(eval $(call engine-step,3_4_place_resized.odb,$(ENGINE_RESULTS)/3_3_place_gp.o
 $(eval $(call engine-step,3_5_place_dp.odb,$(ENGINE_RESULTS)/3_4_place_resized.odb))
 $(eval $(call engine-step,3_place.odb,$(ENGINE_RESULTS)/3_5_place_dp.odb))
 $(eval $(call engine-step,3_place.sdc,$(ENGINE_RESULTS)/2_floorplan.sdc))
-$(eval $(call engine-step,4_1_cts.odb,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc flow/engine/cts.tcl))
+$(eval $(call engine-step,4_1_cts.odb,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc flow/engine/cts.tcl \
+  flow/engine/tile_clock.tcl flow/engine/bank_clock.tcl flow/engine/bank_hold.tcl flow/engine/bank_hold_keep.tcl))
 $(eval $(call engine-step,4_cts.odb,$(ENGINE_RESULTS)/4_1_cts.odb))
-$(eval $(call engine-step,5_1_grt.odb,$(ENGINE_RESULTS)/4_cts.odb flow/engine/tile_antennas.tcl))
+$(eval $(call engine-step,5_1_grt.odb,$(ENGINE_RESULTS)/4_cts.odb flow/engine/tile_antennas.tcl \
+  flow/engine/global_route_hooks.tcl flow/engine/bank_hold_keep.tcl))
 $(eval $(call engine-step,5_2_route.odb,$(ENGINE_RESULTS)/5_1_grt.odb))
 $(eval $(call engine-step,5_3_fillcell.odb,$(ENGINE_RESULTS)/5_2_route.odb))
 $(eval $(call engine-step,5_route.odb,$(ENGINE_RESULTS)/5_3_fillcell.odb))
