@@ -60,11 +60,14 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# The banks' inputs are held by delay cells sized at their own margin, the
+# largest residual that sign-off left on them (doc/floorplan.rst, Margins).
+export ENGINE_BANK_HOLD_MARGIN = 0.10
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/tile_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/global_route_hooks.tcl
 # Repair on global routes aims past zero by the largest residual that sign-off's
 # extraction left on the worst paths.
 export SETUP_SLACK_MARGIN = 0.35

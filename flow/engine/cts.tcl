@@ -6,14 +6,19 @@ read_sdc $::env(ENGINE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TILES AND BANKS
+source [file join [file dirname [info script]] tile_clock.tcl]
+source [file join [file dirname [info script]] bank_clock.tcl]
+source [file join [file dirname [info script]] bank_hold.tcl]
+
 # TREE
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 report_clock_skew -hold -digits 3
 
 # REPAIR
-# Hold at the banks' write inputs takes about a nanosecond of buffers each,
-# which the pair channels hold beside the write registers.
+source [file join [file dirname [info script]] bank_hold_keep.tcl]
+::bank_checks off
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # REPAIR ON GLOBAL ROUTES
@@ -30,6 +35,7 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 # Repair buffers the nets at the tile pins afresh, so their buffers are set
 # beside the pins again.
 source [file join [file dirname [info script]] tile_cells.tcl]
+::bank_checks on
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion

@@ -1,0 +1,305 @@
+# BANK CLOCKS
+# A bank asks about 1 ns of hold on its data and mask inputs at the slow corner
+# and 0.37 ns at the fast one, because its internal clock comes that long after
+# its pin. Each bank is therefore clocked ahead of the registers that drive it:
+# its clock pins move from their leaf of the tree to a buffer of their own, fed
+# from the latest core_clk tree net that lets one delay cell hold every input
+# with the hold margin at both corners. The largest delay cell gives 0.57 ns
+# slow and 0.24 ns fast at a bank pin, of which 0.52 and 0.21 ns are counted
+# on. A floor keeps the skew over all sinks inside its bound of 0.7 ns. The
+# read path into the tiles gains the same time.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin $::env(ENGINE_BANK_HOLD_MARGIN)
+set cover [dict create slow 0.52 fast 0.21]
+set skew_bound 0.64
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+proc ::iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Net that drives the driver of a tree net, if it is a core_clk tree net.
+proc ::parent {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set input [[$iterm getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set up [$input getNet]
+    if {[string match clknet_*core_clk [$up getName]]} { return $up }
+  }
+  return ""
+}
+
+proc ::feed {buffer tree_net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect $tree_net
+}
+
+proc ::bank_inputs {bank} {
+  set pins {}
+  foreach iterm [$bank getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock arrival at the bank and the largest hold need of its inputs at a corner.
+proc ::bank_timing {bank scene margin} {
+  set ends [find_timing_paths -path_delay min -to [::bank_inputs $bank] -scenes $scene \
+    -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    error "bank_clock: no hold check at [$bank getName] at $scene"
+  }
+  set worst ""
+  foreach end $ends {
+    set slack [expr {[$end slack] * 1e9}]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    set arrival [expr {[$end target_clk_delay] * 1e9}]
+  }
+  return [list $arrival [expr {$margin - $worst}]]
+}
+
+# Least room over both corners: what the delay cell covers less the need.
+proc ::room {bank margin cover} {
+  set room ""
+  foreach scene {slow fast} {
+    lassign [::bank_timing $bank $scene $margin] arrival need
+    set left [expr {[dict get $cover $scene] - $need}]
+    if {$room eq "" || $left < $room} { set room $left }
+  }
+  return $room
+}
+
+# FLOOR
+# No bank is clocked earlier than 0.64 ns before the latest registers (99th
+# percentile) by this estimate. Routed, the banks' branches and the registers
+# each come about 0.25 ns earlier than here, and the latest tile registers
+# about 0.1 ns before the latest of the engine, which leaves the routed skew
+# near 0.64 ns (doc/floorplan.rst, Clocking).
+estimate_parasitics -placement
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL" || [string match *apb_clk* [$clock getName]]} continue
+  lappend arrivals [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set latest [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
+set floor [expr {$latest - $skew_bound}]
+puts [format "bank_clock: registers reached by %.3f ns (99th percentile), no bank before %.3f ns" $latest $floor]
+
+# BUFFERS
+# One buffer a bank, beside its clock pins outside the bank's keep-out, first
+# fed from the leaf that clocked the bank.
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} continue
+  set leaf [[$inst findITerm A_CLK] getNet]
+  if {$leaf eq "NULL"} {
+    error "bank_clock: [$inst getName] has no clock"
+  }
+  set box [$inst getBBox]
+  lassign [::iterm_xy [$inst findITerm A_CLK]] x y
+  set gap [expr {round(6 * $dbu)}]
+  if {$y < ([$box yMin] + [$box yMax]) / 2} {
+    set y [expr {[$box yMin] - $gap - [$buffer_master getHeight]}]
+  } else {
+    set y [expr {[$box yMax] + $gap}]
+  }
+  set index [string map {\\ {} [ _ ] {} . _} [$inst getName]]
+  set net [odb::dbNet_create $block clknet_bank_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_bank_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $leaf
+  dict set buffers [$inst getName] [list $buffer [list $x $y] $leaf]
+}
+global_connect
+
+# FEED
+# Each bank's buffer is driven from a tap buffer beside the nearest pin of its
+# feed net, so that the long wire to the bank never loads the tree. The tap
+# climbs the leaf's ancestors until both corners have room. A step that takes
+# the bank before the floor is made up by buffers chained beside the bank, and
+# more are chained while the room stays above -0.03 ns, since the delay cell's
+# delay is counted short. Each step is timed on its own bank.
+set link_master [[ord::get_db] findMaster sg13g2_buf_2]
+set reach [expr {600 * $dbu}]
+set chained 0
+
+proc ::nearest_pin {net point skip} {
+  lassign $point px py
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $skip} continue
+    lassign [::iterm_xy $iterm] x y
+    set length [expr {abs($x - $px) + abs($y - $py)}]
+    if {$nearest eq "" || $length < [lindex $nearest 0]} { set nearest [list $length $x $y] }
+  }
+  return [lrange $nearest 1 2]
+}
+
+proc ::driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "bank_clock: [$net getName] has no driver"
+}
+
+# A buffer between the bank's buffer and what feeds it.
+proc ::add_link {buffer position master name} {
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set feed_net [$input getNet]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set link [odb::dbInst_create $block $master clkbuf_$name]
+  lassign $position x y
+  $link setLocation $x $y
+  $link setPlacementStatus PLACED
+  $input disconnect
+  $input connect $net
+  [$link findITerm A] connect $feed_net
+  [$link findITerm X] connect $net
+  return $link
+}
+
+proc ::remove_link {buffer link} {
+  set feed_net [[$link findITerm A] getNet]
+  set net [[$link findITerm X] getNet]
+  set input [$buffer findITerm A]
+  $input disconnect
+  odb::dbInst_destroy $link
+  odb::dbNet_destroy $net
+  $input connect $feed_net
+}
+
+dict for {inst_name entry} $buffers {
+  lassign $entry buffer point leaf
+  set bank [$block findInst $inst_name]
+  set index [string map {\\ {} [ _ ] {} . _} $inst_name]
+  set tap [::add_link $buffer [::nearest_pin $leaf $point $buffer] $link_master bank_tap_$index]
+
+  # Climb, then chain back above the floor where a step went below it. A net
+  # more than 600 um away, or a step that three links cannot bring back above
+  # the floor, ends the climb.
+  set net $leaf
+  set count 0
+  estimate_parasitics -placement
+  set room [::room $bank $margin $cover]
+  while {$room < 0} {
+    set up [::parent $net]
+    if {$up eq "" || [llength [$up getITerms]] >= 9} break
+    set position [::nearest_pin $up $point $tap]
+    if {abs([lindex $position 0] - [lindex $point 0]) + abs([lindex $position 1] - [lindex $point 1]) > $reach} break
+    ::feed $tap $up
+    $tap setLocation {*}$position
+    estimate_parasitics -placement
+    lassign [::bank_timing $bank slow $margin] arrival need
+    set links {}
+    while {$arrival < $floor && [llength $links] < 3} {
+      lappend links [::add_link $buffer $point $link_master bank_${index}_[expr {$count + [llength $links]}]]
+      estimate_parasitics -placement
+      lassign [::bank_timing $bank slow $margin] arrival need
+    }
+    if {$arrival < $floor} {
+      foreach link [lreverse $links] { ::remove_link $buffer $link }
+      ::feed $tap $net
+      $tap setLocation {*}[::nearest_pin $net $point $tap]
+      estimate_parasitics -placement
+      break
+    }
+    set net $up
+    incr count [llength $links]
+    set room [::room $bank $margin $cover]
+    if {[llength $links] > 0} break
+  }
+
+  # A climb that ends short of room and above the floor goes on among the
+  # other tree nets within 1.2 mm, from the latest to the earliest. The tap
+  # beside the net keeps the long wire off the tree.
+  lassign [::bank_timing $bank slow $margin] arrival need
+  if {$room < -0.03 && $count == 0 && $arrival > $floor + 0.05} {
+    set current [[$tap findITerm A] getNet]
+    set feed_arrival [get_property [sta::db_to_sta_pin [::driver_iterm $current]] arrival_max_rise]
+    set order {}
+    foreach other [$block getNets] {
+      if {![string match clknet_*core_clk [$other getName]] || $other eq $current} continue
+      if {[llength [$other getITerms]] >= 9} continue
+      set position [::nearest_pin $other $point $tap]
+      if {abs([lindex $position 0] - [lindex $point 0]) + abs([lindex $position 1] - [lindex $point 1]) > 2 * $reach} continue
+      set other_arrival [get_property [sta::db_to_sta_pin [::driver_iterm $other]] arrival_max_rise]
+      if {$other_arrival >= $feed_arrival - 0.02 || $other_arrival < $feed_arrival - ($arrival - $floor) - 0.1} continue
+      lappend order [list $other $other_arrival $position]
+    }
+    set best [list $current $room [::nearest_pin $current $point $tap]]
+    foreach candidate [lrange [lsort -real -decreasing -index 1 $order] 0 11] {
+      lassign $candidate other other_arrival position
+      ::feed $tap $other
+      $tap setLocation {*}$position
+      estimate_parasitics -placement
+      lassign [::bank_timing $bank slow $margin] arrival need
+      if {$arrival < $floor} continue
+      set trial [::room $bank $margin $cover]
+      if {$trial > [lindex $best 1]} { set best [list $other $trial $position] }
+      if {$trial >= -0.03} break
+    }
+    ::feed $tap [lindex $best 0]
+    $tap setLocation {*}[lindex $best 2]
+    estimate_parasitics -placement
+    set room [lindex $best 1]
+    puts [format "bank_clock: %s searched %d nets, room %.3f" $inst_name [llength $order] $room]
+  }
+
+  # Chain while there is room to spare.
+  while {$room > 0.05 && $count < 8} {
+    set link [::add_link $buffer $point $link_master bank_${index}_$count]
+    estimate_parasitics -placement
+    set next [::room $bank $margin $cover]
+    if {$next < -0.03} {
+      ::remove_link $buffer $link
+      break
+    }
+    set room $next
+    incr count
+  }
+  incr chained $count
+}
+global_connect
+puts "bank_clock: [dict size $buffers] tap buffers, $chained chain buffers"
+
+# FIGURES
+estimate_parasitics -placement
+dict for {inst_name entry} $buffers {
+  lassign $entry buffer point leaf
+  set tap [$block findInst clkbuf_bank_tap_[string map {\\ {} [ _ ] {} . _} $inst_name]]
+  set feed_net [[$tap findITerm A] getNet]
+  if {[llength [$feed_net getITerms]] > 9} {
+    error "bank_clock: [$feed_net getName] drives more than 8 loads"
+  }
+  set bank [$block findInst $inst_name]
+  set line [format "bank_clock: %-26s from %-26s" $inst_name [$feed_net getName]]
+  foreach scene {slow fast} {
+    lassign [::bank_timing $bank $scene $margin] arrival need
+    append line [format "  %s clock %.3f need %.3f" $scene $arrival $need]
+  }
+  puts $line
+}

@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] tile_antennas.tcl]
+source [file join [file dirname [info script]] bank_hold_keep.tcl]
+::bank_checks off
