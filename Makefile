@@ -82,6 +82,35 @@ signoff-tile:
 signoff-engine:
 	signoff run signoff/engine.toml -j 4 --out build/signoff/engine $(SIGNOFF_ARGS)
 
+# POWER, CELLS AND BANK HOLD BY KIND
+# From the sign-off command's outputs of one run of both levels: the power at
+# the workload and the placed cells split by kind, and the hold of each bank
+# input split into what the bank asks and what its channel gives, at both
+# corners.
+SPLIT_OUT ?= build/split
+SPLIT_ENGINE ?= build/signoff/engine
+SPLIT_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  build/tile/views/mce_tile_slow.lib
+SPLIT_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  build/tile/views/mce_tile_fast.lib
+
+.PHONY: split
+split:
+	mkdir -p $(SPLIT_OUT)
+	$(PYTHON) scripts/cell_power_split.py --engine $(SPLIT_ENGINE) --tile build/signoff/tile \
+	  --rst $(SPLIT_OUT)/split.rst > $(SPLIT_OUT)/split.log
+	for corner in slow fast; do \
+	  case $$corner in slow) libs="$(SPLIT_SLOW_LIBS)"; spef=slow_1p08V_125C;; fast) libs="$(SPLIT_FAST_LIBS)"; spef=fast_1p32V_m40C;; esac; \
+	  BH_CORNER=$$corner BH_LIBS="$$libs" BH_ODB=$(SPLIT_ENGINE)/layout/final.odb \
+	  BH_SPEF=$(SPLIT_ENGINE)/parasitics/$$spef.spef BH_SDC=constraints/engine_func.sdc \
+	  BH_OUT=$(SPLIT_OUT)/bank_hold_$$corner.tsv $(OPENROAD) -threads 4 -exit -no_init scripts/bank_hold.tcl \
+	  > $(SPLIT_OUT)/bank_hold_$$corner.log 2>&1 || { tail -5 $(SPLIT_OUT)/bank_hold_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/bank_hold_summary.py slow=$(SPLIT_OUT)/bank_hold_slow.tsv fast=$(SPLIT_OUT)/bank_hold_fast.tsv \
+	  | tee $(SPLIT_OUT)/bank_hold.txt
+
 clean-bench:
 	rm -rf build/bench
 

@@ -168,3 +168,44 @@ Second review
        START and DUMP are refused until a complete load.
      - ``test=core_reset`` (reset mid-run, mid-load and mid-dump, then
        reload and rerun).
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The README and the release note named an annotated tag ``v1.0``, but
+       a clone of the repository holds no tag, only the branch.
+     - low
+     - Each release is named by its commit (release 1.0: 5eacb17, figures
+       from 39af6ab), and no tag is claimed.
+     - ``README.rst``, ``doc/release.rst``.
+   * - V2
+     - The README gave "engine as placed, 80,943 cells", which is the
+       sign-off command's ``all_levels_cells`` (the logic cells of each
+       placed instance), not the cells placed.
+     - low
+     - The targets table gives both, labelled: logic cells of all levels,
+       and placed cells of each level and in total (the engine's own, the
+       tile's, and with four tiles).
+     - ``README.rst``; placed cells by kind from ``make split``.
+   * - V3
+     - About 2,800 buffers held the banks' inputs, two to four on each of
+       1,344 inputs, because each bank's internal clock comes about 1 ns
+       after its pin at the slow corner.
+     - medium
+     - Each bank is clocked ahead of its channel registers by a buffer of
+       its own, fed from the tree at an arrival chosen for the bank and
+       bounded by the flat skew, and one delay cell sized per input holds
+       the rest; 137 inputs keep a second cell.
+     - Runs P0 and H1 to H3 (``runs/p0_measure.rst``,
+       ``runs/engine_bank_clock.rst``), sign-off's hold check at both
+       corners, F04 (``make clock-insertion``).

@@ -230,33 +230,48 @@ Clocking
 top registers, 108 clock gates with their own registers behind them, the 32
 clock pins of the banks (``A_CLK`` and ``B_CLK``) and the clock pins of the
 four tiles, behind each of which the tile has its own tree. One tree serves
-them all, with leaf clusters of 8 sinks at most (IHP's fanout limit), all
-skew bounded at 0.3 ns and at most 0.18 ns of slew at a register pin.
+them all, with leaf clusters of 8 sinks at most (IHP's fanout limit), skew
+bounded at 0.15 ns and at most 0.18 ns of slew at a register pin.
 
 - Each tile's clock pin is reached earlier than the top's registers by the
   tile's own insertion, which its timing view gives, so that the tiles'
-  registers and the top's stand within the skew target.
-- The banks' clock pins are sinks of the same tree and arrive with the
-  channel registers. At the slow corner they arrive at 1.96 to 2.00 ns, and
-  at the worst bank ``A_CLK`` comes 0.03 ns after the earliest of its read
-  data registers. A later ``A_CLK`` comes straight off the read path, which
-  still meets setup.
-- The bank inputs need 0.99 ns of hold at the slow corner, which the write
-  and address registers of the channel do not give with an ideal clock
-  (-0.81 ns). The repairs after the tree put about 2,850 hold buffers into
-  the pair channels, with a hold margin of 0.15 ns (see Margins).
+  registers and the top's stand within the skew target. Placement's tile
+  pin buffer on the clock is taken out once the tree is built
+  (``tile_clock.tcl``), since it left the tiles' registers 0.1 ns after the
+  engine's.
+- A bank asks about 1.0 ns of hold on its data and mask inputs at the slow
+  corner and 0.37 ns at the fast one. Each bank is therefore clocked ahead
+  of the write and address registers that drive it (``bank_clock.tcl``).
+  Its clock pins leave their leaf for a buffer of their own beside them,
+  which a tap buffer drives from a tree net up the leaf's ancestors or
+  within 1.2 mm. The net is the latest that lets one delay cell hold every
+  input of the bank at both corners, but no bank is clocked earlier than
+  0.64 ns before the registers' latest arrival at the tree step, so that
+  the skew over all sinks stays inside 0.7 ns once routed.
+- The remaining need of each bank input is met by one delay cell
+  (``sg13g2_dlygate4sd1_1`` to ``sd3_1``), the smallest that covers it at
+  both corners with the class margin (``bank_hold.tcl``, see Margins). The
+  largest gives 0.57 ns slow and 0.24 ns fast at a bank pin. An input that
+  one cell leaves short gets a second from hold repair.
+- The read path into the tiles starts at the banks' clock, so it gains the
+  advance.
 - Insertion delay is at most 5.1 ns and skew at most 0.7 ns, both measured
   flat across tiles, banks and top registers.
 
-Measured flat on the routed levels, with the constraints' derates:
+Measured flat on sign-off's extraction of the routed levels, with the
+constraints' derates (run F04, ``make clock-insertion``):
 
-======  =========  =====================  ==============================
-corner  insertion  skew of late arrivals  latest late against earliest
-                                          early
-======  =========  =====================  ==============================
-slow    2.314 ns   0.354 ns               0.540 ns
-fast    1.013 ns   0.163 ns               0.244 ns
-======  =========  =====================  ==============================
+======  ==============  ========  ===============  ===============
+corner  insertion late  skew      banks            registers
+======  ==============  ========  ===============  ===============
+slow    2.171 ns        0.623 ns  1.445-1.752 ns   1.868-2.067 ns
+fast    1.023 ns        0.341 ns  0.633-0.797 ns   0.804-0.974 ns
+======  ==============  ========  ===============  ===============
+
+Insertion here is the mean of the early and late arrival at each sink. At
+the slow corner the banks are reached 0.44 ns earlier than in release 1.0
+at the median, and 1,121 of the 1,344 driven bank inputs carry one delay
+cell, 86 none and 137 two or three (``runs/engine_bank_clock.rst``).
 
 ``apb_clk`` enters on the north edge and clocks only the APB slave in the
 north band, so its tree stays local. In shift mode both clocks run at 25 MHz.
@@ -286,6 +301,9 @@ SETUP_SLACK_MARGIN     the estimate reads at most 0.332 ns more       0.35 ns
 HOLD_SLACK_MARGIN      0.083 ns of estimate over sign-off on the      0.15 ns
                        worst 50 hold endpoints, plus 0.05 ns kept at
                        sign-off for flat timing, rounded up
+ENGINE_BANK_HOLD_      the tree step's estimate reads at most 0.091   0.10 ns
+MARGIN                 ns less need than sign-off on the 1,344 bank
+                       inputs at the fast corner (run P0)
 =====================  =============================================  ========
 
 Note that the estimate errs on the pessimistic side on average (-0.34 ns on

@@ -1,9 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 hands the engine to the chip top as a hard macro. It is the tag
-``v1.0``, and run R2 (``runs/release_1_0.rst``) built and signed it off from
-a clean checkout of commit 39af6ab with the release bars at both levels.
+Release 1.0 hands the engine to the chip top as a hard macro. It is commit
+5eacb17, and run R2 (``runs/release_1_0.rst``) built and signed it off from
+a clean checkout of commit 39af6ab with the release bars at both levels. The
+commits between the two change records, documents and pictures only.
 
 Views
 -----
