@@ -265,3 +265,44 @@ Not checked
 - The stream port budgets against the sign-off reference pins (offset
   above).
 - The hand-off views, which are built by another make include.
+
+Run F04 (release 1.1)
+---------------------
+
+F04 timed the signed-off engine of run H3 with the tile of T04 in the same
+way, on the databases that the flow of commit 5ca2f2b built. Every mode and
+corner passes:
+
+======  ======  ==========  =========  ====================================================
+mode    corner  setup (ns)  hold (ns)  worst hold path
+======  ======  ==========  =========  ====================================================
+func    slow    +0.352      +0.068     ``g_bank[3].u_bank.write_mask_q[12]`` to its bank
+func    fast    +3.013      +0.053     ``g_bank[4].u_bank.write_mask_q[16]`` to its bank
+shift   slow    +6.442      +0.068     the same as func
+shift   fast    +7.077      +0.053     the same as func
+======  ======  ==========  =========  ====================================================
+
+The worst setup path is still inside a tile, the tile's own. The worst hold
+paths are now bank mask inputs held by one delay cell at their class margin
+(``runs/engine_bank_clock.rst``).
+
+========  ===============================  ===============================
+tile      bank to tile, setup slow (ns)    tile to bank, setup slow (ns)
+========  ===============================  ===============================
+u_tile0   +0.893 over 3,967 um             +1.807
+u_tile1   +1.176 over 4,337 um             +1.446
+u_tile2   +1.281 over 3,275 um             +1.794
+u_tile3   +1.606 over 3,251 um             +2.171
+========  ===============================  ===============================
+
+The reads into the tiles keep less than in F03 (+1.137 ns at worst),
+although the banks are reached earlier: the tiles are now reached 0.1 ns
+earlier too, since the tile pin buffer left their clock, and the tiles'
+registers capture earlier.
+
+``make clock-insertion``::
+
+  FLAT clock slow_1p08V_125C: core_clk 12863 sinks, insertion 1.445 to 2.067 ns, late 2.171 ns, skew 0.623 ns
+  FLAT clock fast_1p32V_m40C: core_clk 12863 sinks, insertion 0.633 to 0.974 ns, late 1.023 ns, skew 0.341 ns
+  FLAT PASS: core_clk at the slow_1p08V_125C corner
+  FLAT PASS: core_clk at the fast_1p32V_m40C corner

@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_sweep_cycles,4146
 engine,bench_sweeps_end_ns,185180
 engine,bench_sweeps_start_ns,29120
-engine,cell_area_um2,550901
+engine,cell_area_um2,532971
 engine,core_area_um2,6.09314e+06
 engine,die_area_um2,6.2011e+06
 engine,excepted_endpoints,3956
 engine,exceptions,16
-engine,hold_slack_ns,0.075617
+engine,hold_slack_ns,0.05281
 engine,max_delays_ns,27.5
 engine,period_ns,7.518
-engine,power_mw,121.15
-engine,setup_slack_ns,1.09658
+engine,power_mw,121.523
+engine,setup_slack_ns,0.865451
 engine,synth_cells,17283
 engine,timed_endpoints,25916
-engine,wire_length_um,3.86048e+06
+engine,wire_length_um,3.87246e+06
 tile,bench_sweep_cycles,4146
 tile,bench_sweeps_end_ns,185180
 tile,bench_sweeps_start_ns,29120

@@ -54,10 +54,22 @@ R2      both   clean checkout,     +1.097   0      +0.076  169 (a)   0      550,
 S01     both   clean checkout,     +0.472   0      +0.047  155 (a)   0      -            ``s01_clean_signoff.rst``
                both signed off
 B01     engine bench, workload     -        -      -       -         -      -            4,146 cycles a sweep
+P0      both   release 1.0 split   -        -      -       -         -      550,901      ``p0_measure.rst``
+               by kind
+H1      engine banks off the tree  +1.28    0      -       -         0      -            ``engine_bank_clock.rst``
+H2      engine banks on their own  +1.23    0      -       51 (a)    0      -            ``engine_bank_clock.rst``
+               buffers, delay cells
+H3      engine H2, tile pin        +0.865   0      +0.053  90 (a)    0      532,971      ``engine_bank_clock.rst``
+               buffer off the clock,
+               signed off
+H4      engine H3 with shared      +1.21    0      -       601 (a)   0      -            ``engine_bank_clock.rst``
+               bank tie cells
+F04     both   flat on sign-off's  +0.352   0      +0.053  -         -      -            ``flat_timing.rst``
+               extraction, H3
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
 capacity; detailed routing ends with no marker. Listed in
 ``signoff/pending``. Overflow of C1 to C7 counts tracks; C slack is
 sign-off's at the slow corner and hold at the fast one, from its slack
-check alone.
+check alone. H1, H2 and H4 give the flow's own final slack, H3 sign-off's.
