@@ -301,9 +301,10 @@ SETUP_SLACK_MARGIN     the estimate reads at most 0.332 ns more       0.35 ns
 HOLD_SLACK_MARGIN      0.083 ns of estimate over sign-off on the      0.15 ns
                        worst 50 hold endpoints, plus 0.05 ns kept at
                        sign-off for flat timing, rounded up
-ENGINE_BANK_HOLD_      the tree step's estimate reads at most 0.091   0.10 ns
-MARGIN                 ns less need than sign-off on the 1,344 bank
-                       inputs at the fast corner (run P0)
+bank hold margin       the tree step's estimate reads at most 0.091   0.10 ns
+                       ns less need than sign-off on the 1,344 bank
+                       inputs at the fast corner (run P0); the
+                       setting ENGINE_BANK_HOLD_MARGIN
 =====================  =============================================  ========
 
 Note that the estimate errs on the pessimistic side on average (-0.34 ns on

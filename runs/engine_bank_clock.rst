@@ -21,8 +21,9 @@ C5     release 1.0                          1,259 (a)   0.473      169       +1.
 H1     banks off the tree, fed from the     111         1.051      -         +1.28
        net nearest their target
 H2     banks on the tree, each moved to a   291         0.698      51        +1.23
-       buffer and tap, floor 0.56 ns, class
-       margin 0.10 ns, tree skew 0.15 ns
+       buffer and tap, floor 0.56 ns,
+       class margin 0.10 ns, tree skew
+       0.15 ns
 H3     H2 with the tile pin buffer off      137         0.636      90        +1.12
        the clock, floor 0.64 ns
 H4     H3 with shared tie cells at the      19          0.675      601       +1.21
@@ -116,17 +117,17 @@ the engine's and tiles' registers 1.868 to 2.067 ns.
 Prediction and result
 ---------------------
 
-==============================  ===========  ==========  ==========
-figure                          release 1.0  predicted   H3
-==============================  ===========  ==========  ==========
-hold cells on bank inputs       2,726        about 1,300 1,396
-hold cells elsewhere            321          321         759
-all hold cells                  3,047        about 1,650 2,155
-clock buffers                   1,186        about 1,220 1,175
-placed cells                    32,028       about 30,600 31,073
-cell area (um2)                 550,901      -           532,971
-engine's own power (mW)         30.13        29.8-30.0   30.50
-==============================  ===========  ==========  ==========
+==============================  ===========  ============  ==========
+figure                          release 1.0  predicted     H3
+==============================  ===========  ============  ==========
+hold cells on bank inputs       2,726        about 1,270   1,396
+hold cells elsewhere            321          321           759
+all hold cells                  3,047        about 1,590   2,155
+clock buffers                   1,186        about 1,220   1,175
+placed cells                    32,028       about 30,600  31,073
+cell area (um2)                 550,901      -             532,971
+engine's own power (mW)         30.13        29.8 to 30.0  30.50
+==============================  ===========  ============  ==========
 
 The bank inputs came out as predicted. The engine's own power did not fall:
 

@@ -58,10 +58,12 @@ P0      both   release 1.0 split   -        -      -       -         -      550,
                by kind
 H1      engine banks off the tree  +1.28    0      -       -         0      -            ``engine_bank_clock.rst``
 H2      engine banks on their own  +1.23    0      -       51 (a)    0      -            ``engine_bank_clock.rst``
-               buffers, delay cells
-H3      engine H2, tile pin        +0.865   0      +0.053  90 (a)    0      532,971      ``engine_bank_clock.rst``
-               buffer off the clock,
-               signed off
+               buffers, delay
+               cells
+H3      engine H2 without the      +0.865   0      +0.053  90 (a)    0      532,971      ``engine_bank_clock.rst``
+               tile pin buffer on
+               the clock, signed
+               off
 H4      engine H3 with shared      +1.21    0      -       601 (a)   0      -            ``engine_bank_clock.rst``
                bank tie cells
 F04     both   flat on sign-off's  +0.352   0      +0.053  -         -      -            ``flat_timing.rst``
