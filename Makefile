@@ -8,12 +8,12 @@ BENCH := tb/mce_tb.sv
 CELL_MODELS := tb/cells/sg13g2_slgcp_1.v
 BENCH_RUNS := workload load_dump swaps edge restart stall core_reset apb_reset reset_min reset_apb_race errors table_reset
 
-.PHONY: all check model-check bench bench-lanes8 signoff-function clean-bench
+.PHONY: all check model-check bench bench-lanes8 bench-gate-bad signoff-function clean-bench
 
 all: check
 
 # CONTINUOUS INTEGRATION
-CI_TARGETS := model-check bench-lanes8 mutant-replay signoff-function tile-ci tile-views engine-early
+CI_TARGETS := model-check bench-lanes8 bench-gate-bad mutant-replay signoff-function tile-ci tile-views engine-early
 
 check:
 	scripts/ci_steps.sh $(CI_TARGETS)
@@ -29,18 +29,31 @@ model-check:
 # BENCH
 # Each build is the bench and the RTL at one lane count; every run must end
 # with BENCH PASS.
+BENCH_BUILD = verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module mce_tb \
+  +define+FUNCTIONAL +define+MCE_LANES=$(1) -Mdir $(2) -o Vmce_tb \
+  $(3) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH) > $(2)/build.log 2>&1 || { tail -30 $(2)/build.log; false; }
+
 build/bench/lanes%/Vmce_tb: $(RTL) $(BENCH) $(CELL_MODELS)
 	mkdir -p $(@D)
-	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module mce_tb \
-	  +define+FUNCTIONAL +define+MCE_LANES=$* -Mdir $(@D) -o Vmce_tb \
-	  $(RTL) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH) > $(@D)/build.log 2>&1 \
-	  || { tail -30 $(@D)/build.log; false; }
+	$(call BENCH_BUILD,$*,$(@D),$(RTL))
 
 bench: build/bench/lanes4/Vmce_tb
 	scripts/run_bench.sh build/bench/lanes4
 
 bench-lanes8: build/bench/lanes8/Vmce_tb
 	scripts/run_bench.sh build/bench/lanes8 workload swaps edge restart table_reset
+
+# READ REGISTER GATE, BAD INPUT
+# The bank read register's gate opened one edge early: the RTL's assertion
+# that the register holds A_DOUT of the edge before must stop the workload.
+GATE_BAD := build/bench/gate_bad
+bench-gate-bad: $(RTL) $(BENCH) $(CELL_MODELS)
+	mkdir -p $(GATE_BAD)
+	sed 's/(read_done_q),/(read_enable_q),/' rtl/mce_bank.sv > $(GATE_BAD)/mce_bank.sv
+	! cmp -s rtl/mce_bank.sv $(GATE_BAD)/mce_bank.sv
+	$(call BENCH_BUILD,4,$(GATE_BAD),$(subst rtl/mce_bank.sv,$(GATE_BAD)/mce_bank.sv,$(RTL)))
+	! timeout 120 $(GATE_BAD)/Vmce_tb +test=workload +period_ns=7.518 > $(GATE_BAD)/workload.log 2>&1
+	grep -m 1 'mce_bank.sv' $(GATE_BAD)/workload.log
 
 # MUTANT ANSWERS
 # The tile's survivors of the sign-off draw: the runs that now catch some of

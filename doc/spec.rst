@@ -167,7 +167,11 @@ R+11    SRAM port B write (half 0; half 1 at R+12)  bank
 ======  ==========================================  =============
 
 The SRAM's clock-to-output is 5.4 ns at the slow corner, so nothing but wire
-lies between the macro and the bank read register. The bank select and the
+lies between the macro and the bank read register. Its clock is gated by
+``read_done_q``, the bank's read enable one edge later: it takes A_DOUT only
+at the edge after a read. The macro holds A_DOUT between reads, so the
+register holds what it would hold if it took A_DOUT at every edge, and
+``mce_bank`` asserts so in simulation. The bank select and the
 wire to the tile take the whole next cycle. The tile's latency from its
 input register to its output register is exactly six cycles.
 
@@ -305,8 +309,9 @@ Clock gating and test
 
 Clock gates are instantiated through ``mce_clock_gate`` (a wrapper of
 ``sg13g2_slgcp_1``), with ``scan_en`` as the test enable. They gate the tile
-pipeline and row caches when idle, the bank write data and address
-registers when their bank is idle, and the configuration registers. The
+pipeline and row caches when idle, the bank read address and read data
+registers and the bank write data and address registers when their bank is
+idle, and the configuration registers. The
 bank enable registers (MEN, REN, WEN) are never gated, because a gated
 enable would repeat a write on the last address.
 

@@ -37,7 +37,10 @@ module mce_bank
   endfunction
 
   // ENABLES
+  // read_done_q marks the cycle after the macro's read, in which A_DOUT
+  // carries the data that the read register takes.
   logic read_enable_q;
+  logic read_done_q;
   logic write_enable_q;
   logic write_enable;
 
@@ -46,9 +49,11 @@ module mce_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable_q <= 1'b0;
+      read_done_q <= 1'b0;
       write_enable_q <= 1'b0;
     end else begin
       read_enable_q <= read_enable;
+      read_done_q <= read_enable_q;
       write_enable_q <= write_enable;
     end
   end
@@ -130,15 +135,32 @@ module mce_bank
   );
 
   // READ REGISTER
-  // The macro's clock-to-output takes most of the period, so the register
-  // takes A_DOUT on every edge with no enable or other logic in front of it.
+  // The macro's clock-to-output takes most of the period, so nothing but
+  // wire lies in front of the register. Its clock is gated instead: it takes
+  // A_DOUT at the edge after each read, and the macro holds A_DOUT between
+  // reads, so the register holds what it would hold if it took A_DOUT at
+  // every edge. The banks read in about 30% of the cycles of the workload.
+  logic        data_clk;
   logic [31:0] rd_data_q;
 
-  always_ff @(posedge clk) begin
+  mce_clock_gate u_data_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (read_done_q),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     rd_data_q <= sram_data;
   end
 
   assign read_data = rd_data_q;
+
+  // The gated read register holds what an ungated one would: A_DOUT of the
+  // edge before
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$isunknown($past(sram_data)) |-> (rd_data_q == $past(sram_data)));
 
   // The macro has no conflict handling between its ports
   assert property (@(posedge clk) disable iff (!rst_n)
