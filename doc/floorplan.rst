@@ -226,8 +226,8 @@ TopMetal2  horizontal   the chip's
 Clocking
 --------
 
-``core_clk`` enters at the middle of the host strip. Its sinks are 4,331
-top registers, 108 clock gates with their own registers behind them, the 32
+``core_clk`` enters at the middle of the host strip. Its sinks are 4,347
+top registers, 124 clock gates with their own registers behind them, the 32
 clock pins of the banks (``A_CLK`` and ``B_CLK``) and the clock pins of the
 four tiles, behind each of which the tile has its own tree. One tree serves
 them all, with leaf clusters of 8 sinks at most (IHP's fanout limit), skew
@@ -250,7 +250,7 @@ bounded at 0.15 ns and at most 0.18 ns of slew at a register pin.
   the skew over all sinks stays inside 0.7 ns once routed.
 - The remaining need of each bank input is met by one delay cell
   (``sg13g2_dlygate4sd1_1`` to ``sd3_1``), the smallest that covers it at
-  both corners with the class margin (``bank_hold.tcl``, see Margins). The
+  both corners with the class margin of each (``bank_hold.tcl``, see Margins). The
   largest gives 0.57 ns slow and 0.24 ns fast at a bank pin. An input that
   one cell leaves short gets a second from hold repair.
 - The read path into the tiles starts at the banks' clock, so it gains the
@@ -301,10 +301,11 @@ SETUP_SLACK_MARGIN     the estimate reads at most 0.332 ns more       0.35 ns
 HOLD_SLACK_MARGIN      0.083 ns of estimate over sign-off on the      0.15 ns
                        worst 50 hold endpoints, plus 0.05 ns kept at
                        sign-off for flat timing, rounded up
-bank hold margin       the tree step's estimate reads at most 0.091   0.10 ns
-                       ns less need than sign-off on the 1,344 bank
-                       inputs at the fast corner (run P0); the
-                       setting ENGINE_BANK_HOLD_MARGIN
+bank hold margins      the tree step's estimate reads at most 0.091   0.10 ns
+                       ns less need than sign-off on the 1,344 bank   fast,
+                       inputs at the fast corner and 0.186 ns at the  0.20 ns
+                       slow one (run P0); the settings                slow
+                       ENGINE_BANK_HOLD_MARGIN_FAST and _SLOW
 =====================  =============================================  ========
 
 Note that the estimate errs on the pessimistic side on average (-0.34 ns on

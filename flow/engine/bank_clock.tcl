@@ -4,13 +4,14 @@
 # its pin. Each bank is therefore clocked ahead of the registers that drive it:
 # its clock pins move from their leaf of the tree to a buffer of their own, fed
 # from the latest core_clk tree net that lets one delay cell hold every input
-# with the hold margin at both corners. The largest delay cell gives 0.57 ns
+# with the class margin of each corner. The largest delay cell gives 0.57 ns
 # slow and 0.24 ns fast at a bank pin, of which 0.52 and 0.21 ns are counted
 # on. A floor keeps the skew over all sinks inside its bound of 0.7 ns. The
 # read path into the tiles gains the same time.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set margin $::env(ENGINE_BANK_HOLD_MARGIN)
+source [file join [file dirname [info script]] bank_hold_keep.tcl]
+set margin [::bank_margins]
 set cover [dict create slow 0.52 fast 0.21]
 set skew_bound 0.64
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -66,7 +67,7 @@ proc ::bank_timing {bank scene margin} {
     if {$worst eq "" || $slack < $worst} { set worst $slack }
     set arrival [expr {[$end target_clk_delay] * 1e9}]
   }
-  return [list $arrival [expr {$margin - $worst}]]
+  return [list $arrival [expr {[dict get $margin $scene] - $worst}]]
 }
 
 # Least room over both corners: what the delay cell covers less the need.

@@ -1,10 +1,10 @@
 # BANK INPUT DELAY CELLS
 # What the clock advance leaves of a bank input's hold is met by one of the
 # kit's delay cells, the smallest that covers the pin at both corners with the
-# hold margin. A pin that one cell cannot cover is left to hold repair and
+# class margins. A pin that one cell cannot cover is left to hold repair and
 # counted below.
+source [file join [file dirname [info script]] bank_hold_keep.tcl]
 set block [ord::get_db_block]
-set margin $::env(ENGINE_BANK_HOLD_MARGIN)
 set sizes {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 proc ::bank_input_pins {} {
@@ -27,19 +27,10 @@ proc ::bank_input_pins {} {
   return $pins
 }
 
-# Hold slack of a pin at one corner, in ns.
-proc ::hold_slack {iterm scene} {
-  set ends [find_timing_paths -path_delay min -to [sta::db_to_sta_pin $iterm] -scenes $scene]
-  if {[llength $ends] == 0} {
-    error "bank_hold: [$iterm getInst] [[$iterm getMTerm] getName] is not timed at $scene"
-  }
-  return [expr {[[lindex $ends 0] slack] * 1e9}]
-}
-
-proc ::short_pins {pins margin} {
+proc ::short_pins {pins} {
   set short {}
   foreach iterm $pins {
-    set need [expr {$margin - min([::hold_slack $iterm slow], [::hold_slack $iterm fast])}]
+    set need [expr {-[::bank_room $iterm]}]
     if {$need > 0} { dict set short $iterm $need }
   }
   return $short
@@ -48,14 +39,14 @@ proc ::short_pins {pins margin} {
 # FIRST SIZE
 estimate_parasitics -placement
 set pins [::bank_input_pins]
-set short [::short_pins $pins $margin]
+set short [::short_pins $pins]
 set cells {}
 dict for {iterm need} $short {
   set cell [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [sta::db_to_sta_pin $iterm] \
     -buffer_name bank_hold -net_name bank_hold_net]
   dict set cells $iterm [list $cell 0]
 }
-puts "bank_hold: [llength $pins] bank inputs driven, [dict size $short] short of hold with a margin of $margin ns"
+puts "bank_hold: [llength $pins] bank inputs driven, [dict size $short] short of hold with the class margins"
 
 # LARGER SIZES
 # A cell that leaves its pin short is replaced by the next size up.
@@ -65,8 +56,7 @@ for {set round 1} {$round < [llength $sizes]} {incr round} {
   dict for {iterm entry} $cells {
     lassign $entry inst size
     if {$size + 1 >= [llength $sizes]} continue
-    set slack [expr {min([::hold_slack $iterm slow], [::hold_slack $iterm fast])}]
-    if {$slack >= $margin} continue
+    if {[::bank_room $iterm] >= 0} continue
     incr size
     replace_cell $inst [lindex $sizes $size]
     dict set cells $iterm [list $inst $size]
@@ -88,7 +78,7 @@ set left 0
 dict for {iterm entry} $cells {
   lassign $entry inst size
   dict incr counts [lindex $sizes $size]
-  if {min([::hold_slack $iterm slow], [::hold_slack $iterm fast]) < $margin} { incr left }
+  if {[::bank_room $iterm] < 0} { incr left }
 }
 dict for {master count} $counts { puts "bank_hold: $count $master" }
-puts "bank_hold: $left bank inputs still short of the margin with one cell"
+puts "bank_hold: $left bank inputs still short of the class margins with one cell"

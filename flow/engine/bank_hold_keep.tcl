@@ -1,9 +1,33 @@
 # BANK INPUTS OUT OF HOLD REPAIR
-# The bank inputs are held by their own delay cells at the margin of their
-# class (ENGINE_BANK_HOLD_MARGIN), which lies below the flow's general hold
-# margin. The checks of every input that meets its class margin are set aside
-# while hold is repaired, so that repair adds no second cell to them. An input
-# that one cell leaves short stays in repair. Sign-off times them all.
+# The bank inputs are held by their own delay cells at the margins of their
+# class, one for each corner (ENGINE_BANK_HOLD_MARGIN_SLOW and _FAST): the
+# largest that sign-off read beyond this estimate on them. The checks of every
+# input that meets its class margins are set aside while hold is repaired, so
+# that repair adds no second cell to them. An input that one cell leaves short
+# stays in repair. Sign-off times them all.
+proc ::bank_margins {} {
+  return [dict create slow $::env(ENGINE_BANK_HOLD_MARGIN_SLOW) fast $::env(ENGINE_BANK_HOLD_MARGIN_FAST)]
+}
+
+# Hold slack of a pin at one corner, in ns.
+proc ::hold_slack {iterm scene} {
+  set ends [find_timing_paths -path_delay min -to [sta::db_to_sta_pin $iterm] -scenes $scene]
+  if {[llength $ends] == 0} {
+    error "bank_hold: [$iterm getInst] [[$iterm getMTerm] getName] is not timed at $scene"
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e9}]
+}
+
+# Least slack beyond the class margin over both corners, in ns.
+proc ::bank_room {iterm} {
+  set room ""
+  dict for {scene margin} [::bank_margins] {
+    set left [expr {[::hold_slack $iterm $scene] - $margin}]
+    if {$room eq "" || $left < $room} { set room $left }
+  }
+  return $room
+}
+
 proc ::bank_checks {action} {
   if {$action eq "on"} {
     foreach entry $::bank_checks_off {
@@ -26,7 +50,7 @@ proc ::bank_checks {action} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       set ends [find_timing_paths -path_delay min -to [sta::db_to_sta_pin $iterm]]
       if {[llength $ends] == 0} continue
-      if {[[lindex $ends 0] slack] * 1e9 < $::env(ENGINE_BANK_HOLD_MARGIN)} {
+      if {[::bank_room $iterm] < 0} {
         incr short
         continue
       }
