@@ -259,19 +259,20 @@ bounded at 0.15 ns and at most 0.18 ns of slew at a register pin.
   flat across tiles, banks and top registers.
 
 Measured flat on sign-off's extraction of the routed levels, with the
-constraints' derates (run F04, ``make clock-insertion``):
+constraints' derates (run F05, ``make clock-insertion``):
 
 ======  ==============  ========  ===============  ===============
 corner  insertion late  skew      banks            registers
 ======  ==============  ========  ===============  ===============
-slow    2.171 ns        0.623 ns  1.445-1.752 ns   1.868-2.067 ns
-fast    1.023 ns        0.341 ns  0.633-0.797 ns   0.804-0.974 ns
+slow    2.372 ns        0.609 ns  1.650-2.133 ns   2.002-2.259 ns
+fast    1.099 ns        0.342 ns  0.704-0.987 ns   0.827-1.046 ns
 ======  ==============  ========  ===============  ===============
 
-Insertion here is the mean of the early and late arrival at each sink. At
-the slow corner the banks are reached 0.44 ns earlier than in release 1.0
-at the median, and 1,121 of the 1,344 driven bank inputs carry one delay
-cell, 86 none and 137 two or three (``runs/engine_bank_clock.rst``).
+Insertion here is the mean of the early and late arrival at each sink. The
+bank read registers sit behind a clock gate of their own since run H6,
+which made the tree about 0.2 ns longer. 966 of the 1,344 driven bank
+inputs carry one delay cell, 65 none and 313 two or three
+(``runs/engine_power.rst``).
 
 ``apb_clk`` enters on the north edge and clocks only the APB slave in the
 north band, so its tree stays local. In shift mode both clocks run at 25 MHz.

@@ -1,5 +1,79 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power and cells from release 1.0 and keeps every
+target and both passes. It is commit RELEASE_COMMIT, and run R3
+(``runs/release_1_1.rst``) built and signed it off from a clean checkout of
+commit RUN_COMMIT with the release bars at both levels. The bench and the
+tile are those of release 1.0. The views are the same files as in release
+1.0, written by ``make handoff`` from run R3.
+
+Changes
+~~~~~~~
+
+- Each bank's read register sits behind a clock gate that opens at the
+  edge after each read; the macro holds its output between reads, so the
+  register holds the same values, and ``mce_bank`` asserts so
+  (``runs/engine_power.rst``, H6). The bank read path is unchanged: nothing
+  stands in front of the register's data pin.
+- Each bank is clocked ahead of the registers that drive it, through a
+  buffer of its own fed from the tree, within the flat skew bound; one delay
+  cell sized to each bank input holds what remains, at a class margin of
+  0.20 ns at the slow corner and 0.10 ns at the fast one
+  (``runs/engine_bank_clock.rst``, ``runs/engine_power.rst``, H7).
+- The engine's tree is bounded at 0.15 ns of skew (was 0.3 ns), and the tile
+  pin buffer that placement had put on each tile's clock is taken out.
+- ``make split`` splits power, placed cells and bank input hold by kind from
+  sign-off's outputs (``runs/p0_measure.rst``); ``make bench-gate-bad``
+  shows the read register's assertion failing on a gate opened one edge
+  early.
+
+Figures
+~~~~~~~
+
+=============================  ===================================
+figure                         value
+=============================  ===================================
+clock                          core_clk 133 MHz (7.518 ns), apb_clk
+                               50 MHz
+setup, slow corner             tile +0.353 ns, engine +0.761 ns,
+                               flat +0.352 ns
+hold, fast corner              tile +0.086 ns, engine +0.052 ns,
+                               flat +0.052 ns
+core_clk insertion, skew       2.372 ns late, 0.609 ns (slow);
+                               1.099 ns late, 0.342 ns (fast)
+static IR drop                 tile 0.33%, engine 0.12%
+power at the workload          119.8 mW (about 100 mA a rail), was
+                               121.1 mW
+engine's own cells             28.81 mW, was 30.13 mW
+placed cells                   engine 31,396 (was 32,028), tile
+                               19,703
+hold cells, engine             2,354 (was 3,047), 1,595 on bank
+                               inputs (was 2,726)
+die                            2838.24 x 2184.84 um
+sweep                          4,146 cycles
+=============================  ===================================
+
+Open items
+~~~~~~~~~~
+
+- 313 bank inputs carry two or three hold cells.
+- The engine's own power fell by 1.32 mW against 1.9 to 2.1 mW predicted:
+  the banks' clock branches draw 0.38 mW and the tree behind the new gates
+  grew.
+- Mutant 9 of the engine's draw survives, argued unobservable, not proved.
+- Global route of the engine: 69 tracks on 62 gcell edges over the
+  router's reduced capacity, none over the real capacity, with a clean
+  detailed route (``signoff/pending``).
+- The worst setup path is bank 5's read into its read register
+  (+0.761 ns), the bank clocked latest.
+- The open items of release 1.0 below that are not listed here stay open.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands the engine to the chip top as a hard macro. It is commit
 5eacb17, and run R2 (``runs/release_1_0.rst``) built and signed it off from
@@ -7,7 +81,7 @@ a clean checkout of commit 39af6ab with the release bars at both levels. The
 commits between the two change records, documents and pictures only.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes them into ``build/handoff`` from the sign-off
 command's outputs of run R2:
@@ -34,7 +108,7 @@ file                                      content
 ========================================  =============================================
 
 Figures
--------
+~~~~~~~
 
 =============================  ===================================
 figure                         value
@@ -54,7 +128,7 @@ sweep                          4,146 cycles
 =============================  ===================================
 
 Open items
-----------
+~~~~~~~~~~
 
 - Global route of the engine: 169 tracks on 163 gcell edges over the
   router's reduced capacity, none over the real capacity, with a clean

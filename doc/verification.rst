@@ -64,9 +64,13 @@ test=table_reset               a core reset just after a write to J[2][2], then 
 
 Every run checks the AXI-Stream hold rule, control outputs free of X after
 reset, and ``apb_pslverr`` low whenever ``apb_pready`` is low. The RTL
-carries three assertions that are live in every run: the bank port rule
+carries four assertions that are live in every run: the bank port rule
+and the gated read register's value, A_DOUT of the edge before
 (``mce_bank``), the 11- or 12-cycle write landing (``mce_engine``), and the
-colour hazard (``mce_sched``).
+colour hazard (``mce_sched``). ``make bench-gate-bad`` (in CI) builds the
+bench with the read register's gate opened one edge early, and the second
+assertion of ``mce_bank`` must stop the workload, which it does at
+29.2 us.
 
 The same bench runs in the simulator named in ``tools/`` in four-state
 (``make fourstate``), and at LANES 8 (``make bench-lanes8``: 2,098 cycles a
@@ -79,17 +83,25 @@ The sign-off command runs the bench on the RTL and on both netlists, and
 measures coverage and mutants. On the engine's RTL the bench covers 100% of
 lines and 99.7% of branches. With the twelve runs of the release the
 mutant runs caught 29 of 30 drawn over all modules and 19 of 20 in control
-logic (27 of 30 and 19 of 20 with eleven runs). The command set two mutants
+logic in release 1.0 (27 of 30 and 19 of 20 with eleven runs), and 28 of 30
+and 19 of 20 on the RTL of release 1.1, whose changed ``mce_bank`` moved
+the draw. The command set two mutants
 aside (a test enable of a clock gate held at 0, and ``rd_dump_q`` without
 reset) and proved one equivalent. Two earlier survivors led to better checks
 (``apb_pslverr`` outside an access, and the APB reset bypass in test mode).
-The two survivors cannot be caught by any input:
+The three survivors cannot be caught by any input:
 
 - ``access_address[2]`` stuck at 0 in the lane-seed range compare
   (``< 16``), whose result never depends on that bit.
 - A tile's table write enable stuck at 1 for one entry: the entry then
   reloads the held configuration word whenever the held address selects it,
   and that word was written to it already.
+- Release 1.1: the reset term of the enable of one bank's read data gate
+  inverted (mutant 9), which leaves the gate open at every edge after
+  reset. The read register then takes A_DOUT at every edge, which the
+  macro holds between reads, so it holds the same values as with the gate
+  (``runs/engine_power.rst``). No check of power is drawn; this answer
+  is reasoning, not a proof.
 
 Equivalence
 -----------

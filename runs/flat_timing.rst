@@ -306,3 +306,50 @@ registers capture earlier.
   FLAT clock fast_1p32V_m40C: core_clk 12863 sinks, insertion 0.633 to 0.974 ns, late 1.023 ns, skew 0.341 ns
   FLAT PASS: core_clk at the slow_1p08V_125C corner
   FLAT PASS: core_clk at the fast_1p32V_m40C corner
+
+Run F05 (release 1.1, final)
+----------------------------
+
+F05 timed the engine of run H7 (the bank read register behind its gate,
+class margins for each corner), signed off in R3, with the tile of T04,
+on sign-off's extraction (``make flat-timing clock-insertion``). Every
+mode and corner passes:
+
+======  ======  ==========  =========  ====================================================
+mode    corner  setup (ns)  hold (ns)  worst hold path
+======  ======  ==========  =========  ====================================================
+func    slow    +0.352      +0.106     ``g_bank[6].u_bank.write_data_q[9]`` to its bank
+func    fast    +3.009      +0.052     ``g_bank[10].u_bank.read_address_q[6]`` to its bank
+shift   slow    +6.391      +0.106     the same as func
+shift   fast    +7.060      +0.052     the same as func
+======  ======  ==========  =========  ====================================================
+
+The worst setup path is the tile's own (``u_tile0``, lane 1). The slow
+corner's hold on the bank inputs rose from +0.068 to +0.106 ns with the
+slow class margin.
+
+========  ===============================  ===============================
+tile      bank to tile, setup slow (ns)    tile to bank, setup slow (ns)
+========  ===============================  ===============================
+u_tile0   +0.887 over 3,879 um             +1.238
+u_tile1   +0.844 over 3,944 um             +0.888
+u_tile2   +1.274 over 3,404 um             +1.078
+u_tile3   +0.948 over 3,376 um             +1.748
+========  ===============================  ===============================
+
+The reads into the tiles start at the read registers, which are now
+reached through their gates, and keep +0.844 ns at worst (+0.893 in F04).
+The writes from the tiles keep +0.888 ns (+1.446 in F04), the worst from
+``u_tile1``'s slot bits into ``u_net.wr_data_q`` over 4,086 um; the cause of
+that loss was not traced.
+
+``make clock-insertion``::
+
+  FLAT clock slow_1p08V_125C: core_clk 12879 sinks, insertion 1.650 to 2.259 ns, late 2.372 ns, skew 0.609 ns
+  FLAT clock fast_1p32V_m40C: core_clk 12879 sinks, insertion 0.704 to 1.046 ns, late 1.099 ns, skew 0.342 ns
+  FLAT PASS: core_clk at the slow_1p08V_125C corner
+  FLAT PASS: core_clk at the fast_1p32V_m40C corner
+
+Banks are reached at 1.650 to 2.133 ns (slow) and the engine's and tiles'
+registers at 2.002 to 2.259 ns; at the fast corner 0.704 to 0.987 and
+0.827 to 1.046 ns.

@@ -68,10 +68,22 @@ H4      engine H3 with shared      +1.21    0      -       601 (a)   0      -   
                bank tie cells
 F04     both   flat on sign-off's  +0.352   0      +0.053  -         -      -            ``flat_timing.rst``
                extraction, H3
+H5      engine H3 with power       +0.880   0      +0.064  77 (a)    -      530,728      ``engine_power.rst``
+               recovery on global
+               routes
+H6      engine bank read register  +0.900   0      -0.014  69 (a)    -      538,621      ``engine_power.rst``
+               behind its gate
+H7      engine H6 with a class     +0.761   0      +0.052  69 (a)    0      538,189      ``engine_power.rst``
+               margin a corner
+F05     both   flat on sign-off's  +0.352   0      +0.052  -         -      -            ``flat_timing.rst``
+               extraction, H7
+R3      both   clean checkout,     +0.761   0      +0.052  69 (a)    0      538,189      ``release_1_1.rst``
+               release 1.1
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
 capacity; detailed routing ends with no marker. Listed in
 ``signoff/pending``. Overflow of C1 to C7 counts tracks; C slack is
 sign-off's at the slow corner and hold at the fast one, from its slack
-check alone. H1, H2 and H4 give the flow's own final slack, H3 sign-off's.
+check alone. H1, H2 and H4 give the flow's own final slack, H3 and H5 to H7
+sign-off's; H5 and H6 were timed by sign-off's slack check alone.
