@@ -69,9 +69,13 @@ stand above them in the source.
 ========  ========  =====================  =====================
 clock     register  slow, late / early     fast, late / early
 ========  ========  =====================  =====================
-core_clk  exchange  2.310 / 2.090 ns       1.048 / 0.948 ns
-apb_clk   APB       0.880 / 0.796 ns       0.370 / 0.335 ns
+core_clk  (a)       2.275 / 2.058 ns       1.015 / 0.918 ns
+apb_clk   APB       0.765 / 0.692 ns       0.322 / 0.291 ns
 ========  ========  =====================  =====================
+
+(a) The reference register that the mode constraints name:
+``u_exchange.g_beta_data[0].beta_data_q[8]`` at the slow corner and
+``g_bank[10].u_bank.write_mask_q[19]`` at the fast one (run R3).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -138,12 +142,12 @@ Results
 ~~~~~~~
 
 From ``make handoff`` on the signed-off layouts of both levels (tile T04,
-engine C5):
+engine H7), in run R3:
 
 =================  ================================================
 check              result
 =================  ================================================
-netlist, engine    32,048 of 180,720 components (148,672 fill), equal
+netlist, engine    31,416 of 181,063 components (149,647 fill), equal
 netlist, tile      19,703 of 35,399 components (15,696 fill), equal
 abstract           2838.24 x 2184.84 um, 240 signal pins for 240
                    ports, 239 supply shapes on TopMetal1
@@ -157,10 +161,10 @@ and the 1.5 ns ``set_max_transition``, and every port slack within 1 ps:
 =====  ======  ==========  =========
 mode   corner  setup (ns)  hold (ns)
 =====  ======  ==========  =========
-func   slow    +1.097      +0.317
-func   fast    +3.103      +0.076
-shift  slow    +6.443      +0.317
-shift  fast    +7.077      +0.076
+func   slow    +0.761      +0.105
+func   fast    +2.973      +0.052
+shift  slow    +6.391      +0.105
+shift  fast    +7.060      +0.052
 =====  ======  ==========  =========
 
 Worst slack at the chip top against the budgets, in ns:
@@ -168,13 +172,13 @@ Worst slack at the chip top against the budgets, in ns:
 =========  ==========  =========  ==========  =========
 ports      slow setup  slow hold  fast setup  fast hold
 =========  ==========  =========  ==========  =========
-streams    +1.184      +0.425     +3.104      +0.081
-APB        +8.341      +0.436     +9.621      +0.136
-scan       +1.907      +0.674     +3.363      +0.216
+streams    +0.979      +0.511     +2.973      +0.130
+APB        +7.459      +0.410     +9.306      +0.125
+scan       +1.914      +0.816     +3.412      +0.255
 =========  ==========  =========  ==========  =========
 
-The models differ from flat timing by at most 6.5 ps at the slow corner
-(``m_axis_tdata[39]`` setup) and 1.9 ps at the fast one, over 464 port
+The models differ from flat timing by at most 5.9 ps at the slow corner
+(``m_axis_tvalid`` setup) and 1.8 ps at the fast one, over 464 port
 checks a corner.
 
 ``make handoff-picture`` draws the routed engine from the sign-off DEF into
@@ -209,24 +213,26 @@ Clocks
 
 ``core_clk`` enters on the west edge and reaches every register of the
 engine, the clock pins of the 16 banks and the tiles' own trees. The flat
-clock report (``clock_insertion.rpt``) gives, for run F03 (``runs/flat_timing.rst``), the
-insertion range and skew in ns:
+clock report (``clock_insertion.rpt``) gives, for run F05
+(``runs/flat_timing.rst``), the insertion range and skew in ns:
 
 =================================  ======================  ======================
 sinks                              slow: insertion, skew   fast: insertion, skew
 =================================  ======================  ======================
-engine registers (4,331)           2.064 to 2.333, 0.269   0.893 to 1.090, 0.197
-tile registers (4 x 2,125)         2.179 to 2.330, 0.151   0.976 to 1.037, 0.061
-bank clock pins (32)               1.893 to 2.070, 0.177   0.820 to 0.984, 0.164
-all sinks (12,863)                 1.893 to 2.333, 0.440   0.820 to 1.090, 0.270
-stream port registers (199)        2.161 to 2.333, 0.172   0.946 to 1.090, 0.144
+engine registers (4,347)           2.058 to 2.259, 0.202   0.897 to 1.046, 0.150
+tile registers (4 x 2,125)         2.002 to 2.154, 0.152   0.827 to 0.977, 0.150
+bank clock pins (32)               1.650 to 2.133, 0.483   0.704 to 0.987, 0.283
+all sinks (12,879)                 1.650 to 2.259, 0.609   0.704 to 1.046, 0.342
+stream port registers (199)        2.097 to 2.233, 0.136   0.914 to 1.016, 0.103
 =================================  ======================  ======================
 
 Insertion is the mean of a sink's early and late arrival. The largest late
-arrival, with the constraints' derates, is 2.450 ns at the slow corner and
-1.145 ns at the fast one. The stream port registers are the 199 that
+arrival, with the constraints' derates, is 2.372 ns at the slow corner and
+1.099 ns at the fast one. The stream port registers are the 199 that
 capture an ``s_axis_*`` or ``m_axis_*`` input or drive such an output, with
-a mean of 2.251 ns (slow) and 1.041 ns (fast).
+a mean of 2.180 ns (slow) and 0.981 ns (fast). The banks are clocked ahead
+of the registers that drive them on purpose (``doc/floorplan.rst``,
+Clocking).
 
 Insertion is at most 5.1 ns and skew at most 0.7 ns over all sinks at both
 corners. The host interface block balances its own stream registers to the
@@ -235,7 +241,7 @@ clock latency at the stream ports. The port budgets below count from the
 same arrival.
 
 - ``apb_clk`` enters on the north edge and clocks only the APB slave and its
-  synchronizers (84 registers, 0.830 to 0.849 ns at the slow corner, 0.344 to 0.358 ns at
+  synchronizers (84 registers, 0.724 to 0.760 ns at the slow corner, 0.302 to 0.325 ns at
   the fast one). It is asynchronous to ``core_clk``.
 - In shift mode both clocks run at 25 MHz. Chains 0 to 7 shift on
   ``core_clk`` and chain 8 on ``apb_clk``.
@@ -289,17 +295,18 @@ the supply at those pins.
 ==================================  ==========  ==========
 figure                              VDD         VSS
 ==================================  ==========  ==========
-drop in the engine (limit 2.0%)     0.097%      0.081%
+drop in the engine (limit 2.0%)     0.120%      0.073%
 drop in the tile (limit 1.0%)       0.332%      0.152%
-sum of the levels (limit 3.0%)      0.429%      0.233%
-supply current at the workload      101 mA      101 mA
+sum of the levels (limit 3.0%)      0.452%      0.225%
+supply current at the workload      100 mA      100 mA
 ==================================  ==========  ==========
 
-The workload draws 121.1 mW, of which the four tiles and sixteen banks take
-91.0 mW, so each rail carries about 101 mA at 1.2 V.
+The workload draws 119.8 mW, of which the four tiles and sixteen banks take
+91.0 mW, so each rail carries about 100 mA at 1.2 V.
 
 Power is that of the workload run at 133 MHz at the typical corner, from the
-sign-off command's power check of both levels (runs T04 and C5).
+sign-off command's power check of both levels (runs T04 and H7, rebuilt
+in R3).
 
 Test
 ----

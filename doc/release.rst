@@ -5,9 +5,10 @@ Release 1.1
 -----------
 
 Release 1.1 recovers power and cells from release 1.0 and keeps every
-target and both passes. It is commit RELEASE_COMMIT, and run R3
+target and both passes. It is commit c07e786, and run R3
 (``runs/release_1_1.rst``) built and signed it off from a clean checkout of
-commit RUN_COMMIT with the release bars at both levels. The bench and the
+that commit with the release bars at both levels; the commits after it
+change records, documents and the picture only. The bench and the
 tile are those of release 1.0. The views are the same files as in release
 1.0, written by ``make handoff`` from run R3.
 

@@ -154,3 +154,7 @@ Still open
   the worst (+1.097 ns); it now meets with more.
 - The banks' clock branches cost more power than the hold cells saved.
   Banks of a pair could share one tap and its wire.
+
+Runs H5 to H7 (``engine_power.rst``) took these open items further: the
+engine's own power fell below release 1.0's once the bank read registers
+were gated, and the bank inputs' class margin became one for each corner.
