@@ -140,8 +140,9 @@ global_connect
 # feed net, so that the long wire to the bank never loads the tree. The tap
 # climbs the leaf's ancestors until both corners have room. A step that takes
 # the bank before the floor is made up by buffers chained beside the bank, and
-# more are chained while the room stays above -0.03 ns, since the delay cell's
-# delay is counted short. Each step is timed on its own bank.
+# more are chained while the room stays at zero or above. A room of -0.03 ns
+# left the pins of bank 7 short of the slow margin with one cell in run H8.
+# Each step is timed on its own bank.
 set link_master [[ord::get_db] findMaster sg13g2_buf_2]
 set reach [expr {600 * $dbu}]
 set chained 0
@@ -193,6 +194,40 @@ proc ::remove_link {buffer link} {
   $input connect $feed_net
 }
 
+# How much earlier the bank's clock must come, counted at the slow corner.
+proc ::advance_wanted {bank margin cover} {
+  set room {}
+  set arrival {}
+  foreach scene {slow fast} {
+    lassign [::bank_timing $bank $scene $margin] at need
+    dict set room $scene [expr {[dict get $cover $scene] - $need}]
+    dict set arrival $scene $at
+  }
+  set ratio [expr {[dict get $arrival slow] / [dict get $arrival fast]}]
+  set want [expr {-[dict get $room slow]}]
+  set fast [expr {-[dict get $room fast] * $ratio}]
+  if {$fast > $want} { set want $fast }
+  return $want
+}
+
+# Buffers chained beside the bank, at most three, until its clock comes no
+# earlier than the floor at the slow corner; the links and that arrival.
+proc ::links_to_floor {buffer point master bank margin floor name} {
+  set links {}
+  estimate_parasitics -placement
+  lassign [::bank_timing $bank slow $margin] arrival need
+  while {$arrival < $floor && [llength $links] < 3} {
+    lappend links [::add_link $buffer $point $master $name[llength $links]]
+    estimate_parasitics -placement
+    lassign [::bank_timing $bank slow $margin] arrival need
+  }
+  if {$arrival < $floor} {
+    foreach link [lreverse $links] { ::remove_link $buffer $link }
+    set links {}
+  }
+  return [list $links $arrival]
+}
+
 dict for {inst_name entry} $buffers {
   lassign $entry buffer point leaf
   set bank [$block findInst $inst_name]
@@ -234,40 +269,53 @@ dict for {inst_name entry} $buffers {
     if {[llength $links] > 0} break
   }
 
-  # A climb that ends short of room and above the floor goes on among the
-  # other tree nets within 1.2 mm, from the latest to the earliest. The tap
-  # beside the net keeps the long wire off the tree.
-  lassign [::bank_timing $bank slow $margin] arrival need
-  if {$room < -0.03 && $count == 0 && $arrival > $floor + 0.05} {
+  # A climb that ends short of room goes on among the other tree nets within
+  # 1.2 mm. The bank must come earlier by what it lacks at the slow corner, or
+  # by what it lacks at the fast one times the ratio of the corners' arrivals,
+  # whichever is more; the nets whose arrival is nearest that advance are
+  # tried first. A net that takes the bank before the floor is made up by
+  # buffers chained beside the bank, as in the climb. The tap beside the net
+  # keeps the long wire off the tree.
+  if {$room < 0 && $count == 0} {
     set current [[$tap findITerm A] getNet]
+    set current_position [::nearest_pin $current $point $tap]
     set feed_arrival [get_property [sta::db_to_sta_pin [::driver_iterm $current]] arrival_max_rise]
+    set want [::advance_wanted $bank $margin $cover]
     set order {}
     foreach other [$block getNets] {
       if {![string match clknet_*core_clk [$other getName]] || $other eq $current} continue
       if {[llength [$other getITerms]] >= 9} continue
       set position [::nearest_pin $other $point $tap]
       if {abs([lindex $position 0] - [lindex $point 0]) + abs([lindex $position 1] - [lindex $point 1]) > 2 * $reach} continue
-      set other_arrival [get_property [sta::db_to_sta_pin [::driver_iterm $other]] arrival_max_rise]
-      if {$other_arrival >= $feed_arrival - 0.02 || $other_arrival < $feed_arrival - ($arrival - $floor) - 0.1} continue
-      lappend order [list $other $other_arrival $position]
+      set advance [expr {$feed_arrival - [get_property [sta::db_to_sta_pin [::driver_iterm $other]] arrival_max_rise]}]
+      if {$advance < 0.02} continue
+      lappend order [list $other [expr {abs($advance - $want)}] $position]
     }
-    set best [list $current $room [::nearest_pin $current $point $tap]]
-    foreach candidate [lrange [lsort -real -decreasing -index 1 $order] 0 11] {
-      lassign $candidate other other_arrival position
+    set best [list $current $room $current_position 0]
+    set tried 0
+    foreach candidate [lrange [lsort -real -increasing -index 1 $order] 0 11] {
+      lassign $candidate other distance position
+      incr tried
       ::feed $tap $other
       $tap setLocation {*}$position
-      estimate_parasitics -placement
-      lassign [::bank_timing $bank slow $margin] arrival need
+      lassign [::links_to_floor $buffer $point $link_master $bank $margin $floor bank_${index}_s] links arrival
       if {$arrival < $floor} continue
       set trial [::room $bank $margin $cover]
-      if {$trial > [lindex $best 1]} { set best [list $other $trial $position] }
-      if {$trial >= -0.03} break
+      foreach link [lreverse $links] { ::remove_link $buffer $link }
+      if {$trial > [lindex $best 1]} { set best [list $other $trial $position [llength $links]] }
+      if {$trial >= 0} break
     }
-    ::feed $tap [lindex $best 0]
-    $tap setLocation {*}[lindex $best 2]
+    lassign $best net room position links
+    ::feed $tap $net
+    $tap setLocation {*}$position
+    for {set link 0} {$link < $links} {incr link} {
+      ::add_link $buffer $point $link_master bank_${index}_$count
+      incr count
+    }
     estimate_parasitics -placement
-    set room [lindex $best 1]
-    puts [format "bank_clock: %s searched %d nets, room %.3f" $inst_name [llength $order] $room]
+    set room [::room $bank $margin $cover]
+    puts [format "bank_clock: %s wanted %.3f ns earlier, tried %d of %d nets, room %.3f, %d links" \
+      $inst_name $want $tried [llength $order] $room $links]
   }
 
   # Chain while there is room to spare.
@@ -275,7 +323,7 @@ dict for {inst_name entry} $buffers {
     set link [::add_link $buffer $point $link_master bank_${index}_$count]
     estimate_parasitics -placement
     set next [::room $bank $margin $cover]
-    if {$next < -0.03} {
+    if {$next < 0} {
       ::remove_link $buffer $link
       break
     }

@@ -7,26 +7,6 @@ source [file join [file dirname [info script]] bank_hold_keep.tcl]
 set block [ord::get_db_block]
 set sizes {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
-proc ::bank_input_pins {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set driven 0
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-          set driven 1
-        }
-      }
-      if {$driven} { lappend pins $iterm }
-    }
-  }
-  return $pins
-}
-
 proc ::short_pins {pins} {
   set short {}
   foreach iterm $pins {

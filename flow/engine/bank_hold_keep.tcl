@@ -28,6 +28,59 @@ proc ::bank_room {iterm} {
   return $room
 }
 
+# Bank inputs that a cell other than a tie cell drives.
+proc ::bank_input_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driven 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          set driven 1
+        }
+      }
+      if {$driven} { lappend pins $iterm }
+    }
+  }
+  return $pins
+}
+
+# DELAY CELLS ONE SIZE UP
+# Repair after the tree resizes the registers and buffers in front of the
+# bank inputs, so a pin that one delay cell held at the tree step may fall
+# short of its class margins by the global route step. Such a cell is made
+# larger in place, so that hold repair adds no second cell in front of it.
+proc ::bank_cells_up {} {
+  set sizes {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set total 0
+  for {set round 1} {$round < [llength $sizes]} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach iterm [::bank_input_pins] {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "" || ![string match bank_hold* [$driver getName]]} continue
+      set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+      if {$size < 0 || $size + 1 >= [llength $sizes]} continue
+      if {[::bank_room $iterm] >= 0} continue
+      set cell [sta::db_to_sta_inst $driver]
+      unset_dont_touch $cell
+      replace_cell $cell [lindex $sizes [expr {$size + 1}]]
+      set_dont_touch $cell
+      incr changed
+    }
+    incr total $changed
+    if {$changed == 0} break
+  }
+  puts "bank_cells_up: $total delay cells one size up"
+}
+
 proc ::bank_checks {action} {
   if {$action eq "on"} {
     foreach entry $::bank_checks_off {

@@ -60,10 +60,10 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
-# The banks' inputs are held by delay cells sized at their own margins, the
-# largest residual that sign-off left on them at each corner (doc/floorplan.rst,
-# Margins).
-export ENGINE_BANK_HOLD_MARGIN_SLOW = 0.20
+# The banks' inputs are held by delay cells sized at their own margins, above
+# the largest residual that sign-off left on them at each corner against the
+# tree step's estimate (doc/floorplan.rst, Margins).
+export ENGINE_BANK_HOLD_MARGIN_SLOW = 0.15
 export ENGINE_BANK_HOLD_MARGIN_FAST = 0.10
 
 # ROUTING
