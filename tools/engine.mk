@@ -145,7 +145,7 @@ $(eval $(call engine-step,4_1_cts.odb,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RES
   flow/engine/tile_clock.tcl flow/engine/bank_clock.tcl flow/engine/bank_hold.tcl flow/engine/bank_hold_keep.tcl))
 $(eval $(call engine-step,4_cts.odb,$(ENGINE_RESULTS)/4_1_cts.odb))
 $(eval $(call engine-step,5_1_grt.odb,$(ENGINE_RESULTS)/4_cts.odb flow/engine/tile_antennas.tcl \
-  flow/engine/global_route_hooks.tcl flow/engine/bank_hold_keep.tcl))
+  flow/engine/global_route_hooks.tcl flow/engine/bank_hold_keep.tcl flow/engine/repair_refresh.tcl))
 $(eval $(call engine-step,5_2_route.odb,$(ENGINE_RESULTS)/5_1_grt.odb))
 $(eval $(call engine-step,5_3_fillcell.odb,$(ENGINE_RESULTS)/5_2_route.odb))
 $(eval $(call engine-step,5_route.odb,$(ENGINE_RESULTS)/5_3_fillcell.odb))
@@ -261,3 +261,17 @@ engine-flat-clock: $(ENGINE_REPORTS)/flat_clock_slow.tsv $(ENGINE_REPORTS)/flat_
 # against the tile views that the layout used.
 engine-early: $(ENGINE_RESULTS)/3_3_place_gp.def
 	signoff run signoff/engine.toml --early $< -D tile_views=$(ENGINE_TILE_VIEWS)
+
+# REPAIR BUFFERS: WHICH STILL SERVE
+# Each kind of repair and tile pin buffer is taken out of the global route
+# step's database in a session of the flow's own, and the flow's repairs are
+# run again; scripts/repair_audit.tcl says what each figure is.
+ENGINE_AUDIT_KINDS := none rebuffer load_slew fanout tile_pin_buffer
+.PHONY: engine-repair-audit
+engine-repair-audit: $(addprefix $(ENGINE_REPORTS)/repair_audit_,$(addsuffix .txt,$(ENGINE_AUDIT_KINDS)))
+	cat $^
+
+$(ENGINE_REPORTS)/repair_audit_%.txt: $(ENGINE_RESULTS)/5_1_grt.odb scripts/repair_audit.tcl
+	RA_KIND=$* RA_OUT=$(abspath $@) $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/repair_audit.tcl \
+	  RUN_LOG_NAME_STEM=repair_audit_$* > /dev/null
+	test -s $@
