@@ -203,14 +203,16 @@ Review of release 1.0
        after its pin at the slow corner.
      - medium
      - Each bank is clocked ahead of its channel registers by a buffer of
-       its own, fed from the tree at an arrival chosen for the bank and
-       bounded by the flat skew, and one delay cell sized per input holds
-       the rest, at a class margin for each corner; 313 inputs keep a
-       second or third cell (open). The engine's own power, which the
-       hold cells hardly moved, fell by 1.32 mW once each bank's read
-       register sat behind a clock gate opened after its reads.
-     - Runs P0, H1 to H3 and H5 to H7 (``runs/p0_measure.rst``,
-       ``runs/engine_bank_clock.rst``, ``runs/engine_power.rst``),
-       sign-off's hold check at both corners, F05 (``make
-       clock-insertion``), the assertion on the read register and ``make
-       bench-gate-bad``.
+       its own, fed from the tree net nearest the advance that the bank
+       lacks, bounded by the flat skew, and one delay cell sized per input
+       holds the rest, at a class margin for each corner measured against
+       sign-off; every driven bank input carries at most one hold cell
+       (run H11). The engine's own power, which the hold cells hardly
+       moved, fell by 1.50 mW, most of it once each bank's read register
+       sat behind a clock gate opened after its reads, the rest from
+       repair buffers placed afresh on global routes.
+     - Runs P0, H1 to H3, H5 to H11 (``runs/p0_measure.rst``,
+       ``runs/engine_bank_clock.rst``, ``runs/engine_power.rst``,
+       ``runs/engine_bank_search.rst``), ``make split``, sign-off's hold
+       check at both corners, ``make clock-insertion``, the assertion on
+       the read register and ``make bench-gate-bad``.

@@ -140,6 +140,14 @@ busiest spine cut carries 1,049 wires across 1,560 tracks (67%), and no pair
 channel end overflows (at most 41%). Detailed routing ends with no marker.
 The overflow stands open in ``signoff/pending``.
 
+Since run H11 the global route step first takes out the repair buffers of
+the engine's own nets and ports, which earlier stages placed for their own
+estimates, and its repair puts back what the routes need; buffers on nets
+to or from the tiles and banks stay (``repair_refresh.tcl``,
+``runs/engine_bank_search.rst``). Its first global route ends 44 tracks
+over the reduced capacity, and its last reroute after the repairs 95
+tracks on 87 edges (69 on 62 in run H7), with free tracks on every edge.
+
 .. image:: pictures/engine_congestion.png
    :width: 600
 
@@ -245,34 +253,42 @@ bounded at 0.15 ns and at most 0.18 ns of slew at a register pin.
   Its clock pins leave their leaf for a buffer of their own beside them,
   which a tap buffer drives from a tree net up the leaf's ancestors or
   within 1.2 mm. The net is the latest that lets one delay cell hold every
-  input of the bank at both corners, but no bank is clocked earlier than
-  0.64 ns before the registers' latest arrival at the tree step, so that
-  the skew over all sinks stays inside 0.7 ns once routed.
+  input of the bank at both corners: among the nets within reach, those
+  whose arrival is nearest the advance that the bank lacks are tried
+  first. No bank is clocked earlier than 0.64 ns before the registers'
+  latest arrival at the tree step, so that the skew over all sinks stays
+  inside 0.7 ns once routed; a net that takes a bank earlier gets buffers
+  chained beside the bank.
 - The remaining need of each bank input is met by one delay cell
   (``sg13g2_dlygate4sd1_1`` to ``sd3_1``), the smallest that covers it at
   both corners with the class margin of each (``bank_hold.tcl``, see Margins). The
-  largest gives 0.57 ns slow and 0.24 ns fast at a bank pin. An input that
-  one cell leaves short gets a second from hold repair.
+  largest gives 0.57 ns slow and 0.24 ns fast at a bank pin. A cell that
+  the tree step's repair leaves short is made one size larger before the
+  global route step's hold repair (``bank_cells_up``); an input that one
+  cell still leaves short would get a second from hold repair, and none
+  does in run H11.
 - The read path into the tiles starts at the banks' clock, so it gains the
   advance.
 - Insertion delay is at most 5.1 ns and skew at most 0.7 ns, both measured
   flat across tiles, banks and top registers.
 
 Measured flat on sign-off's extraction of the routed levels, with the
-constraints' derates (run F05, ``make clock-insertion``):
+constraints' derates (run F06, ``make clock-insertion``):
 
 ======  ==============  ========  ===============  ===============
 corner  insertion late  skew      banks            registers
 ======  ==============  ========  ===============  ===============
-slow    2.372 ns        0.609 ns  1.650-2.133 ns   2.002-2.259 ns
-fast    1.099 ns        0.342 ns  0.704-0.987 ns   0.827-1.046 ns
+slow    2.379 ns        0.662 ns  1.604-1.803 ns   1.985-2.266 ns
+fast    1.118 ns        0.397 ns  0.667-0.789 ns   0.824-1.064 ns
 ======  ==============  ========  ===============  ===============
 
 Insertion here is the mean of the early and late arrival at each sink. The
 bank read registers sit behind a clock gate of their own since run H6,
-which made the tree about 0.2 ns longer. 966 of the 1,344 driven bank
-inputs carry one delay cell, 65 none and 313 two or three
-(``runs/engine_power.rst``).
+which made the tree about 0.2 ns longer. Since run H11, 1,271 of the
+1,344 driven bank inputs carry one delay cell and 73 none; none carries
+two (``runs/engine_bank_search.rst``). The earliest bank now comes within 0.04 ns
+of the floor at the tree step, and the skew over all sinks is 0.662 ns of the 0.7 ns
+allowed.
 
 ``apb_clk`` enters on the north edge and clocks only the APB slave in the
 north band, so its tree stays local. In shift mode both clocks run at 25 MHz.
@@ -302,10 +318,11 @@ SETUP_SLACK_MARGIN     the estimate reads at most 0.332 ns more       0.35 ns
 HOLD_SLACK_MARGIN      0.083 ns of estimate over sign-off on the      0.15 ns
                        worst 50 hold endpoints, plus 0.05 ns kept at
                        sign-off for flat timing, rounded up
-bank hold margins      the tree step's estimate reads at most 0.091   0.10 ns
-                       ns less need than sign-off on the 1,344 bank   fast,
-                       inputs at the fast corner and 0.186 ns at the  0.20 ns
-                       slow one (run P0); the settings                slow
+bank hold margins      the tree step's estimate reads at most 0.061   0.10 ns
+                       ns more slack than sign-off on the bank        fast,
+                       inputs at the fast corner and 0.137 ns at the  0.15 ns
+                       slow one, with one delay cell a pin (run H7;   slow
+                       0.038 and 0.120 ns in H9); the settings
                        ENGINE_BANK_HOLD_MARGIN_FAST and _SLOW
 =====================  =============================================  ========
 

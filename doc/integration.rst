@@ -69,13 +69,13 @@ stand above them in the source.
 ========  ========  =====================  =====================
 clock     register  slow, late / early     fast, late / early
 ========  ========  =====================  =====================
-core_clk  (a)       2.275 / 2.058 ns       1.015 / 0.918 ns
+core_clk  (a)       2.287 / 2.069 ns       1.020 / 0.923 ns
 apb_clk   APB       0.765 / 0.692 ns       0.322 / 0.291 ns
 ========  ========  =====================  =====================
 
 (a) The reference register that the mode constraints name:
-``u_exchange.g_beta_data[0].beta_data_q[8]`` at the slow corner and
-``g_bank[10].u_bank.write_mask_q[19]`` at the fast one (run R3).
+``u_exchange.g_beta[3].beta_q[4]`` at the slow corner and
+``g_bank[1].u_bank.write_mask_q[9]`` at the fast one (engine H11).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -142,12 +142,12 @@ Results
 ~~~~~~~
 
 From ``make handoff`` on the signed-off layouts of both levels (tile T04,
-engine H7), in run R3:
+engine H11):
 
 =================  ================================================
 check              result
 =================  ================================================
-netlist, engine    31,416 of 181,063 components (149,647 fill), equal
+netlist, engine    31,069 of 180,678 components (149,609 fill), equal
 netlist, tile      19,703 of 35,399 components (15,696 fill), equal
 abstract           2838.24 x 2184.84 um, 240 signal pins for 240
                    ports, 239 supply shapes on TopMetal1
@@ -161,10 +161,10 @@ and the 1.5 ns ``set_max_transition``, and every port slack within 1 ps:
 =====  ======  ==========  =========
 mode   corner  setup (ns)  hold (ns)
 =====  ======  ==========  =========
-func   slow    +0.761      +0.105
-func   fast    +2.973      +0.052
-shift  slow    +6.391      +0.105
-shift  fast    +7.060      +0.052
+func   slow    +1.104      +0.110
+func   fast    +3.130      +0.057
+shift  slow    +6.397      +0.110
+shift  fast    +7.062      +0.057
 =====  ======  ==========  =========
 
 Worst slack at the chip top against the budgets, in ns:
@@ -172,13 +172,13 @@ Worst slack at the chip top against the budgets, in ns:
 =========  ==========  =========  ==========  =========
 ports      slow setup  slow hold  fast setup  fast hold
 =========  ==========  =========  ==========  =========
-streams    +0.979      +0.511     +2.973      +0.130
-APB        +7.459      +0.410     +9.306      +0.125
-scan       +1.914      +0.816     +3.412      +0.255
+streams    +1.383      +0.478     +3.130      +0.120
+APB        +7.425      +0.407     +9.303      +0.125
+scan       +1.656      +0.837     +3.297      +0.265
 =========  ==========  =========  ==========  =========
 
-The models differ from flat timing by at most 5.9 ps at the slow corner
-(``m_axis_tvalid`` setup) and 1.8 ps at the fast one, over 464 port
+The models differ from flat timing by at most 5.2 ps at the slow corner
+(``scan_out[0]`` setup) and 2.1 ps at the fast one, over 464 port
 checks a corner.
 
 ``make handoff-picture`` draws the routed engine from the sign-off DEF into
@@ -213,24 +213,24 @@ Clocks
 
 ``core_clk`` enters on the west edge and reaches every register of the
 engine, the clock pins of the 16 banks and the tiles' own trees. The flat
-clock report (``clock_insertion.rpt``) gives, for run F05
+clock report (``clock_insertion.rpt``) gives, for run F06
 (``runs/flat_timing.rst``), the insertion range and skew in ns:
 
 =================================  ======================  ======================
 sinks                              slow: insertion, skew   fast: insertion, skew
 =================================  ======================  ======================
-engine registers (4,347)           2.058 to 2.259, 0.202   0.897 to 1.046, 0.150
-tile registers (4 x 2,125)         2.002 to 2.154, 0.152   0.827 to 0.977, 0.150
-bank clock pins (32)               1.650 to 2.133, 0.483   0.704 to 0.987, 0.283
-all sinks (12,879)                 1.650 to 2.259, 0.609   0.704 to 1.046, 0.342
-stream port registers (199)        2.097 to 2.233, 0.136   0.914 to 1.016, 0.103
+engine registers (4,347)           2.060 to 2.266, 0.206   0.900 to 1.064, 0.164
+tile registers (4 x 2,125)         1.985 to 2.148, 0.163   0.824 to 0.969, 0.145
+bank clock pins (32)               1.604 to 1.803, 0.200   0.667 to 0.789, 0.122
+all sinks (12,879)                 1.604 to 2.266, 0.662   0.667 to 1.064, 0.397
+stream port registers (199)        2.099 to 2.249, 0.150   0.915 to 1.018, 0.103
 =================================  ======================  ======================
 
 Insertion is the mean of a sink's early and late arrival. The largest late
-arrival, with the constraints' derates, is 2.372 ns at the slow corner and
-1.099 ns at the fast one. The stream port registers are the 199 that
+arrival, with the constraints' derates, is 2.379 ns at the slow corner and
+1.118 ns at the fast one. The stream port registers are the 199 that
 capture an ``s_axis_*`` or ``m_axis_*`` input or drive such an output, with
-a mean of 2.180 ns (slow) and 0.981 ns (fast). The banks are clocked ahead
+a mean of 2.197 ns (slow) and 0.985 ns (fast). The banks are clocked ahead
 of the registers that drive them on purpose (``doc/floorplan.rst``,
 Clocking).
 
@@ -295,18 +295,17 @@ the supply at those pins.
 ==================================  ==========  ==========
 figure                              VDD         VSS
 ==================================  ==========  ==========
-drop in the engine (limit 2.0%)     0.120%      0.073%
+drop in the engine (limit 2.0%)     0.121%      0.078%
 drop in the tile (limit 1.0%)       0.332%      0.152%
-sum of the levels (limit 3.0%)      0.452%      0.225%
+sum of the levels (limit 3.0%)      0.453%      0.230%
 supply current at the workload      100 mA      100 mA
 ==================================  ==========  ==========
 
-The workload draws 119.8 mW, of which the four tiles and sixteen banks take
+The workload draws 119.7 mW, of which the four tiles and sixteen banks take
 91.0 mW, so each rail carries about 100 mA at 1.2 V.
 
 Power is that of the workload run at 133 MHz at the typical corner, from the
-sign-off command's power check of both levels (runs T04 and H7, rebuilt
-in R3).
+sign-off command's power check of both levels (runs T04 and H11).
 
 Test
 ----

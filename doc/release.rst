@@ -5,12 +5,13 @@ Release 1.1
 -----------
 
 Release 1.1 recovers power and cells from release 1.0 and keeps every
-target and both passes. It is commit c07e786, and run R3
-(``runs/release_1_1.rst``) built and signed it off from a clean checkout of
-that commit with the release bars at both levels; the commits after it
-change records, documents and the picture only. The bench and the
-tile are those of release 1.0. The views are the same files as in release
-1.0, written by ``make handoff`` from run R3.
+target and both passes. It is the commit that records run H11's sign-off
+figures in ``runs/signoff.csv``, and run R4 (``runs/release_1_1.rst``)
+builds and signs it off from a clean checkout with the release bars at both
+levels. An earlier state of 1.1, commit c07e786, was signed off the same way
+in run R3 but left 313 bank inputs with two or three hold cells. The bench
+and the tile are those of release 1.0. The views are the same files as in
+release 1.0, written by ``make handoff`` from the sign-off run.
 
 Changes
 ~~~~~~~
@@ -21,10 +22,17 @@ Changes
   (``runs/engine_power.rst``, H6). The bank read path is unchanged: nothing
   stands in front of the register's data pin.
 - Each bank is clocked ahead of the registers that drive it, through a
-  buffer of its own fed from the tree, within the flat skew bound; one delay
-  cell sized to each bank input holds what remains, at a class margin of
-  0.20 ns at the slow corner and 0.10 ns at the fast one
-  (``runs/engine_bank_clock.rst``, ``runs/engine_power.rst``, H7).
+  buffer of its own fed from the tree net nearest the advance that the bank
+  lacks, within the flat skew bound; one delay cell sized to each bank input
+  holds what remains, at a class margin of 0.15 ns at the slow corner and
+  0.10 ns at the fast one, measured against sign-off, and a cell that the
+  tree step's repair leaves short is made larger in place. No bank input
+  carries a second hold cell (``runs/engine_bank_clock.rst``,
+  ``runs/engine_bank_search.rst``, H11).
+- The repair buffers of the engine's own nets and ports are taken out at
+  the start of the route step, whose repair puts back what the routes need;
+  ``make engine-repair-audit`` measures, kind by kind, which repair and tile
+  pin buffers still serve (H11).
 - The engine's tree is bounded at 0.15 ns of skew (was 0.3 ns), and the tile
   pin buffer that placement had put on each tile's clock is taken out.
 - ``make split`` splits power, placed cells and bank input hold by kind from
@@ -40,20 +48,20 @@ figure                         value
 =============================  ===================================
 clock                          core_clk 133 MHz (7.518 ns), apb_clk
                                50 MHz
-setup, slow corner             tile +0.353 ns, engine +0.761 ns,
+setup, slow corner             tile +0.353 ns, engine +1.104 ns,
                                flat +0.352 ns
-hold, fast corner              tile +0.086 ns, engine +0.052 ns,
-                               flat +0.052 ns
-core_clk insertion, skew       2.372 ns late, 0.609 ns (slow);
-                               1.099 ns late, 0.342 ns (fast)
+hold, fast corner              tile +0.086 ns, engine +0.057 ns,
+                               flat +0.057 ns
+core_clk insertion, skew       2.379 ns late, 0.662 ns (slow);
+                               1.118 ns late, 0.397 ns (fast)
 static IR drop                 tile 0.33%, engine 0.12%
-power at the workload          119.8 mW (about 100 mA a rail), was
+power at the workload          119.7 mW (about 100 mA a rail), was
                                121.1 mW
-engine's own cells             28.81 mW, was 30.13 mW
-placed cells                   engine 31,396 (was 32,028), tile
+engine's own cells             28.63 mW, was 30.13 mW
+placed cells                   engine 31,049 (was 32,028), tile
                                19,703
-hold cells, engine             2,354 (was 3,047), 1,595 on bank
-                               inputs (was 2,726)
+hold cells, engine             2,087 (was 3,047), 1,271 on bank
+                               inputs (was 2,726), none with two
 die                            2838.24 x 2184.84 um
 sweep                          4,146 cycles
 =============================  ===================================
@@ -61,16 +69,17 @@ sweep                          4,146 cycles
 Open items
 ~~~~~~~~~~
 
-- 313 bank inputs carry two or three hold cells.
-- The engine's own power fell by 1.32 mW against 1.9 to 2.1 mW predicted:
-  the banks' clock branches draw 0.38 mW and the tree behind the new gates
-  grew.
+- The engine's own power fell by 1.50 mW. The prediction through H7 was 1.9
+  to 2.1 mW, of which 1.32 mW came: the banks' clock branches draw 0.38 mW
+  and the tree behind the new gates grew. H8 to H11 met their own
+  predictions.
+- The flat core_clk skew is 0.662 ns of the 0.7 ns allowed.
 - Mutant 9 of the engine's draw survives, argued unobservable, not proved.
-- Global route of the engine: 69 tracks on 62 gcell edges over the
-  router's reduced capacity, none over the real capacity, with a clean
-  detailed route (``signoff/pending``).
-- The worst setup path is bank 5's read into its read register
-  (+0.761 ns), the bank clocked latest.
+- Global route of the engine: 95 tracks on 87 gcell edges over the
+  router's reduced capacity at the end of the route step, none over the
+  real capacity, with a clean detailed route (``signoff/pending``).
+- The repairs' remap cells rose from 211 (H7) to 966 (H11), a cause not
+  traced.
 - The open items of release 1.0 below that are not listed here stay open.
 
 Release 1.0

@@ -353,3 +353,50 @@ that loss was not traced.
 Banks are reached at 1.650 to 2.133 ns (slow) and the engine's and tiles'
 registers at 2.002 to 2.259 ns; at the fast corner 0.704 to 0.987 and
 0.827 to 1.046 ns.
+
+Run F06 (release 1.1 with one delay cell a bank input)
+------------------------------------------------------
+
+F06 timed the engine of run H11 (``engine_bank_search.rst``) with the tile
+of T04, on sign-off's extraction (``make flat-timing clock-insertion``).
+Every mode and corner passes:
+
+======  ======  ==========  =========  ====================================================
+mode    corner  setup (ns)  hold (ns)  worst hold path (engine sign-off, H11)
+======  ======  ==========  =========  ====================================================
+func    slow    +0.352      +0.110     ``g_bank[6].u_bank.write_data_q[9]`` to its bank
+func    fast    +3.175      +0.057     ``g_bank[2].u_bank.read_enable_q`` to its bank
+shift   slow    +6.397      +0.110     the same as func
+shift   fast    +7.062      +0.057     the same as func
+======  ======  ==========  =========  ====================================================
+
+The worst setup path is the tile's own, as before.
+
+========  ===============================  ===============================
+tile      bank to tile, setup slow (ns)    tile to bank, setup slow (ns)
+========  ===============================  ===============================
+u_tile0   +1.332 over 3,172 um             +1.259 over 4,059 um
+u_tile1   +1.401 over 3,791 um             +1.498 over 3,719 um
+u_tile2   +1.661 over 3,284 um             +1.774 over 3,679 um
+u_tile3   +1.576 over 3,145 um             +2.066 over 2,941 um
+========  ===============================  ===============================
+
+The reads into the tiles keep +1.332 ns at worst (+0.844 in F05): they
+start at the banks' clocks, which now come at 1.604 to 1.803 ns against
+1.650 to 2.133 ns. The writes from the tiles keep +1.259 ns (+0.888 in
+F05); that change was not traced path by path.
+
+``make clock-insertion``::
+
+  FLAT clock slow_1p08V_125C: core_clk 12879 sinks, insertion 1.604 to 2.266 ns, late 2.379 ns, skew 0.662 ns
+  FLAT clock fast_1p32V_m40C: core_clk 12879 sinks, insertion 0.667 to 1.064 ns, late 1.118 ns, skew 0.397 ns
+  FLAT PASS: core_clk at the slow_1p08V_125C corner
+  FLAT PASS: core_clk at the fast_1p32V_m40C corner
+
+Banks are reached at 1.604 to 1.803 ns (slow) and the engine's and tiles'
+registers at 1.985 to 2.266 ns; at the fast corner 0.667 to 0.789 and
+0.824 to 1.064 ns. The skew over all sinks rose from 0.609 to 0.662 ns of
+the 0.7 ns allowed: bank 0, the earliest sink, sits near the floor that
+the tree step keeps 0.64 ns below the registers' latest arrival, and the
+routed arrivals came out 0.05 ns wider than that estimate. 38 ps of the
+bound are left.

@@ -79,11 +79,21 @@ F05     both   flat on sign-off's  +0.352   0      +0.052  -         -      -   
                extraction, H7
 R3      both   clean checkout,     +0.761   0      +0.052  69 (a)    0      538,189      ``release_1_1.rst``
                release 1.1
+H8      engine bank feed aimed at  +0.865   0      +0.048  -         -      534,910      ``engine_bank_search.rst``
+               the advance wanted
+H9      engine H8, cells one size  +1.140   0      +0.068  66 (a)    -      538,540      ``engine_bank_search.rst``
+               up in place
+H10     engine H9, repair buffers  +0.984   0      -0.009  -         -      534,260      ``engine_bank_search.rst``
+               afresh, all
+H11     engine H9, repair buffers  +1.104   0      +0.057  95 (a)    -      533,200      ``engine_bank_search.rst``
+               afresh, kept on
+               tile and bank nets
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
 capacity; detailed routing ends with no marker. Listed in
 ``signoff/pending``. Overflow of C1 to C7 counts tracks; C slack is
 sign-off's at the slow corner and hold at the fast one, from its slack
-check alone. H1, H2 and H4 give the flow's own final slack, H3 and H5 to H7
-sign-off's; H5 and H6 were timed by sign-off's slack check alone.
+check alone. H1, H2 and H4 give the flow's own final slack, H3 and H5 to
+H11 sign-off's; H5, H6 and H8 to H11 were timed by sign-off's slack check
+alone.
