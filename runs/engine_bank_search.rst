@@ -158,14 +158,16 @@ buffers and inverters (1,515 kept) and takes out the other 1,951.
 Predicted: about 2,000 taken out, 0.2 to 0.35 mW less than H9, the antenna
 cells back at about 1,180, both misses of H10 gone. Result: own power
 28.63 mW (0.21 mW less), 31,049 placed cells (350 fewer), cell area
-533,200 um2 (5,340 less), 1,180 antenna cells, setup +1.104 ns (bank 2's
+533,205 um2 (about 5,340 less), 1,180 antenna cells, setup +1.104 ns (bank 2's
 read), hold +0.057 ns (bank 2's ``A_MEN`` at the fast corner), every bank
 input with at most one hold cell. The first global route of the step ends
 at 44 tracks over the reduced capacity (38 gcells in the congestion report),
 the step's last reroute after its repairs at 95 tracks on 87 edges, against
 69 on 62 in H7, every edge with free tracks.
 
-H11 is the layout of release 1.1 (run R4).
+H11 was signed off whole (SIGNOFF PASS, 30 checks, figures recorded in
+``signoff.csv``) and is the layout of release 1.1, rebuilt with the same
+DEF hash in run R4 (``release_1_1.rst``).
 
 Still open
 ----------

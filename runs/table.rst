@@ -85,9 +85,14 @@ H9      engine H8, cells one size  +1.140   0      +0.068  66 (a)    -      538,
                up in place
 H10     engine H9, repair buffers  +0.984   0      -0.009  -         -      534,260      ``engine_bank_search.rst``
                afresh, all
-H11     engine H9, repair buffers  +1.104   0      +0.057  95 (a)    -      533,200      ``engine_bank_search.rst``
+H11     engine H9, repair buffers  +1.104   0      +0.057  95 (a)    0      533,205      ``engine_bank_search.rst``
                afresh, kept on
-               tile and bank nets
+               tile and bank
+               nets, signed off
+F06     both   flat on sign-off's  +0.352   0      +0.057  -         -      -            ``flat_timing.rst``
+               extraction, H11
+R4      both   clean checkout,     +1.104   0      +0.057  95 (a)    0      533,205      ``release_1_1.rst``
+               release 1.1
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
