@@ -5,10 +5,11 @@ Release 1.1
 -----------
 
 Release 1.1 recovers power and cells from release 1.0 and keeps every
-target and both passes. It is the commit that records run H11's sign-off
-figures in ``runs/signoff.csv``, and run R4 (``runs/release_1_1.rst``)
-builds and signs it off from a clean checkout with the release bars at both
-levels. An earlier state of 1.1, commit c07e786, was signed off the same way
+target and both passes. It is commit 0006135, which records run H11's
+sign-off figures in ``runs/signoff.csv``, and run R4
+(``runs/release_1_1.rst``) built and signed it off from a clean checkout
+with the release bars at both levels; the commits after it change records,
+documents and the tools notes only. An earlier state of 1.1, commit c07e786, was signed off the same way
 in run R3 but left 313 bank inputs with two or three hold cells. The bench
 and the tile are those of release 1.0. The views are the same files as in
 release 1.0, written by ``make handoff`` from the sign-off run.
