@@ -5,7 +5,7 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/engine.json"))["files"]))')
 BENCH := tb/mce_tb.sv
-CELL_MODELS := tb/cells/sg13g2_slgcp_1.v
+CELL_MODELS := tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_tiehi.v tb/cells/sg13g2_tielo.v
 BENCH_RUNS := workload load_dump swaps edge restart stall core_reset apb_reset reset_min reset_apb_race errors table_reset
 
 .PHONY: all check model-check bench bench-lanes8 bench-gate-bad signoff-function clean-bench

@@ -16,6 +16,7 @@
     "rtl/mce_bank.sv",
     "rtl/mce_sched.sv",
     "rtl/mce_net.sv",
+    "rtl/mce_revision.sv",
     "rtl/mce_host.sv",
     "rtl/mce_apb.sv",
     "rtl/mce_engine.sv"

@@ -56,7 +56,7 @@ address      name                access  content
 0x008        RUN_SWEEPS          RW      15:0 sweeps per run, reset 1
 0x00C        SWEEP_COUNT         RW      31:0 sweeps completed, reset 0
 0x010        XCHG_SEED           RW      31:0 exchange xorshift state, reset 0x2545F491
-0x014        ID                  R       0x4D430000 + LANES
+0x014        ID                  R       see below
 0x040+4i     J[i/4][i%4]         W       15:0 signed coefficient, i = 0..15, reset 0
 0x080+4a     H[a]                W       15:0 signed field of species a, a = 0..3, reset 0
 0x0C0+4t     BETA[t]             RW      15:0 unsigned beta of temperature t, reset 0
@@ -77,6 +77,20 @@ bit  name            meaning
 4    LOAD_ERROR      sticky; a load ended early or missed tlast; write 1 to clear
 5    STOP_PENDING    STOP was written and the current sweep has not ended
 ===  ==============  ========================================================
+
+ID:
+
+=====  ==========  ===========================================================
+bits   name        content
+=====  ==========  ===========================================================
+31:16  CODE        0x4D43
+15:12  REVISION    0 as drawn; a change of the metal and via layers sets it
+11:0   LANES       site lanes per tile (4 or 8)
+=====  ==========  ===========================================================
+
+With REVISION 0, ID reads 0x4D430000 + LANES. Each REVISION bit comes from a
+tie cell of its own, so it reads the same in every cycle and through every
+reset.
 
 Write-only registers (J, H, LANE_SEED) read as 0. The host must write PERM
 as a permutation of 0 to 15; otherwise the results are undefined.

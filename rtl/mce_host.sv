@@ -60,6 +60,7 @@ module mce_host
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D43_0000 + 32'(LANES);
+  localparam logic [3:0] REVISION = 4'h0;     // set by the metal layers
   localparam int LAST_BEAT = 2047;
   localparam int RECORD_BEATS = 17;
   // The sweep's last command is issued at R-2 and its energy change is
@@ -177,6 +178,15 @@ module mce_host
   assign stop = write_ok && is_ctrl && stop_bit && running_q;
   assign dump = write_ok && is_ctrl && dump_bit && !dump_refused;
 
+  // REVISION
+  logic [3:0] revision;
+
+  mce_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // READ DATA
   always_comb begin
     access_rdata = 32'd0;
@@ -191,7 +201,7 @@ module mce_host
       access_rdata = sweep_count_q;
     end
     if (is_id) begin
-      access_rdata = ID_VALUE;
+      access_rdata = ID_VALUE | {16'd0, revision, 12'd0};
     end
     if (is_exchange) begin
       access_rdata = reg_rdata;

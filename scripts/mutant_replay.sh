@@ -26,7 +26,7 @@ build() {
   shift
   verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module mce_tb \
     +define+FUNCTIONAL +define+MCE_LANES=4 -Mdir "$folder" -o Vmce_tb \
-    "$@" $sram tb/cells/sg13g2_slgcp_1.v tb/mce_tb.sv > "$folder/build.log" 2>&1 \
+    "$@" $sram tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_tiehi.v tb/cells/sg13g2_tielo.v tb/mce_tb.sv > "$folder/build.log" 2>&1 \
     || { tail -30 "$folder/build.log"; return 1; }
 }
 

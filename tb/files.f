@@ -13,8 +13,11 @@ rtl/mce_exchange.sv
 rtl/mce_bank.sv
 rtl/mce_sched.sv
 rtl/mce_net.sv
+rtl/mce_revision.sv
 rtl/mce_host.sv
 rtl/mce_apb.sv
 rtl/mce_engine.sv
 tb/cells/sg13g2_slgcp_1.v
+tb/cells/sg13g2_tiehi.v
+tb/cells/sg13g2_tielo.v
 tb/mce_tb.sv

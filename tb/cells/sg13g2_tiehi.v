@@ -1,0 +1,8 @@
+// Behavioural model of the kit's tie cell, used by the revision field.
+module sg13g2_tiehi (
+  output L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule

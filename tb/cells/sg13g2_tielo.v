@@ -1,0 +1,8 @@
+// Behavioural model of the kit's tie cell, used by the revision field.
+module sg13g2_tielo (
+  output L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule
