@@ -33,6 +33,26 @@ proc ::parent {net} {
   return ""
 }
 
+# Inverters between a tree net and the clock port. The tree is built of
+# inverters and buffers, so only a net of the leaf's polarity can feed a bank;
+# one of the other polarity clocks it half a period off, and its timing then
+# shows room where there is none (banks 10 and 11 in run S1).
+proc ::inversions {net} {
+  set count 0
+  while {$net ne "" && $net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    if {[string match *_inv_* [[$driver getMaster] getName]]} { incr count }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $count
+}
+
 proc ::feed {buffer tree_net} {
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} { $input disconnect }
@@ -238,12 +258,17 @@ dict for {inst_name entry} $buffers {
   # more than 600 um away, or a step that three links cannot bring back above
   # the floor, ends the climb.
   set net $leaf
+  set polarity [expr {[::inversions $leaf] % 2}]
   set count 0
   estimate_parasitics -placement
   set room [::room $bank $margin $cover]
   while {$room < 0} {
     set up [::parent $net]
     if {$up eq "" || [llength [$up getITerms]] >= 9} break
+    if {[::inversions $up] % 2 != $polarity} {
+      set net $up
+      continue
+    }
     set position [::nearest_pin $up $point $tap]
     if {abs([lindex $position 0] - [lindex $point 0]) + abs([lindex $position 1] - [lindex $point 1]) > $reach} break
     ::feed $tap $up
@@ -284,7 +309,7 @@ dict for {inst_name entry} $buffers {
     set order {}
     foreach other [$block getNets] {
       if {![string match clknet_*core_clk [$other getName]] || $other eq $current} continue
-      if {[llength [$other getITerms]] >= 9} continue
+      if {[llength [$other getITerms]] >= 9 || [::inversions $other] % 2 != $polarity} continue
       set position [::nearest_pin $other $point $tap]
       if {abs([lindex $position 0] - [lindex $point 0]) + abs([lindex $position 1] - [lindex $point 1]) > 2 * $reach} continue
       set advance [expr {$feed_arrival - [get_property [sta::db_to_sta_pin [::driver_iterm $other]] arrival_max_rise]}]
@@ -343,6 +368,9 @@ dict for {inst_name entry} $buffers {
   set feed_net [[$tap findITerm A] getNet]
   if {[llength [$feed_net getITerms]] > 9} {
     error "bank_clock: [$feed_net getName] drives more than 8 loads"
+  }
+  if {[::inversions $feed_net] % 2 != [::inversions $leaf] % 2} {
+    error "bank_clock: [$feed_net getName] has the other polarity than [$leaf getName]"
   }
   set bank [$block findInst $inst_name]
   set line [format "bank_clock: %-26s from %-26s" $inst_name [$feed_net getName]]
