@@ -231,13 +231,26 @@ proc net_source {net} {
   return [list "" $inverted]
 }
 
-set flops {}
+# Spare cells have every input tied off until an ECO uses them, so their
+# flops join no chain and their test enables are tied low.
+set scan_cells {}
+set spares 0
 foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  } else {
+    lappend scan_cells $inst
+  }
+}
+note "$spares spare cells exempt from the chain and test enable checks"
+
+set flops {}
+foreach inst $scan_cells {
   if {![is_flop $inst]} continue
   lappend flops $inst
   if {[$inst findITerm SCD] eq "NULL"} { fault "flop [$inst getName] has no scan input" }
 }
-foreach inst $cells {
+foreach inst $scan_cells {
   set enable [$inst findITerm SCE]
   if {$enable eq "NULL"} continue
   if {[net_source [$enable getNet]] ne {scan_en 0}} {

@@ -33,9 +33,28 @@ set report $::env(CHECK_OUT).check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock > $report
 set text [read [set channel [open $report]]]
 close $channel
+# Spare flops have their clock pins tied low until an ECO uses them, so they
+# are listed as unclocked. A warning whose every item is a spare is dropped.
+set warnings {}
+set spares 0
 foreach line [split $text "\n"] {
-  if {[string match "Warning*" $line]} { lappend faults "constraints: [string trim $line]" }
+  if {[string match "Warning*" $line]} {
+    lappend warnings [list [string trim $line] 0 0]
+  } elseif {[llength $warnings] && [string match "  *" $line]} {
+    lassign [lindex $warnings end] warning kept exempt
+    if {[string match "spare_*" [string trim $line]]} {
+      incr spares
+      lset warnings end 2 [incr exempt]
+    } else {
+      lset warnings end 1 [incr kept]
+    }
+  }
 }
+foreach entry $warnings {
+  lassign $entry warning kept exempt
+  if {$kept || !$exempt} { lappend faults "constraints: $warning" }
+}
+puts "NOTE $spares spare cell pins exempt from the constraint warnings"
 
 # MACROS
 set core [$block getCoreArea]

@@ -10,3 +10,33 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 # TILE NETS, THEN SCAN CHAINS
 source [file join [file dirname [info script]] tile_nets_release.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# SPARE CELLS
+# The mix follows the engine's synthesized cells: a scan flop with reset as
+# every register has, the clock gate, the commonest complex gates (AOI22,
+# OAI21, XNOR2) and two-input gates and inverters at drives 1 and 2. Small
+# clusters lie within 150 um of every logic cell. Full clusters within 300 um
+# took 3.2% of the logic cells, so they lie within 350 um (doc/floorplan.rst).
+set ::spare_full {{
+  sg13g2_sdfrbpq_1 sg13g2_slgcp_1 sg13g2_a22oi_1 sg13g2_o21ai_1 sg13g2_xnor2_1
+  sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_antennanp
+}}
+set ::spare_small {
+  {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1}
+  {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2}
+}
+set ::spare_full_reach_um 350
+set ::spare_small_reach_um 150
+source [file join [file dirname [info script]] .. common spares.tcl]
+
+# REVISION CELLS
+# The unused tie cell of each revision bit stands beside the used one, which
+# global placement put by its load.
+foreach inst [$block getInsts] {
+  if {![string match u_host.u_revision.*.u_low [$inst getName]]} continue
+  set twin [$block findInst [string map {.u_low .u_high} [$inst getName]]]
+  if {$twin eq "NULL"} { utl::error FLW 962 "[$inst getName] has no twin" }
+  lassign [$inst getLocation] x y
+  $twin setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $twin setPlacementStatus PLACED
+}

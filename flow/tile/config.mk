@@ -24,7 +24,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/tile/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = 4
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/tile/place.tcl
 
 # CLOCK TREE
 # IHP's fanout limit of 8 binds the tree too. Timing is repaired after the
