@@ -47,7 +47,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 
 ENGINE_RTL := rtl/mce_pkg.sv rtl/mce_clock_gate.sv rtl/mce_reset_sync.sv rtl/mce_sync.sv \
   rtl/mce_xorshift.sv rtl/mce_neglog_rom.sv rtl/mce_exchange.sv rtl/mce_bank.sv rtl/mce_sched.sv \
-  rtl/mce_net.sv rtl/mce_host.sv rtl/mce_apb.sv rtl/mce_engine.sv
+  rtl/mce_net.sv rtl/mce_revision.sv rtl/mce_host.sv rtl/mce_apb.sv rtl/mce_engine.sv
 ENGINE_SDC := constraints/engine_func.sdc
 ENGINE_FLOW_SDC := constraints/engine_flow.sdc
 ENGINE_HOOKS := $(wildcard flow/engine/*.tcl)
@@ -126,7 +126,7 @@ endef
 $(eval $(call engine-step,1_synth.odb,$(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_TILE_FILES)))
 $(eval $(call engine-step,2_1_floorplan.odb,$(ENGINE_RESULTS)/1_synth.odb $(ENGINE_CONFIG) \
   flow/engine/plan.tcl flow/engine/outline.tcl flow/engine/tracks.tcl flow/engine/layers.tcl flow/engine/pins.tcl \
-  flow/engine/floorplan_hooks.tcl flow/engine/scan_swap.tcl tools/engine_floorplan.tcl))
+  flow/engine/floorplan_hooks.tcl flow/engine/scan_swap.tcl flow/engine/revision_keep.tcl tools/engine_floorplan.tcl))
 $(eval $(call engine-step,2_2_floorplan_macro.odb,$(ENGINE_RESULTS)/2_1_floorplan.odb flow/engine/macros.tcl \
   flow/engine/regions.tcl))
 $(eval $(call engine-step,2_3_floorplan_tapcell.odb,$(ENGINE_RESULTS)/2_2_floorplan_macro.odb))
@@ -136,7 +136,7 @@ $(eval $(call engine-step,2_floorplan.sdc,$(ENGINE_RESULTS)/2_1_floorplan.odb))
 $(eval $(call engine-step,3_1_place_gp_skip_io.odb,$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc))
 $(eval $(call engine-step,3_2_place_iop.odb,$(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb))
 $(eval $(call engine-step,3_3_place_gp.odb,$(ENGINE_RESULTS)/3_2_place_iop.odb flow/engine/tile_nets_hold.tcl \
-  flow/engine/place_hooks.tcl flow/engine/tile_nets_release.tcl flow/engine/scan_stitch.tcl))
+  flow/engine/place_hooks.tcl flow/engine/tile_nets_release.tcl flow/engine/scan_stitch.tcl flow/common/spares.tcl))
 $(eval $(call engine-step,3_4_place_resized.odb,$(ENGINE_RESULTS)/3_3_place_gp.odb flow/engine/tile_cells.tcl))
 $(eval $(call engine-step,3_5_place_dp.odb,$(ENGINE_RESULTS)/3_4_place_resized.odb))
 $(eval $(call engine-step,3_place.odb,$(ENGINE_RESULTS)/3_5_place_dp.odb))
