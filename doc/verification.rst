@@ -96,12 +96,9 @@ The three survivors cannot be caught by any input:
 - A tile's table write enable stuck at 1 for one entry: the entry then
   reloads the held configuration word whenever the held address selects it,
   and that word was written to it already.
-- Release 1.1: the reset term of the enable of one bank's read data gate
+- Release 1.1: the reset term of the enable of bank 14's read data gate
   inverted (mutant 9), which leaves the gate open at every edge after
-  reset. The read register then takes A_DOUT at every edge, which the
-  macro holds between reads, so it holds the same values as with the gate
-  (``runs/engine_power.rst``). No check of power is drawn; this answer
-  is reasoning, not a proof.
+  reset. The prover shows it unobservable (below).
 
 Equivalence
 -----------
@@ -266,6 +263,52 @@ starts both copies from zeros. The tile's registers without reset are loaded
 from its inputs before their values are used, so we take that start to
 stand for the state after any reset, but this step is an argument and not
 part of the proof.
+
+Engine mutant 9
+~~~~~~~~~~~~~~~
+
+Mutant 9 of the engine's draw inverts ``~rst_n`` in the enable of bank 14's
+read data gate, so the gate opens at every edge out of reset and stays shut
+in reset. Out of reset the read register then takes A_DOUT at every edge,
+and the macro holds A_DOUT between reads, so it holds the same word as the
+gated register. The two differ only from the first edge in reset to the
+first edge after it, because the real design loads in reset and the mutant
+does not. In those cycles the same reset holds the network's ``rd_valid``,
+``rd_prime`` and dump valid at 0, so neither the tiles nor the host take the
+word.
+
+``scripts/mutant_proof.sh OUT e9`` proves this. The miter
+``tests/cases/mutants/bank_miter.sv`` holds bank 14 and the network, each
+with a mutated copy, behind one core reset synchronizer, with scan off and
+``test_mode`` low. Both copies start from zeros, and any input sequence
+follows, resets and the other 15 banks' data included. Every network output
+is compared in every cycle, except the rows, which are compared whenever
+``rd_valid`` or ``rd_prime`` is high, and the dump rows, which are compared
+whenever ``dump_valid`` is high. The synthesis front ends cannot read the
+kit's SRAM model, so the macro is replaced by
+``tests/cases/mutants/sram_read_port.sv``, in which A_DOUT changes only at
+an edge with A_MEN and A_REN high, to a free word that both copies share.
+The proof rests on that model.
+
+============  ===============================  ======
+mutant        prover's result                  time
+============  ===============================  ======
+e9            equivalent                       12 s
+bank_early    not equivalent (bad input)       2 s
+============  ===============================  ======
+
+``bank_early`` opens the read register's gate one edge early, as
+``make bench-gate-bad`` does, and the prover finds it different in step 9.
+With the rows compared in every cycle the miter shows mutant 9 itself (step
+73), so the proof relies on the qualification by ``rd_valid`` and
+``rd_prime``. The tiles take rows only with those flags and reuse the rows
+of the first half in the second, as :doc:`interface` states; the miter does
+not check that. With ``test_mode`` high the prover finds a core reset that
+spans no clock edge, after which the real design's register, not the
+mutant's, holds the word of the read before. The minimum reset length rules
+that out, and the miter holds ``test_mode`` low. The edit of ``e9.sed`` is
+the same change as the draw's, written as ``~rst_n`` at the instance rather
+than in the gate's logic.
 
 Known weaknesses
 ----------------

@@ -1,45 +1,76 @@
 #!/bin/sh
-# Usage: scripts/mutant_proof.sh [OUT] [NUMBER...]
-# Proves a tile mutant unobservable: tests/cases/mutants/tile_miter.sv holds
-# the tile and its mutated copy, compared whenever wr_valid is high, both
-# starting from zeros and then driven by any inputs, scan off. The miter
-# goes to an AIGER file and the sequential equivalence prover of abc must
-# report it equivalent. Mutant 24, which the bench catches, must not be.
+# Usage: scripts/mutant_proof.sh [OUT] [NAME...]
+# Proves a mutant unobservable. A tile mutant (a number) goes into
+# tests/cases/mutants/tile_miter.sv, which holds the tile and its mutated
+# copy, compared whenever wr_valid is high. An engine mutant (e9) goes into
+# tests/cases/mutants/bank_miter.sv, which holds bank 14 and the network
+# and their mutated copies behind one reset synchronizer, with the macro's
+# read port of tests/cases/mutants/sram_read_port.sv. Both copies start
+# from zeros and are then driven by any inputs, scan off. The miter goes to
+# an AIGER file and the sequential equivalence prover of abc must report it
+# equivalent. Tile mutant 24 and bank_early, which the bench catches, must
+# not be.
 set -u
 out=${1:-build/mutant_proof}
 shift 2>/dev/null
-numbers=${*:-"97 99 101 24"}
+numbers=${*:-"97 99 101 24 e9 bank_early"}
 mkdir -p "$out"
 
 # MUTANTS
 # 94 can be named, but the prover leaves it undecided at its default limits.
-target_of() {
+unit_of() {
   case $1 in
-    94|97|99|101|24) echo mce_tile.sv ;;
+    94|97|99|101|24) echo tile ;;
+    e9|bank_early) echo bank ;;
     *) echo "" ;;
   esac
 }
 expected_of() {
   case $1 in
-    24) echo different ;;
+    24|bank_early) echo different ;;
     *) echo equivalent ;;
   esac
 }
 
+# UNITS
 tile_files=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/tile.json"))["files"] if not f.endswith("_pkg.sv")))')
-tile_modules=$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $tile_files)
-rename=$(for module in $tile_modules; do printf 's/\\b%s\\b/%s_mutant/g;' "$module" "$module"; done)
+bank_files="rtl/mce_clock_gate.sv rtl/mce_reset_sync.sv rtl/mce_bank.sv rtl/mce_net.sv"
+
+select_unit() {
+  case $1 in
+    tile)
+      files=$tile_files
+      target=mce_tile.sv
+      models="tb/cells/sg13g2_slgcp_1.v"
+      reader_options=""
+      join=""
+      ;;
+    bank)
+      files=$bank_files
+      target=mce_bank.sv
+      models="tb/cells/sg13g2_slgcp_1.v tests/cases/mutants/sram_read_port.sv"
+      # The reader cannot take the RTL's concurrent assertions, so they are
+      # left out. The miter's output is the property.
+      reader_options="--ignore-assertions"
+      # Both macros return the same free word at a read
+      join="cd bank_miter; connect -set u_mutant_bank.u_sram.read_value u_gold_bank.u_sram.read_value; cd .."
+      ;;
+  esac
+  modules=$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $files)
+  rename=$(for module in $modules; do printf 's/\\b%s\\b/%s_mutant/g;' "$module" "$module"; done)
+}
 
 prove() {
   number=$1
-  target=$(target_of "$number")
+  unit=$(unit_of "$number")
   folder=$out/$number
   rm -rf "$folder"
   mkdir -p "$folder/rtl"
-  [ -n "$target" ] || { echo "mutant $number: ERROR, no target file"; return 1; }
+  [ -n "$unit" ] || { echo "mutant $number: ERROR, no target file"; return 1; }
+  select_unit "$unit"
 
   # MUTATED COPY
-  for file in $tile_files; do
+  for file in $files; do
     name=$(basename "$file")
     if [ "$name" = "$target" ]; then
       sed -f "tests/cases/mutants/$number.sed" "$file" > "$folder/edited.sv"
@@ -57,9 +88,10 @@ prove() {
   # The clock gates' latches stay as they are, so every clock becomes data
   # sampled on one global step.
   cat > "$folder/miter.ys" <<EOF
-read_slang --top tile_miter --single-unit -DFUNCTIONAL rtl/mce_pkg.sv tb/cells/sg13g2_slgcp_1.v $tile_files $(for file in $tile_files; do printf '%s ' "$folder/rtl/$(basename "$file")"; done) tests/cases/mutants/tile_miter.sv
-prep -top tile_miter
+read_slang --top ${unit}_miter --single-unit $reader_options -DFUNCTIONAL rtl/mce_pkg.sv $models $files $(for file in $files; do printf '%s ' "$folder/rtl/$(basename "$file")"; done) tests/cases/mutants/${unit}_miter.sv
+prep -top ${unit}_miter
 flatten
+$join
 setundef -zero -init
 memory_nordff
 clk2fflogic

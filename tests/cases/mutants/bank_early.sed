@@ -1,0 +1,1 @@
+s/(read_done_q),/(read_enable_q),/

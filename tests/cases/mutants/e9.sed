@@ -1,0 +1,1 @@
+/u_data_gate (/,/);/s/\.rst_n       (rst_n)/.rst_n       (~rst_n)/
