@@ -95,6 +95,25 @@ signoff-tile:
 signoff-engine:
 	signoff run signoff/engine.toml -j 4 --out build/signoff/engine $(SIGNOFF_ARGS)
 
+# INTERFACE AGAINST RELEASE 1.1
+# Release 1.1 is rebuilt from its commit in a folder of its own, and sign-off's
+# frozen check holds this engine's ports, pin shapes, pin order and outline to
+# that one's. It runs outside make signoff.
+INTERFACE_RELEASE := 0006135
+INTERFACE_SOURCE := build/release_1_1
+INTERFACE_DEF := $(INTERFACE_SOURCE)/build/engine/results/ihp-sg13g2/engine/base/6_final.def
+
+.PHONY: engine-interface
+$(INTERFACE_DEF):
+	rm -rf $(INTERFACE_SOURCE)
+	mkdir -p $(INTERFACE_SOURCE)
+	git archive $(INTERFACE_RELEASE) | tar -x -C $(INTERFACE_SOURCE)
+	$(MAKE) -C $(INTERFACE_SOURCE) tile-final tile-views > $(INTERFACE_SOURCE).log 2>&1
+	$(MAKE) -C $(INTERFACE_SOURCE) engine-final >> $(INTERFACE_SOURCE).log 2>&1
+
+engine-interface: $(INTERFACE_DEF) build/engine/results/ihp-sg13g2/engine/base/6_final.def
+	signoff run signoff/engine_interface.toml --only frozen --out build/signoff/engine_interface -v
+
 # POWER, CELLS AND BANK HOLD BY KIND
 # From the sign-off command's outputs of one run of both levels: the power at
 # the workload and the placed cells split by kind, and the hold of each bank
