@@ -356,6 +356,74 @@ from the west, so each pair of chains stays in its tile's quarter. No chain
 crosses a clock domain, and a synchronizer's first stage is always followed
 by its second stage.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs. A stage after global
+placement (``flow/common/spares.tcl``, set for each level in its placement
+hook) puts them where the level's logic lies, in clusters of two tiers.
+Full clusters hold the kinds that an ECO needs most rarely, small clusters
+the simple gates, and a full cluster also serves as a small one. Each next
+site is the logic cell that brings the most cells still out of reach
+within the tier's reach, so the clusters follow the logic and none stands
+in an empty corner. The mix follows each level's synthesized cells:
+
+=======  ==================================================================
+cluster  cells
+=======  ==================================================================
+full     ``sdfrbpq_1``, ``slgcp_1``, ``a22oi_1``, ``o21ai_1``, ``xnor2_1``,
+         ``nand2_2``, ``nor2_2``, ``antennanp`` and tie cells; the tile adds
+         ``xor2_1``
+small    ``nand2_1``, ``nor2_1``, ``inv_1`` or ``inv_2`` in turn, and a tie
+         cell
+=======  ==================================================================
+
+Every register of both levels is a scan flop with reset, and every gated
+clock comes from the same clock gate. AOI22 and OAI21 are the complex gates
+that synthesis uses most (4,490 and 783 in the engine, 3,417 and 997 in the
+tile), XNOR2 the most used XOR-type gate, and NAND2, NOR2 and the inverter
+the simple gates; the tile's arithmetic also uses XOR2 widely (688).
+Neither level uses a MUX2 beyond the two in its reset synchronizers, so
+none is spared. The diode lets an ECO route that breaks the antenna rule be
+mended without removing fill. Every input is tied: the flops' resets high,
+their clock, data, scan and enable pins low, the clock gate's inputs low, so
+that the tree builder never sees a spare and the skew is untouched. A tie
+cell serves at most eight pins, the library's fanout limit. Gates and ties
+are dont_touch. The flops and clock gate are not, because a dont_touch flop
+stops the tree builder; nothing in the flow removes an unused flop, and
+``scripts/spare_figures.py`` checks each cluster whole in the final DEF. The
+stage and floorplan checks exempt the ``spare_`` prefix from the unclocked
+register and chain checks and print how many cells they exempted.
+
+=========  ============  ============  ========  ==========  ======  =======
+level      full reach    small reach   clusters  cells       area    share
+=========  ============  ============  ========  ==========  ======  =======
+tile       150 um        75 um         17 + 42   372         4,451   2.30%
+engine     350 um        150 um        22 + 50   442         5,318   2.72%
+=========  ============  ============  ========  ==========  ======  =======
+
+Areas are in um2, and the share counts the synthesized logic cells
+(buffers, delay cells and ties aside). In the engine, full clusters within
+300 um took 3.2% of the logic cells, above the 3% that the spares may take,
+so they stand within 350 um. The small clusters keep the engine's spine,
+pair channels, stream and APB logic and the tile strips within 150 um.
+Legalization and repair move cells after the stage, so the routed reach is
+a little longer (results in :doc:`integration`).
+
+Revision cells
+--------------
+
+ID bits 15:12 (:doc:`interface`) come from ``mce_revision``: each bit's net
+is driven by an ``sg13g2_tielo`` and an ``sg13g2_tiehi`` stands beside it,
+unconnected, so a change of Metal1, Via1 and Metal2 alone can move the net
+to the other cell. Synthesis keeps both (they are instantiated with
+``keep``) and sees their outputs as cell pins, not constants, so the ID read
+keeps its gates. Before the floorplan's tie repair, which would give the
+load a new tie cell and remove the unused one,
+``flow/engine/revision_keep.tcl`` marks the eight cells and their nets
+dont_touch. The placement hook then sets each unused cell beside its twin,
+which global placement put by the load.
+
 Power grid
 ----------
 
