@@ -198,6 +198,18 @@ $(ENGINE_PICTURES)/layout.png: $(ENGINE_RESULTS)/grt.def flow/engine/pictures.tc
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/engine/pictures.tcl \
 	  > $(ENGINE_LOGS)/pictures.log 2>&1
 
+# SPARE CELLS
+# Count, mix, share and reach of the spares in the routed engine, and a
+# picture of them; the reaches are those of flow/engine/place_hooks.tcl.
+.PHONY: engine-spares
+engine-spares: $(ENGINE_RESULTS)/6_final.def scripts/spare_figures.py flow/common/spare_picture.tcl
+	$(PYTHON) scripts/spare_figures.py --def $< --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --synth $(ENGINE_SYNTH)/mce_engine.v --full-reach 350 --small-reach 150 | tee $(ENGINE_REPORTS)/spares.txt
+	mkdir -p $(ENGINE_PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$(abspath $(ENGINE_PICTURES))/spares.png \
+	  $(OPENROAD) -threads 4 -no_init flow/common/spare_picture.tcl > $(ENGINE_LOGS)/spare_picture.log 2>&1
+	test -s $(ENGINE_PICTURES)/spares.png
+
 # TARGETS
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 engine-place: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc

@@ -134,6 +134,17 @@ tile-pictures: $(TILE_RESULTS)/3_place.def flow/common/pictures.tcl
 	  PICTURE_LAYERS=Metal2-Metal4 openroad -threads $(TILE_THREADS) -no_init flow/common/pictures.tcl > $(TILE_LOGS)/pictures.log 2>&1
 	ls $(TILE_BUILD)/pictures
 
+# SPARE CELLS
+# Count, mix, share and reach of the spares in the routed tile, and a picture
+# of them; the reaches are those of flow/tile/place.tcl.
+.PHONY: tile-spares
+tile-spares: $(TILE_RESULTS)/6_final.def scripts/spare_figures.py flow/common/spare_picture.tcl
+	$(PYTHON) scripts/spare_figures.py --def $< --lef $(TILE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --synth $(TILE_BUILD)/synth/mce_tile.v --full-reach 150 --small-reach 75 | tee $(TILE_REPORTS)/spares.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$(TILE_BUILD)/pictures/spares.png \
+	  openroad -threads $(TILE_THREADS) -no_init flow/common/spare_picture.tcl > $(TILE_LOGS)/spare_picture.log 2>&1
+	test -s $(TILE_BUILD)/pictures/spares.png
+
 # VIEWS FOR THE ENGINE
 # One session for each corner; the abstract comes with the slow one. The
 # routed tile is timed on the flow's extracted parasitics.
