@@ -36,7 +36,7 @@ proc ::parent {net} {
 # Inverters between a tree net and the clock port. The tree is built of
 # inverters and buffers, so only a net of the leaf's polarity can feed a bank;
 # one of the other polarity clocks it half a period off, and its timing then
-# shows room where there is none (banks 10 and 11 in run S1).
+# shows room where there is none (banks 10 and 11 in run SP1).
 proc ::inversions {net} {
   set count 0
   while {$net ne "" && $net ne "NULL"} {
