@@ -216,3 +216,115 @@ Review of release 1.0
        ``runs/engine_bank_search.rst``), ``make split``, sign-off's hold
        check at both corners, ``make clock-insertion``, the assertion on
        the read register and ``make bench-gate-bad``.
+
+Review of release 1.1
+---------------------
+
+The first five cases come from the review of release 1.1, the next five from
+the review of the plan for release 1.2, and the last from its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Neither level holds a spare cell, so a fault found after the base
+       masks can be mended only with a full mask set.
+     - high
+     - A stage after global placement puts clusters of spare gates, flops,
+       clock gates, diodes and ties where each level's logic lies, inputs
+       tied, kept from repair (:doc:`floorplan`, Spare cells).
+     - ``make tile-spares``, ``make engine-spares``, the trial ECO (run
+       EC1), whole sign-off of both levels.
+   * - W2
+     - ID has no revision field, so a metal-only fix cannot be told apart
+       from the base by software.
+     - medium
+     - ID bits 15:12 are a revision field driven by tie cells in pairs,
+       read as 0 (:doc:`interface`), so ID reads as in release 1.1.
+     - The bench unchanged (``test=errors`` and every run that reads ID),
+       the trial ECO setting it to 1 (EC1), equivalence.
+   * - W3
+     - The placed cells did not fall with the 264 hold cells that H9 saved;
+       the repairs' remap cells rose from 211 to 966, cause not traced.
+     - low
+     - Traced: the remap cells are cones that the setup repair rebuilds, on
+       paths that met as well, and whether a repair keeps that pass flips
+       with small changes far from the exchange unit, where they sit. The
+       bank hooks are not the cause. Turning the rebuilds off saves 274
+       placed cells for 0.12 ns of setup and no area or power, and was not
+       adopted.
+     - Runs RM1 to RM6 (``runs/engine_remap.rst``); ``make split`` gives
+       the remap cells' count, area and power (release 1.2: 1,136 cells,
+       11,804 um2, 0.23 mW).
+   * - W4
+     - Engine mutant 9 survives and was argued unobservable, not proved.
+     - low
+     - Proved with the sequential prover on a miter of bank 14 and the
+       network, with an abstract read port of the macro.
+     - ``make mutant-proof`` (``e9`` equivalent, ``bank_early`` different).
+   * - W5
+     - The flat core_clk skew had 38 ps left below the 0.7 ns that the host
+       interface balances to; any change to a layout can use it up.
+     - medium
+     - The flat skew and insertion are measured again with the banks on the
+       layout of release 1.2 and the margin stated.
+     - ``make clock-insertion`` (run F07).
+   * - W6
+     - The bench was locked with a cell file that lacks the tie cells, so RTL
+       that instantiates them does not build in the bench.
+     - medium
+     - The lock no longer holds ``tb/``; it gains models of the two tie
+       cells, and the bench's test code is unchanged from release 1.1.
+     - ``git diff 0006135 -- tb/mce_tb.sv`` empty (run R5), the bench.
+   * - W7
+     - Tied-off spare flops fail the project's own stage check (unclocked
+       register pins) and floorplan check (a flop on no chain, a test enable
+       not from ``scan_en``).
+     - medium
+     - Both checks exempt the ``spare_`` prefix by name, print the count of
+       exempted cells and give the reason; the bad constraints gain a real
+       unclocked register, which still fails.
+     - ``make tile-ci-flow``, ``make tile-ci-flow-bad``, ``make
+       tile-check-floorplan``, ``signoff run --early`` on both levels.
+   * - W8
+     - At 3% of the engine's logic cells a full mix of spares cannot stand
+       within 150 um of every logic cell.
+     - medium
+     - Two tiers: small clusters within 150 um, full clusters within 350 um
+       (300 um took 3.2%); 2.72% in all.
+     - ``make engine-spares`` (reach and share of the routed engine).
+   * - W9
+     - The router moves neighbouring nets and clock trunks on every layer
+       when it routes an ECO's nets, so a metal-only change touches masks
+       it should not.
+     - high
+     - The ECO stage holds every other net as special wiring in a scratch
+       session, routes only the touched nets on the allowed layers, and
+       splices their wiring into the base DEF.
+     - Sign-off's frozen check with ``base_layers`` on the trial ECO (EC1)
+       and on a spare moved by one site (EC1 bad input).
+   * - W10
+     - An ECO needs a sign-off configuration of its own with the same
+       limits, but the engine's configuration held its files and its
+       settings in one file.
+     - low
+     - The configuration is split into a common include and a file per
+       build; ``signoff/engine_eco.toml`` names the patched RTL, its
+       netlist, layout and a ``[frozen]`` table.
+     - ``signoff run signoff/engine_eco.toml`` (EC1).
+   * - W11
+     - With the spares placed, the bank clock feed search climbed from the
+       leaves of banks 10 and 11 to a tree net of the other polarity; its
+       timing showed 2.4 ns of hold room, and the flow's setup fell to
+       -2.94 ns.
+     - high
+     - Only tree nets of the leaf's polarity are tried, and the step fails
+       if a feed has the other one.
+     - Run SP1 against SP2 (``runs/engine_spares.rst``); sign-off's slack
+       check.

@@ -2,32 +2,32 @@ name,figure,value
 engine,bench_sweep_cycles,4146
 engine,bench_sweeps_end_ns,185180
 engine,bench_sweeps_start_ns,29120
-engine,cell_area_um2,533205
+engine,cell_area_um2,536072
 engine,core_area_um2,6.09314e+06
 engine,die_area_um2,6.2011e+06
 engine,excepted_endpoints,4020
 engine,exceptions,16
-engine,hold_slack_ns,0.057087
+engine,hold_slack_ns,0.035904
 engine,max_delays_ns,27.5
 engine,period_ns,7.518
-engine,power_mw,119.651
-engine,setup_slack_ns,1.10378
-engine,synth_cells,17308
+engine,power_mw,117.542
+engine,setup_slack_ns,1.12677
+engine,synth_cells,17433
 engine,timed_endpoints,26044
-engine,wire_length_um,3.95795e+06
+engine,wire_length_um,3.90761e+06
 tile,bench_sweep_cycles,4146
 tile,bench_sweeps_end_ns,185180
 tile,bench_sweeps_start_ns,29120
-tile,cell_area_um2,307013
+tile,cell_area_um2,310555
 tile,core_area_um2,426776
 tile,die_area_um2,440045
 tile,excepted_endpoints,990
 tile,exceptions,6
-tile,hold_slack_ns,0.086426
+tile,hold_slack_ns,0.087975
 tile,max_delays_ns,5
 tile,period_ns,7.518
-tile,power_mw,20.4903
-tile,setup_slack_ns,0.352508
+tile,power_mw,20.0035
+tile,setup_slack_ns,0.560152
 tile,synth_cells,16859
 tile,timed_endpoints,9619
-tile,wire_length_um,746025
+tile,wire_length_um,744333

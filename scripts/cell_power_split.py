@@ -289,6 +289,8 @@ def expression_bits(tokens, widths, path, owner):
 # CELL KINDS
 
 def cell_kind(name, master):
+    if name.startswith("spare_"):
+        return "spare", None
     if master.startswith(("sg13g2_fill", "sg13g2_decap")):
         return "fill", None
     if "tap" in master:
@@ -509,7 +511,7 @@ def main():
         label = {"clock buffer": "clock buffers", "clock gate": "clock gates", "register": "registers",
                  "hold": "hold cells", "tile pin buffer": "tile pin buffers", "port buffer": "port buffers",
                  "tie": "tie cells", "antenna": "antenna cells", "fill": "fill cells", "logic": "logic",
-                 "bank": "banks"}.get(kind)
+                 "bank": "banks", "spare": "spare cells"}.get(kind)
         if kind == "repair buffer":
             label = f"repair buffers, {prefix}*"
         elif kind == "repair other":
@@ -525,7 +527,7 @@ def main():
     order += sorted(label for label in groups if label.startswith("repair buffers"))
     order += ["tile pin buffers", "port buffers", "logic"]
     order += sorted(label for label in groups if label.startswith("other repair"))
-    order += ["tie cells", "antenna cells"]
+    order += ["tie cells", "antenna cells", "spare cells"]
     need(set(order) | {"banks", "fill cells"} >= set(groups), f"engine rows left out: {set(groups) - set(order)}")
     own_w = sum(groups[label][0] for label in order if label in groups)
     rows = [["tiles (4 x tile sign-off power)", "4", f"{4 * tile_mw:.2f}", f"{100 * 4 * tile_mw * 1e-3 / total_w:.1f}"]]
@@ -611,7 +613,7 @@ def main():
         else:
             label = {"clock buffer": "clock buffers", "clock gate": "clock gates", "hold": "hold cells",
                      "port buffer": "port buffers", "tie": "tie cells", "antenna": "antenna cells",
-                     "fill": "fill cells"}.get(kind)
+                     "fill": "fill cells", "spare": "spare cells"}.get(kind)
         need(label is not None, f"tile cell {name} of kind {kind} has no row")
         groups[label][0] += tile["power"][name]
         groups[label][1] += 1
@@ -624,7 +626,7 @@ def main():
              "registers, tables u_tables", "registers, other", "logic into lane registers only",
              "logic into lane and other endpoints", "logic into other endpoints"]
     order += sorted(label for label in groups if label.startswith(("repair buffers", "other repair")))
-    order += ["hold cells", "port buffers", "tie cells", "antenna cells", "fill cells"]
+    order += ["hold cells", "port buffers", "tie cells", "antenna cells", "spare cells", "fill cells"]
     need(set(order) >= set(groups), f"tile rows left out: {set(groups) - set(order)}")
     rows = power_rows([(label, groups[label][0], groups[label][1]) for label in order if label in groups], total_w)
     rows.append(["total", f"{sum(count for _watts, count in groups.values()):,}", f"{total_w * 1e3:.2f}", "100.0"])
@@ -652,10 +654,11 @@ def main():
         levels[level]["placed"] = (placed, area)
     labels = ["logic", "register", "clock gate", "clock buffer", "hold"]
     labels += sorted({label for level in levels.values() for label in level["counts"] if label.startswith("repair")})
-    labels += ["tile pin buffer", "port buffer", "tie", "antenna"]
+    labels += ["tile pin buffer", "port buffer", "tie", "antenna", "spare"]
     names = {"logic": "logic", "register": "registers", "clock gate": "clock gates", "clock buffer": "clock buffers",
              "hold": "hold cells", "tile pin buffer": "tile pin buffers", "port buffer": "port buffers",
-             "tie": "tie cells", "antenna": "antenna cells", "fill": "fill cells", "tap": "tap cells"}
+             "tie": "tie cells", "antenna": "antenna cells", "fill": "fill cells", "tap": "tap cells",
+             "spare": "spare cells"}
     for level in levels.values():
         need(set(labels) | {"fill", "tap"} >= set(level["counts"]),
              f"placed-cell kinds left out: {set(level['counts']) - set(labels)}")

@@ -1,0 +1,113 @@
+SP1 to SP4: spare cells and the revision field
+==============================================
+
+Release 1.2 adds spare cell clusters to both levels and a revision field to
+ID, driven by tie cells in pairs (``doc/floorplan.rst``, Spare cells and
+Revision cells). The tile took its spares in one run (372 cells, setup
++0.560 ns and hold +0.088 ns at sign-off). The engine took four, from the
+same RTL and tile views.
+
+=====  ==========================================  ========  =======  =======  ======  ==============
+run    change                                      spares    setup    hold     placed  overflow,
+                                                   (share)   (ns)     (ns)     cells   first / end
+=====  ==========================================  ========  =======  =======  ======  ==============
+H11    release 1.1                                 none      +1.104   +0.057   31,049  44 / 95
+SP1    spares within 300 and 150 um, revision      522       -2.94    -        31,129  -
+       cells                                       (3.21%)   (flow)
+SP2    bank feeds of the leaf's polarity only,     442       +1.127   +0.036   31,275  160 / 259
+       full clusters within 350 um                 (2.72%)
+SP3    SP2 with the spares' tie nets renamed       442       +1.127   +0.036   31,275  160 / 259
+SP4    SP3 without spares, to the global route     none      +0.642   +0.150   31,538  108 / 261
+       step (control)                                        (flow)   (flow)   (grt)
+=====  ==========================================  ========  =======  =======  ======  ==============
+
+Setup and hold are sign-off's slack check unless marked as the flow's.
+Overflow is in tracks over the global router's reduced capacity: the first
+global route of the route step and its end (GRT-9010); every edge kept free
+tracks of the real capacity. SP1's share is over 3% of the 16,258 logic
+cells; the engine's logic cells at 3% are 487.
+
+SP1: a bank fed from the other polarity
+---------------------------------------
+
+The flow's final setup was -2.94 ns, on bank 10's read::
+
+  Startpoint: g_bank[10].u_bank.u_sram (rising edge-triggered flip-flop clocked by core_clk')
+    3.76    3.76   clock core_clk' (rise edge)
+    ...     4.38 ^ clkbuf_bank_tap_g_bank_10_u_bank_u_sram/A (sg13g2_buf_2)
+                                 -2.94   slack (VIOLATED)
+
+The tree builder makes its upper levels of inverters. The bank clock step
+climbs from a bank's leaf to its ancestors until both corners have hold
+room, and for banks 10 and 11 it climbed to ``clknet_4_2__f_core_clk``,
+five inverters from the port. Timed against the other edge, the banks
+showed 2.4 ns of room at the slow corner, so the climb stopped there::
+
+  bank_clock: g_bank\[10\].u_bank.u_sram from clknet_4_2__f_core_clk  slow clock 2.467 need -2.436
+
+Release 1.1's tree happened to offer the climb nets of the right polarity
+only. The step now counts the inverters between each candidate net and the
+port, tries only nets of the leaf's polarity in the climb and in the
+search, and fails if a feed ends on the other one. In SP2 all 16 banks
+take feeds of the leaf's polarity, with a need of 0.35 to 0.52 ns at the
+slow corner and 0.16 to 0.21 ns at the fast one.
+
+The full clusters within 300 um took 3.21% of the logic cells, above the
+3% allowed. The greedy choice of sites needs 26 to 30 full clusters at
+300 um and 21 to 24 at 350 um, for the same 47 to 50 small ones, so SP2
+sets the full reach to 350 um.
+
+SP2 and SP3: the power check's netlist reader
+---------------------------------------------
+
+SP2's partial sign-off failed in its power check::
+
+  ERROR power  ... final.v:115782: ERROR: Cannot add cell `\spare_f00_tiehi0' because
+  a signal with the same name was already created
+
+Each spare tie cell had a net of its own name. SP3 names the nets after
+their value (``spare_f00_high0``, ``spare_f00_low1``); the layout and its
+figures are otherwise those of SP2. SP3 was signed off whole.
+
+SP4: what the spares cost in congestion
+---------------------------------------
+
+The overflow rose from 95 tracks at the end of release 1.1's route step to
+259. SP4 is SP3 with the spare stage left out, built from the same netlist
+and tile views: it ends the route step at 261 tracks, against SP3's 259,
+and its first global route at 108 against 160. The spares therefore move
+the congestion within what any change of placement moves it (108 to 160 at
+the first route, 261 to 259 at the end). The rise from release 1.1 comes
+with the netlist and the tile's views, which both changed (the revision's
+read logic and cells, the tile's spares), and which start global placement
+from another point. Detailed routing ended with no marker in SP3.
+
+Cost
+----
+
+========================  ==========  ==========  ======================
+figure                    tile        engine      source
+========================  ==========  ==========  ======================
+spare cells               372         442         ``make tile-spares``,
+                                                  ``make engine-spares``
+clusters (full + small)   17 + 42     22 + 50
+share of logic cells      2.30%       2.72%
+cell area                 4,451 um2   5,318 um2
+leakage, typical          52 nW       62 nW       the typical Liberty
+reach, full, routed       166 um      350 um      max; 99%: 136, 303 um
+reach, any, routed        86 um       185 um      max; 99%: 74, 139 um
+========================  ==========  ==========  ======================
+
+The spares' inputs are tied, so they draw leakage alone at the workload.
+Nine engine cells lie more than 155 um from a cluster once placed, the
+farthest an inverter at 185 um. Against release 1.1, the tile's cell area
+rose by 3,542 um2 and the engine's by 2,867 um2 (SP3), less than the
+spares' own area, since the repairs placed differently.
+
+Still open
+----------
+
+- The sign-off hold of the engine fell from +0.057 to +0.036 ns (bank 12's
+  write address at the slow corner; +0.057 ns at the fast one), in a
+  placement that the new netlist changed.
+- The end-of-step overflow of 259 tracks stays in ``signoff/pending``.
