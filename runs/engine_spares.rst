@@ -104,8 +104,26 @@ farthest an inverter at 185 um. Against release 1.1, the tile's cell area
 rose by 3,542 um2 and the engine's by 2,867 um2 (SP3), less than the
 spares' own area, since the repairs placed differently.
 
+SP5: a lower bank floor
+-----------------------
+
+SP3's flat core_clk skew on sign-off's extraction is 0.688 ns at the slow
+corner (``make clock-insertion``, run F07), 12 ps inside the 0.7 ns that the
+host interface balances to: the banks come first (bank 4 at 1.556 ns) and
+the exchange unit's registers last (2.244 ns). The bank clock step keeps
+every bank within 0.64 ns of the registers' latest arrival by its own
+estimate. SP5 lowered that bound to 0.60 ns from SP3's placed database. The
+tree came out otherwise, and the flow's own flat measure (``make
+engine-flat-clock``, on the flow's extraction) gave 0.701 ns against SP3's
+0.650 ns, with the setup and hold of the route step at +1.169 and +0.055 ns
+(flow). The bound does not set the routed skew closely enough to buy
+margin this way, so SP3 stays.
+
 Still open
 ----------
+
+- The flat core_clk skew is 0.688 ns of 0.7 ns at the slow corner, 12 ps
+  left (38 ps in release 1.1).
 
 - The sign-off hold of the engine fell from +0.057 to +0.036 ns (bank 12's
   write address at the slow corner; +0.057 ns at the fast one), in a

@@ -400,3 +400,48 @@ the 0.7 ns allowed: bank 0, the earliest sink, sits near the floor that
 the tree step keeps 0.64 ns below the registers' latest arrival, and the
 routed arrivals came out 0.05 ns wider than that estimate. 38 ps of the
 bound are left.
+
+F07: release 1.2, spare cells in both levels
+--------------------------------------------
+
+F07 timed the engine of run SP3 (``engine_spares.rst``) with the tile of
+T05, both with spare cells, on sign-off's extraction (``make flat-timing
+clock-insertion``). The 90 spare flops (22 in the engine, 17 in each tile)
+have their clock pins tied low, so the flat check now leaves their clock
+pins out by name and prints how many. Every mode and corner passes:
+
+======  ======  ==========  =========  ====================================================
+mode    corner  setup (ns)  hold (ns)  worst hold path
+======  ======  ==========  =========  ====================================================
+func    slow    +0.645      +0.036     ``g_bank[12].u_bank.write_address_q[6]`` to its bank
+func    fast    +3.085      +0.057     the same
+shift   slow    +6.165      +0.036     the same
+shift   fast    +7.040      +0.057     the same
+======  ======  ==========  =========  ====================================================
+
+The worst setup path is the tile's own (``u_tile3``, +0.645 ns), the worst
+hold path the engine's, as at its sign-off.
+
+========  ===============================  ===============================
+tile      bank to tile, setup slow (ns)    tile to bank, setup slow (ns)
+========  ===============================  ===============================
+u_tile0   +1.505 over 3,963 um             +1.550 over 3,475 um
+u_tile1   +1.363 over 4,150 um             +1.595 over 3,585 um
+u_tile2   +1.618 over 3,358 um             +1.835 over 4,022 um
+u_tile3   +1.632 over 3,220 um             +1.746 over 3,383 um
+========  ===============================  ===============================
+
+``make clock-insertion``::
+
+  FLAT clock slow_1p08V_125C: core_clk 12879 sinks, insertion 1.556 to 2.244 ns, late 2.356 ns, skew 0.688 ns
+  FLAT clock fast_1p32V_m40C: core_clk 12879 sinks, insertion 0.657 to 1.017 ns, late 1.068 ns, skew 0.360 ns
+  FLAT PASS: core_clk at the slow_1p08V_125C corner
+  FLAT PASS: core_clk at the fast_1p32V_m40C corner
+
+Banks are reached at 1.556 to 1.720 ns (slow) and the engine's and tiles'
+registers at 1.977 to 2.244 ns. The skew over all sinks is 0.688 ns of the
+0.7 ns allowed, 12 ps left (38 ps in F06): the placement moved with the new
+netlist, bank 4 came 48 ps earlier than F06's earliest bank and the
+exchange unit's registers 22 ps earlier than F06's latest. The late
+insertion is 2.356 ns of the 5.1 ns allowed. A lower bank floor in the tree
+step (SP5) did not narrow the skew on the flow's own measure.

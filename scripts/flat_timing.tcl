@@ -68,14 +68,22 @@ foreach line [split $check "\n"] {
   dict lappend found $heading $item
 }
 
+# Spare flops of both levels have their clock pins tied low until an ECO
+# uses them, so their clock pins are unclocked; they are left out by name.
 set unexpected {}
+set spares 0
 dict for {heading items} $found {
   set allowed [expr {[dict exists $expected $heading] ? [dict get $expected $heading] : {}}]
   if {![dict exists $expected $heading] && ![llength $items]} { lappend unexpected $heading }
   foreach item $items {
-    if {$item ni $allowed} { lappend unexpected "$heading: $item" }
+    if {$heading eq "unclocked register/latch pins" && [regexp {^(u_tile\d/)?spare_f\d+_sdfrbpq_1/CLK$} $item]} {
+      incr spares
+    } elseif {$item ni $allowed} {
+      lappend unexpected "$heading: $item"
+    }
   }
 }
+puts "FLAT check_setup: $spares spare flop clock pins left out"
 dict for {heading items} $found { puts "FLAT check_setup: [llength $items] $heading" }
 if {[llength $unexpected]} {
   foreach item [lrange $unexpected 0 19] { puts "FLAT FAIL: check_setup, $item" }
