@@ -421,8 +421,11 @@ to the other cell. Synthesis keeps both (they are instantiated with
 keeps its gates. Before the floorplan's tie repair, which would give the
 load a new tie cell and remove the unused one,
 ``flow/engine/revision_keep.tcl`` marks the eight cells and their nets
-dont_touch. The placement hook then sets each unused cell beside its twin,
-which global placement put by the load.
+dont_touch. Global placement puts the used cell by its load. After detailed
+placement, ``flow/engine/revision_place.tcl`` sets the unused cell against
+it in the same row, on the side away from the load, fixes both and
+legalizes the cells around them again, so that a metal change reaches the
+load with a few microns of Metal2.
 
 Power grid
 ----------
