@@ -138,7 +138,7 @@ $(eval $(call engine-step,3_2_place_iop.odb,$(ENGINE_RESULTS)/3_1_place_gp_skip_
 $(eval $(call engine-step,3_3_place_gp.odb,$(ENGINE_RESULTS)/3_2_place_iop.odb flow/engine/tile_nets_hold.tcl \
   flow/engine/place_hooks.tcl flow/engine/tile_nets_release.tcl flow/engine/scan_stitch.tcl flow/common/spares.tcl))
 $(eval $(call engine-step,3_4_place_resized.odb,$(ENGINE_RESULTS)/3_3_place_gp.odb flow/engine/tile_cells.tcl))
-$(eval $(call engine-step,3_5_place_dp.odb,$(ENGINE_RESULTS)/3_4_place_resized.odb))
+$(eval $(call engine-step,3_5_place_dp.odb,$(ENGINE_RESULTS)/3_4_place_resized.odb flow/engine/revision_place.tcl))
 $(eval $(call engine-step,3_place.odb,$(ENGINE_RESULTS)/3_5_place_dp.odb))
 $(eval $(call engine-step,3_place.sdc,$(ENGINE_RESULTS)/2_floorplan.sdc))
 $(eval $(call engine-step,4_1_cts.odb,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc flow/engine/cts.tcl \
@@ -197,6 +197,32 @@ $(ENGINE_PICTURES)/layout.png: $(ENGINE_RESULTS)/grt.def flow/engine/pictures.tc
 	PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$(ENGINE_RESULTS)/grt.def PICTURE_DIR=$(abspath $(ENGINE_PICTURES)) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/engine/pictures.tcl \
 	  > $(ENGINE_LOGS)/pictures.log 2>&1
+
+# ECO DESIGN AND NETLIST
+# A functional ECO's RTL change is a patch, applied to a copy of rtl/ in the
+# ECO's build; the copy is synthesized by the same script, and its design
+# file names the copy for the sign-off command's checks against the RTL.
+ECO_BUILD ?= build/engine_eco
+ECO_PATCH ?=
+ECO_SOURCE := $(ECO_BUILD)/src
+
+$(ECO_SOURCE)/patched: $(wildcard rtl/*.sv) $(ECO_PATCH) designs/engine.json
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/rtl
+	$(if $(ECO_PATCH),patch -d $(ECO_SOURCE) -p1 < $(ECO_PATCH))
+	$(PYTHON) -c 'import json, sys; d = json.load(open("designs/engine.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $(ECO_BUILD)/design.json
+	touch $@
+
+.PHONY: engine-eco-netlist
+ifneq ($(abspath $(ENGINE_BUILD)),$(abspath $(ECO_BUILD)))
+$(ECO_BUILD)/synth/mce_engine.v: $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO_BUILD) ENGINE_RTL="$(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))" $@
+endif
+
+engine-eco-netlist: $(ECO_BUILD)/synth/mce_engine.v
 
 # SPARE CELLS
 # Count, mix, share and reach of the spares in the routed engine, and a
