@@ -1,0 +1,5 @@
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_DEF)
+write_db $::env(ECO_ODB)

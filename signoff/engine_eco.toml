@@ -1,0 +1,45 @@
+include = ["signoff/engine.limits.toml", "signoff/engine_common.toml"]
+name = "engine-eco"
+design = "$eco_build/design.json"
+
+# A metal-only ECO on release 1.2's routed engine: its design is the patched
+# copy of the RTL, its netlist that copy's synthesis, its layout the ECO
+# stage's. The ECO may change Metal1, Via1 and Metal2, where the tie cells'
+# pins and the lowest signal wires lie; every layer above is held.
+[vars]
+tile_views = "build/tile/views"
+eco_build = "build/engine_eco"
+base = "build/engine"
+
+[files]
+synth = "$eco_build/synth/mce_engine.v"
+def = "$eco_build/results/ihp-sg13g2/engine/base/6_final.def"
+gds = "$eco_build/results/ihp-sg13g2/engine/base/6_final.gds"
+
+[frozen]
+start = "$base/results/ihp-sg13g2/engine/base/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# TARGETS
+# No cell added, removed, resized or moved, and no more nets rerouted than
+# the ECO file touches.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4
