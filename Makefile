@@ -151,4 +151,5 @@ clean-bench:
 -include tools/sim.mk
 -include tools/handoff.mk
 -include tools/engine_eqcheck.mk
+-include tools/engine_eco.mk
 -include tools/views.mk
