@@ -114,6 +114,21 @@ $(INTERFACE_DEF):
 engine-interface: $(INTERFACE_DEF) build/engine/results/ihp-sg13g2/engine/base/6_final.def
 	signoff run signoff/engine_interface.toml --only frozen --out build/signoff/engine_interface -v
 
+# METAL-ONLY ECO TRIAL
+# Revision 1 on this release's routed engine, outside make signoff: the ECO
+# stage, the patched RTL's netlist, the sign-off command with the ECO's own
+# configuration, and the frozen check seen to fail on a spare moved by one
+# site. The function group is left out because the bench expects revision 0,
+# and power and drop with it, since their workload is that bench.
+ECO_TRIAL_CHECKS := lock,logic,timing,decks,placement,macros,grid,routing,antenna,levels,goals
+
+.PHONY: eco-trial
+eco-trial:
+	$(MAKE) engine-eco ECO_FILE=tests/cases/eco/revision_1.eco
+	$(MAKE) engine-eco-netlist ECO_PATCH=tests/cases/eco/revision_1.patch
+	signoff run signoff/engine_eco.toml -j 4 --only $(ECO_TRIAL_CHECKS) --out build/signoff/engine_eco
+	$(MAKE) engine-eco-bad engine-eco-reject
+
 # POWER, CELLS AND BANK HOLD BY KIND
 # From the sign-off command's outputs of one run of both levels: the power at
 # the workload and the placed cells split by kind, and the hold of each bank

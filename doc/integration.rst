@@ -333,6 +333,63 @@ chains shift at 25 MHz, with 10 ns for the tester on either side of each
 chain port. ``make engine-scan-sim`` shifts a pattern through every chain of
 the final netlist.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry spare cells for a fix with metal masks alone. They sit
+in clusters where each level's logic lies (pictures in
+``doc/pictures/engine_spares.png`` and ``tile_spares.png``), under names that
+start with ``spare_`` and end with the cell kind:
+
+======  ===============================================  ==========  =========
+level   clusters                                         cells       reach
+======  ===============================================  ==========  =========
+tile    17 full, 42 small, spread over the whole tile    372         150 / 75
+engine  22 full, 50 small: spine, pair channels, stream  442         350 / 150
+        and APB logic by the west and north edges,
+        exchange unit and scheduler
+======  ===============================================  ==========  =========
+
+A full cluster (``spare_fNN_``) holds a scan flop with reset, a clock gate,
+AOI22, OAI21, XNOR2 (and XOR2 in the tile), NAND2 and NOR2 at drive 2, an
+antenna diode and its tie cells; a small cluster (``spare_sNN_``) holds
+NAND2, NOR2 and an inverter of drive 1 or 2 with one tie cell. Reach is the
+distance in um within which every logic cell finds a full cluster and any
+cluster. Every input is tied: the flops' resets high and their other pins
+low, so that no spare is on the clock tree, and the outputs are open. Each
+tie net (such as ``spare_f00_high0`` and ``spare_f00_low1``) serves at most
+eight pins.
+An ECO breaks a spare's inputs from its tie net and makes them onto the
+nets it needs.
+
+ID bits 15:12 are a revision field (:doc:`interface`). Each bit is a net
+driven by ``u_host.u_revision.g_bit[k].u_low`` (``sg13g2_tielo``), with
+``u_host.u_revision.g_bit[k].u_high`` (``sg13g2_tiehi``) fixed against it
+in the same row and unconnected. A metal ECO that sets a bit breaks
+``u_low``'s ``L_LO`` and ``u_high``'s own stub net, and makes ``u_high``'s
+``L_HI`` onto the bit's net; the bit's nets lie on Metal1, Via1 and Metal2
+within a few microns of the cells.
+
+An ECO is a file of ``break INSTANCE PIN`` and ``make INSTANCE PIN NET``
+lines against one release's routed engine, with any RTL change as a patch
+that make applies to a copy of ``rtl/``. ``make engine-eco ECO_FILE=...
+ECO_LAYERS=...`` applies the edits to the release's final DEF, routes only
+the nets it touched on the allowed layers while every other net is held as
+it was, splices their wiring into the base DEF, and runs the flow's final
+report and GDS merge on the result. ``make engine-eco-netlist
+ECO_PATCH=...`` synthesizes the patched copy. The sign-off command judges
+the result with ``signoff/engine_eco.toml``, which has the engine's limits
+and a ``[frozen]`` table whose start is the release's final DEF: cells,
+fill, pins, pin order, outline and ports unchanged, and every layer from
+Via2 up unchanged, so that the masks of Metal1, Via1 and Metal2 alone are
+new. An ECO that needs Metal3 must say so in that table. The trial that
+set the revision to 1 (run EC1, ``runs/engine_eco.rst``) changed Metal1,
+Via1 and Metal2 and passed.
+
+Release 1.2 keeps release 1.1's ports, pin shapes, pin order and outline,
+shown by the frozen check against release 1.1 rebuilt from its commit
+(``make engine-interface``), so the chip top needs no new floorplan.
+
 Not checked
 -----------
 
