@@ -76,6 +76,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/global_route_hooks.tcl
 export SETUP_SLACK_MARGIN = 0.35
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/route_closure.tcl
 
 # FILL
 # Decap cells break the kit's rule M1.b, so the rows get plain fill.

@@ -1,0 +1,76 @@
+# SLEW ON ROUTED WIRES
+# Repair on global routes aims at the transition limit less SLEW_MARGIN, but a
+# long net can come out slower once routed: in run SP6 a 1 mm net read 1.35
+# ns on the flow's extraction of the routed wires and 1.52 ns at sign-off,
+# over the limit of 1.5 ns. Each buffer or inverter that drives a pin above
+# the repair's target on the routed wires is made one size larger where it
+# stands, the cells around it are legalized, and only the nets of the cells
+# that changed are routed again.
+set block [ord::get_db_block]
+set target [expr {1.5 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_closure.spef
+read_spef $::env(RESULTS_DIR)/5_route_closure.spef
+
+set sizes {1 2 4 8 16}
+set resize {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  if {$driver eq "" || $worst <= $target} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size] || $size == [lindex $sizes end]} {
+    utl::warn FLW 981 "[$net getName] reaches [format %.3f $worst] ns, but its driver [$inst getName] ($master) has no larger size"
+    continue
+  }
+  set larger [[ord::get_db] findMaster ${kind}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]]
+  lappend resize [list $inst $larger]
+  utl::info FLW 982 [format "%s reaches %.3f ns: %s %s to %s" [$net getName] $worst [$inst getName] $master [$larger getName]]
+}
+
+if {[llength $resize]} {
+  # Cells that the legalizer moves, and the resized ones, lose their wires.
+  set places [dict create]
+  foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+  global_route -start_incremental
+  set changed {}
+  foreach entry $resize {
+    lassign $entry inst larger
+    $inst swapMaster $larger
+    lappend changed $inst
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_closure_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_closure_drc.rpt -verbose 1
+  }
+  utl::info FLW 983 "[llength $resize] drivers made larger, [llength $changed] cells changed, [dict size $nets] nets routed again"
+} else {
+  utl::info FLW 983 "no driver above [format %.3f $target] ns on the routed wires"
+}
