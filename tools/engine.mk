@@ -146,7 +146,7 @@ $(eval $(call engine-step,4_1_cts.odb,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RES
 $(eval $(call engine-step,4_cts.odb,$(ENGINE_RESULTS)/4_1_cts.odb))
 $(eval $(call engine-step,5_1_grt.odb,$(ENGINE_RESULTS)/4_cts.odb flow/engine/tile_antennas.tcl \
   flow/engine/global_route_hooks.tcl flow/engine/bank_hold_keep.tcl flow/engine/repair_refresh.tcl))
-$(eval $(call engine-step,5_2_route.odb,$(ENGINE_RESULTS)/5_1_grt.odb))
+$(eval $(call engine-step,5_2_route.odb,$(ENGINE_RESULTS)/5_1_grt.odb flow/engine/route_closure.tcl))
 $(eval $(call engine-step,5_3_fillcell.odb,$(ENGINE_RESULTS)/5_2_route.odb))
 $(eval $(call engine-step,5_route.odb,$(ENGINE_RESULTS)/5_3_fillcell.odb))
 $(eval $(call engine-step,5_route.sdc,$(ENGINE_RESULTS)/5_1_grt.odb))
