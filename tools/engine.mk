@@ -230,7 +230,8 @@ engine-eco-netlist: $(ECO_BUILD)/synth/mce_engine.v
 .PHONY: engine-spares
 engine-spares: $(ENGINE_RESULTS)/6_final.def scripts/spare_figures.py flow/common/spare_picture.tcl
 	$(PYTHON) scripts/spare_figures.py --def $< --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --synth $(ENGINE_SYNTH)/mce_engine.v --full-reach 350 --small-reach 150 | tee $(ENGINE_REPORTS)/spares.txt
+	  --synth $(ENGINE_SYNTH)/mce_engine.v --full-reach 350 --small-reach 150 > $(ENGINE_REPORTS)/spares.txt; \
+	  status=$$?; cat $(ENGINE_REPORTS)/spares.txt; exit $$status
 	mkdir -p $(ENGINE_PICTURES)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$(abspath $(ENGINE_PICTURES))/spares.png \
 	  $(OPENROAD) -threads 4 -no_init flow/common/spare_picture.tcl > $(ENGINE_LOGS)/spare_picture.log 2>&1

@@ -140,10 +140,23 @@ tile-pictures: $(TILE_RESULTS)/3_place.def flow/common/pictures.tcl
 .PHONY: tile-spares
 tile-spares: $(TILE_RESULTS)/6_final.def scripts/spare_figures.py flow/common/spare_picture.tcl
 	$(PYTHON) scripts/spare_figures.py --def $< --lef $(TILE_PLATFORM)/lef/sg13g2_stdcell.lef \
-	  --synth $(TILE_BUILD)/synth/mce_tile.v --full-reach 150 --small-reach 75 | tee $(TILE_REPORTS)/spares.txt
+	  --synth $(TILE_BUILD)/synth/mce_tile.v --full-reach 150 --small-reach 75 > $(TILE_REPORTS)/spares.txt; \
+	  status=$$?; cat $(TILE_REPORTS)/spares.txt; exit $$status
+	mkdir -p $(TILE_BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$(TILE_BUILD)/pictures/spares.png \
 	  openroad -threads $(TILE_THREADS) -no_init flow/common/spare_picture.tcl > $(TILE_LOGS)/spare_picture.log 2>&1
 	test -s $(TILE_BUILD)/pictures/spares.png
+
+# The same figures must fail on a tile whose first full cluster lost its flop.
+.PHONY: tile-spares-bad
+tile-spares-bad: $(TILE_RESULTS)/6_final.def scripts/spare_figures.py
+	awk '!/^ *- spare_f00_sdfrbpq_1 / || done++' $< > $(TILE_BUILD)/spares_bad.def
+	! cmp -s $< $(TILE_BUILD)/spares_bad.def
+	if $(PYTHON) scripts/spare_figures.py --def $(TILE_BUILD)/spares_bad.def --lef $(TILE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --synth $(TILE_BUILD)/synth/mce_tile.v --full-reach 150 --small-reach 75 > $(TILE_BUILD)/spares_bad.txt; then \
+	  echo "the spare figures passed a cluster without its flop"; exit 1; fi
+	grep '^FAULT' $(TILE_BUILD)/spares_bad.txt
+	echo "the spare figures failed on the broken cluster as expected"
 
 # VIEWS FOR THE ENGINE
 # One session for each corner; the abstract comes with the slow one. The
