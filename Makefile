@@ -79,7 +79,8 @@ signoff-function:
 # if any of them failed.
 SIGNOFF_STEPS := tile-final tile-views engine-final signoff-tile signoff-engine \
   tile-scan-sim tile-scan-sim-bad engine-scan-sim engine-scan-sim-bad engine-eqcheck engine-eqcheck-bad \
-  mutant-proof fourstate flat-timing flat-timing-bad clock-insertion clock-insertion-bad tile-check-floorplan handoff
+  mutant-proof fourstate flat-timing flat-timing-bad clock-insertion clock-insertion-bad tile-check-floorplan \
+  tile-spares tile-spares-bad engine-spares handoff
 
 .PHONY: signoff signoff-tile signoff-engine
 

@@ -328,3 +328,23 @@ the review of the plan for release 1.2, and the last from its runs.
        if a feed has the other one.
      - Run SP1 against SP2 (``runs/engine_spares.rst``); sign-off's slack
        check.
+   * - W12
+     - After global placement alone, legalization set revision bit 0's
+       unused tie cell a row below the used one, with bit 3's Metal2 wire
+       between them, and the trial ECO could not route on Metal1 and
+       Metal2.
+     - medium
+     - Each pair is fixed side by side in the used cell's row after
+       detailed placement, and the cells around it legalized again.
+     - Runs SP6 and EC1 (``runs/engine_spares.rst``,
+       ``runs/engine_eco.rst``); ``make engine-spares`` gives each pair's
+       spacing.
+   * - W13
+     - A 1 mm net of a ``buf_1`` met the repair's slew target on global
+       routes but reached 1.521 ns at sign-off once routed, over the 1.5 ns
+       limit.
+     - medium
+     - The route step ends with a closure on the routed wires: drivers
+       above the repair's target on the flow's extraction are made one size
+       larger in place and only their nets routed again.
+     - Run SP7; sign-off's electrical check.

@@ -19,6 +19,10 @@ SP2    bank feeds of the leaf's polarity only,     442       +1.127   +0.036   3
 SP3    SP2 with the spares' tie nets renamed       442       +1.127   +0.036   31,275  160 / 259
 SP4    SP3 without spares, to the global route     none      +0.642   +0.150   31,538  108 / 261
        step (control)                                        (flow)   (flow)   (grt)
+SP6    SP3 with the revision pairs fixed side by   442       slew     -        31,545  157 / 222
+       side after detailed placement               (2.72%)   1.521
+SP7    SP6 with the route step's closure on the    442       SP7_SETUP  SP7_HOLD  31,545  157 / 222
+       routed wires (release 1.2)                  (2.72%)
 =====  ==========================================  ========  =======  =======  ======  ==============
 
 Setup and hold are sign-off's slack check unless marked as the flow's.
@@ -94,13 +98,13 @@ clusters (full + small)   17 + 42     22 + 50
 share of logic cells      2.30%       2.72%
 cell area                 4,451 um2   5,318 um2
 leakage, typical          52 nW       62 nW       the typical Liberty
-reach, full, routed       166 um      350 um      max; 99%: 136, 303 um
-reach, any, routed        86 um       185 um      max; 99%: 74, 139 um
+reach, full, routed       166 um      349 um      max; 99%: 136, 301 um
+reach, any, routed        86 um       161 um      max; 99%: 74, 141 um
 ========================  ==========  ==========  ======================
 
 The spares' inputs are tied, so they draw leakage alone at the workload.
-Nine engine cells lie more than 155 um from a cluster once placed, the
-farthest an inverter at 185 um. Against release 1.1, the tile's cell area
+The routed reach is SP7's; in SP3, nine engine cells lay more than 155 um
+from a cluster, the farthest an inverter at 185 um. Against release 1.1, the tile's cell area
 rose by 3,542 um2 and the engine's by 2,867 um2 (SP3), less than the
 spares' own area, since the repairs placed differently.
 
@@ -118,6 +122,43 @@ engine-flat-clock``, on the flow's extraction) gave 0.701 ns against SP3's
 0.650 ns, with the setup and hold of the route step at +1.169 and +0.055 ns
 (flow). The bound does not set the routed skew closely enough to buy
 margin this way, so SP3 stays.
+
+SP6 and SP7: revision pairs side by side, and the slew of one long net
+----------------------------------------------------------------------
+
+On SP3 the trial ECO (``engine_eco.rst``) could not route bit 0 on Metal1
+and Metal2: legalization had set the unused tie cell a row below the used
+one, and bit 3's Metal2 wire ran between them, so the router left a short
+after 40 rounds::
+
+  violation type: Short
+    srcs: net:_06140_ net:_06228_
+    bbox = (1332.8600, 1650.0800) - (1333.0600, 1650.2800) on Layer Metal2
+
+SP6 fixes each pair side by side in the used cell's row after detailed
+placement (``flow/engine/revision_place.tcl``); the trial then routes on
+Metal1, Via1 and Metal2. The layout moved with it, and sign-off's
+electrical check failed on one net by 21 ps::
+
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst hold19270/A 1.521 ns (at most 1.5),
+    load_slew10690/X 1.514 ns (at most 1.5)
+
+A ``buf_1`` that the repair placed at x = 488 um drives a hold cell at x =
+1,477 um. On global routes it met the repair's target, the limit less
+SLEW_MARGIN (1.125 ns); routed, the flow's own extraction reads 1.354 ns,
+and sign-off's 1.12 times that. SP7 adds a closure to the route step
+(``flow/engine/route_closure.tcl``): the flow extracts the routed wires and
+makes each buffer or inverter that drives a pin above 1.125 ns one size
+larger where it stands, legalizes, and routes only the nets of the cells
+that changed::
+
+  [INFO FLW-0982] net7656 reaches 1.328 ns: input7656 sg13g2_buf_1 to sg13g2_buf_2
+  [INFO FLW-0982] net7688 reaches 1.126 ns: input7688 sg13g2_buf_1 to sg13g2_buf_2
+  [INFO FLW-0982] net7689 reaches 1.147 ns: input7689 sg13g2_buf_1 to sg13g2_buf_2
+  [INFO FLW-0982] net10681 reaches 1.354 ns: load_slew10690 sg13g2_buf_1 to sg13g2_buf_2
+  [INFO FLW-0983] 4 drivers made larger, 7 cells changed, 8 nets routed again
+
+The detailed router ended with no marker. SP7 is release 1.2's engine.
 
 Still open
 ----------
