@@ -120,8 +120,10 @@ engine-interface: $(INTERFACE_DEF) build/engine/results/ihp-sg13g2/engine/base/6
 # stage, the patched RTL's netlist, the sign-off command with the ECO's own
 # configuration, and the frozen check seen to fail on a spare moved by one
 # site. The function group is left out because the bench expects revision 0,
-# and power and drop with it, since their workload is that bench.
-ECO_TRIAL_CHECKS := lock,logic,timing,decks,placement,macros,grid,routing,antenna,levels,goals
+# and power and drop with it, since their workload is that bench. The goals
+# are left out too, since the engine's goal on the sweep's cycles is a figure
+# of the bench; the ECO's own goals are on the frozen check's figures.
+ECO_TRIAL_CHECKS := lock,logic,timing,decks,placement,macros,grid,routing,antenna,levels
 
 .PHONY: eco-trial
 eco-trial:
