@@ -21,7 +21,7 @@ SP4    SP3 without spares, to the global route     none      +0.642   +0.150   3
        step (control)                                        (flow)   (flow)   (grt)
 SP6    SP3 with the revision pairs fixed side by   442       slew     -        31,545  157 / 222
        side after detailed placement               (2.72%)   1.521
-SP7    SP6 with the route step's closure on the    442       SP7_SETUP  SP7_HOLD  31,545  157 / 222
+SP7    SP6 with the route step's closure on the    442       +1.095   +0.053  31,545  157 / 222
        routed wires (release 1.2)                  (2.72%)
 =====  ==========================================  ========  =======  =======  ======  ==============
 
