@@ -334,11 +334,13 @@ the review of the plan for release 1.2, and the last from its runs.
        between them, and the trial ECO could not route on Metal1 and
        Metal2.
      - medium
-     - Each pair is fixed side by side in the used cell's row after
-       detailed placement, and the cells around it legalized again.
-     - Runs SP6 and EC1 (``runs/engine_spares.rst``,
+     - Each pair is fixed side by side in the used cell's row once the
+       layout is routed, and only the nets of the cells that moved are
+       routed again. Fixed before the clock tree (run SP6), the pairs moved
+       the whole tree and the flat skew rose to 0.707 ns (SP7).
+     - Runs SP6 to SP8 and EC1 (``runs/engine_spares.rst``,
        ``runs/engine_eco.rst``); ``make engine-spares`` gives each pair's
-       spacing.
+       spacing; ``make clock-insertion``.
    * - W13
      - A 1 mm net of a ``buf_1`` met the repair's slew target on global
        routes but reached 1.521 ns at sign-off once routed, over the 1.5 ns
@@ -347,4 +349,4 @@ the review of the plan for release 1.2, and the last from its runs.
      - The route step ends with a closure on the routed wires: drivers
        above the repair's target on the flow's extraction are made one size
        larger in place and only their nets routed again.
-     - Run SP7; sign-off's electrical check.
+     - Runs SP7 and SP8; sign-off's electrical check.

@@ -421,11 +421,15 @@ to the other cell. Synthesis keeps both (they are instantiated with
 keeps its gates. Before the floorplan's tie repair, which would give the
 load a new tie cell and remove the unused one,
 ``flow/engine/revision_keep.tcl`` marks the eight cells and their nets
-dont_touch. Global placement puts the used cell by its load. After detailed
-placement, ``flow/engine/revision_place.tcl`` sets the unused cell against
-it in the same row, on the side away from the load, fixes both and
-legalizes the cells around them again, so that a metal change reaches the
-load with a few microns of Metal2.
+dont_touch. Global placement puts the used cell by its load. Once the
+layout is routed, the route step's closure (``flow/engine/route_closure.tcl``)
+sets the unused cell against it in the same row, on the side away from the
+load, fixes both, legalizes the cells around them and routes their nets
+again, so that a metal change reaches the load with a few microns of
+Metal2 while the clock tree stays as built. The same closure makes each
+buffer or inverter one size larger whose pin reads above the repair's
+slew target (the limit less SLEW_MARGIN) on the flow's extraction of the
+routed wires.
 
 Power grid
 ----------

@@ -52,7 +52,6 @@ export CAP_MARGIN = 25
 export PRE_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/tile_nets_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/place_hooks.tcl
 export POST_RESIZE_TCL = $(ENGINE_FLOW)/tile_cells.tcl
-export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/revision_place.tcl
 
 # CLOCK TREE
 # IHP's fanout limit of 8 binds the tree too. Timing is repaired after the

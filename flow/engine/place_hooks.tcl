@@ -29,3 +29,15 @@ set ::spare_full_reach_um 350
 set ::spare_small_reach_um 150
 source [file join [file dirname [info script]] .. common spares.tcl]
 
+
+# REVISION CELLS
+# The unused tie cell of each revision bit starts beside the used one, which
+# global placement put by its load; the route step's closure fixes the pairs.
+foreach inst [$block getInsts] {
+  if {![string match u_host.u_revision.*.u_low [$inst getName]]} continue
+  set twin [$block findInst [string map {.u_low .u_high} [$inst getName]]]
+  if {$twin eq "NULL"} { utl::error FLW 962 "[$inst getName] has no twin" }
+  lassign [$inst getLocation] x y
+  $twin setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $twin setPlacementStatus PLACED
+}

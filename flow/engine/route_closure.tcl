@@ -1,20 +1,26 @@
-# SLEW ON ROUTED WIRES
-# Repair on global routes aims at the transition limit less SLEW_MARGIN, but a
-# long net can come out slower once routed: in run SP6 a 1 mm net read 1.35
-# ns on the flow's extraction of the routed wires and 1.52 ns at sign-off,
-# over the limit of 1.5 ns. Each buffer or inverter that drives a pin above
-# the repair's target on the routed wires is made one size larger where it
-# stands, the cells around it are legalized, and only the nets of the cells
-# that changed are routed again.
+# ROUTE STEP CLOSURE
+# Two changes on the routed layout, each moving a few cells, after which the
+# cells around them are legalized and only the nets of the cells that changed
+# are routed again. The clock tree and every other wire stay as routed.
 set block [ord::get_db_block]
+set places [dict create]
+foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+global_route -start_incremental
+set changed {}
+
+# SLEW ON ROUTED WIRES
+# Repair on global routes aims at the transition limit less SLEW_MARGIN, but
+# a long net can come out slower once routed: in run SP6 a 1 mm net read
+# 1.35 ns on the flow's extraction of the routed wires and 1.52 ns at
+# sign-off, over the limit of 1.5 ns. Each buffer or inverter that drives a
+# pin above the repair's target is made one size larger where it stands.
 set target [expr {1.5 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_closure.spef
 read_spef $::env(RESULTS_DIR)/5_route_closure.spef
-
 set sizes {1 2 4 8 16}
-set resize {}
+set resized 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set driver ""
@@ -32,45 +38,69 @@ foreach net [$block getNets] {
     continue
   }
   set larger [[ord::get_db] findMaster ${kind}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]]
-  lappend resize [list $inst $larger]
   utl::info FLW 982 [format "%s reaches %.3f ns: %s %s to %s" [$net getName] $worst [$inst getName] $master [$larger getName]]
+  $inst swapMaster $larger
+  lappend changed $inst
+  incr resized
 }
 
-if {[llength $resize]} {
-  # Cells that the legalizer moves, and the resized ones, lose their wires.
-  set places [dict create]
-  foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
-  global_route -start_incremental
-  set changed {}
-  foreach entry $resize {
-    lassign $entry inst larger
-    $inst swapMaster $larger
+# REVISION CELLS
+# Each bit's unused tie cell goes against the used one in its row, on the
+# side away from the load, so that a metal change joins it to the load with
+# a few microns of Metal2. Both are then fixed. Set beside it after global
+# placement alone, the unused cell ended up to a row away with other nets'
+# Metal2 between (run SP3); fixed there before the tree, the pairs moved the
+# whole tree and the flat skew (run SP7).
+set pairs 0
+foreach inst [$block getInsts] {
+  if {![string match u_host.u_revision.*.u_low [$inst getName]]} continue
+  set twin [$block findInst [string map {.u_low .u_high} [$inst getName]]]
+  if {$twin eq "NULL"} { utl::error FLW 962 "[$inst getName] has no twin" }
+  set load_x ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other ne $iterm} { set load_x [lindex [$other getAvgXY] 1] }
+    }
+  }
+  if {$load_x eq ""} { utl::error FLW 963 "[$inst getName] drives no load" }
+  set box [$inst getBBox]
+  if {$load_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [$box xMax]
+  } else {
+    set x [expr {[$box xMin] - [[$twin getMaster] getWidth]}]
+  }
+  $twin setOrient [$inst getOrient]
+  $twin setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
+  $twin setPlacementStatus FIRM
+  lappend changed $twin
+  incr pairs
+}
+utl::info FLW 964 "$pairs revision tie cell pairs fixed side by side"
+
+# LEGALIZE AND ROUTE AGAIN
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation]} {
     lappend changed $inst
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation]} {
-      lappend changed $inst
-    }
-  }
-  set nets [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_closure_drc.rpt -verbose 1
-  if {[check_antennas]} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_closure_drc.rpt -verbose 1
-  }
-  utl::info FLW 983 "[llength $resize] drivers made larger, [llength $changed] cells changed, [dict size $nets] nets routed again"
-} else {
-  utl::info FLW 983 "no driver above [format %.3f $target] ns on the routed wires"
 }
+set nets [dict create]
+foreach inst [lsort -unique $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_closure_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_closure_drc.rpt -verbose 1
+}
+utl::info FLW 983 "$resized drivers made larger, [llength [lsort -unique $changed]] cells changed, [dict size $nets] nets routed again"
