@@ -138,7 +138,7 @@ $(eval $(call engine-step,3_2_place_iop.odb,$(ENGINE_RESULTS)/3_1_place_gp_skip_
 $(eval $(call engine-step,3_3_place_gp.odb,$(ENGINE_RESULTS)/3_2_place_iop.odb flow/engine/tile_nets_hold.tcl \
   flow/engine/place_hooks.tcl flow/engine/tile_nets_release.tcl flow/engine/scan_stitch.tcl flow/common/spares.tcl))
 $(eval $(call engine-step,3_4_place_resized.odb,$(ENGINE_RESULTS)/3_3_place_gp.odb flow/engine/tile_cells.tcl))
-$(eval $(call engine-step,3_5_place_dp.odb,$(ENGINE_RESULTS)/3_4_place_resized.odb flow/engine/revision_place.tcl))
+$(eval $(call engine-step,3_5_place_dp.odb,$(ENGINE_RESULTS)/3_4_place_resized.odb))
 $(eval $(call engine-step,3_place.odb,$(ENGINE_RESULTS)/3_5_place_dp.odb))
 $(eval $(call engine-step,3_place.sdc,$(ENGINE_RESULTS)/2_floorplan.sdc))
 $(eval $(call engine-step,4_1_cts.odb,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc flow/engine/cts.tcl \
