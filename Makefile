@@ -124,13 +124,14 @@ engine-interface: $(INTERFACE_DEF) build/engine/results/ihp-sg13g2/engine/base/6
 # are left out too, since the engine's goal on the sweep's cycles is a figure
 # of the bench; the ECO's own goals are on the frozen check's figures.
 ECO_TRIAL_CHECKS := lock,logic,timing,decks,placement,macros,grid,routing,antenna,levels
+ECO_TRIAL_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
 
 .PHONY: eco-trial
 eco-trial:
-	$(MAKE) engine-eco ECO_FILE=tests/cases/eco/revision_1.eco
+	$(MAKE) engine-eco ECO_FILE=tests/cases/eco/revision_1.eco ECO_LAYERS="$(ECO_TRIAL_LAYERS)"
 	$(MAKE) engine-eco-netlist ECO_PATCH=tests/cases/eco/revision_1.patch
 	signoff run signoff/engine_eco.toml -j 4 --only $(ECO_TRIAL_CHECKS) --out build/signoff/engine_eco
-	$(MAKE) engine-eco-bad engine-eco-reject
+	$(MAKE) engine-eco-bad engine-eco-reject ECO_LAYERS="$(ECO_TRIAL_LAYERS)"
 
 # POWER, CELLS AND BANK HOLD BY KIND
 # From the sign-off command's outputs of one run of both levels: the power at
