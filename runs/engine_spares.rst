@@ -21,8 +21,10 @@ SP4    SP3 without spares, to the global route     none      +0.642   +0.150   3
        step (control)                                        (flow)   (flow)   (grt)
 SP6    SP3 with the revision pairs fixed side by   442       slew     -        31,545  157 / 222
        side after detailed placement               (2.72%)   1.521
-SP7    SP6 with the route step's closure on the    442       +1.095   +0.053  31,545  157 / 222
-       routed wires (release 1.2)                  (2.72%)
+SP7    SP6 with the route step's closure on the    442       +1.095   +0.053   31,545  157 / 222
+       routed wires; flat skew 0.707 ns            (2.72%)
+SP8    SP3 with one closure after routing: the     442       +1.127   +0.036   31,275  160 / 259
+       revision pairs, then slew (release 1.2)     (2.72%)
 =====  ==========================================  ========  =======  =======  ======  ==============
 
 Setup and hold are sign-off's slack check unless marked as the flow's.
@@ -98,13 +100,13 @@ clusters (full + small)   17 + 42     22 + 50
 share of logic cells      2.30%       2.72%
 cell area                 4,451 um2   5,318 um2
 leakage, typical          52 nW       62 nW       the typical Liberty
-reach, full, routed       166 um      349 um      max; 99%: 136, 301 um
-reach, any, routed        86 um       161 um      max; 99%: 74, 141 um
+reach, full, routed       166 um      350 um      max; 99%: 136, 303 um
+reach, any, routed        86 um       185 um      max; 99%: 74, 139 um
 ========================  ==========  ==========  ======================
 
 The spares' inputs are tied, so they draw leakage alone at the workload.
-The routed reach is SP7's; in SP3, nine engine cells lay more than 155 um
-from a cluster, the farthest an inverter at 185 um. Against release 1.1, the tile's cell area
+Nine engine cells lie more than 155 um from a cluster once placed, the
+farthest an inverter at 185 um (SP3 and SP8). Against release 1.1, the tile's cell area
 rose by 3,542 um2 and the engine's by 2,867 um2 (SP3), less than the
 spares' own area, since the repairs placed differently.
 
@@ -158,7 +160,43 @@ that changed::
   [INFO FLW-0982] net10681 reaches 1.354 ns: load_slew10690 sg13g2_buf_1 to sg13g2_buf_2
   [INFO FLW-0983] 4 drivers made larger, 7 cells changed, 8 nets routed again
 
-The detailed router ended with no marker. SP7 is release 1.2's engine.
+The detailed router ended with no marker, and SP7 passed sign-off whole
+(30 checks; setup +1.095 ns, hold +0.053 ns, 118.16 mW). Its flat clock
+check failed, though::
+
+  FLAT clock slow_1p08V_125C: core_clk 12879 sinks, insertion 1.921 to 2.627 ns, late 2.759 ns, skew 0.707 ns
+  FLAT FAIL: core_clk at the slow_1p08V_125C corner, skew 0.707 ns over 0.700 ns
+
+Fixing the pairs before the tree had moved the whole tree: every sink came
+0.3 to 0.4 ns later than in SP3 and the engine's own registers spread over
+0.262 ns (0.204 in SP3), with bank 15's write registers last.
+
+SP8: the pairs after routing
+----------------------------
+
+SP8 builds SP3's layout again and does both changes after detailed
+routing, in one closure of the route step (``flow/engine/route_closure.tcl``):
+it sets each pair side by side, makes the slow drivers larger, legalizes
+the cells around them and routes only the nets of the cells that changed.
+The clock tree stays as SP3 built it::
+
+  [WARNING FLW-0981] _04026_ reaches 1.162 ns, but its driver _16895_ (sg13g2_nand2_2) has no larger size
+  [WARNING FLW-0981] _04075_ reaches 1.138 ns, but its driver _16944_ (sg13g2_nand2_2) has no larger size
+  [INFO FLW-0982] net7644 reaches 1.179 ns: input7644 sg13g2_buf_1 to sg13g2_buf_2
+  [INFO FLW-0982] net7676 reaches 1.175 ns: input7676 sg13g2_buf_1 to sg13g2_buf_2
+  [INFO FLW-0982] net7686 reaches 1.147 ns: input7686 sg13g2_buf_1 to sg13g2_buf_2
+  [INFO FLW-0964] 4 revision tie cell pairs fixed side by side
+  [INFO FLW-0983] 3 drivers made larger, 10 cells changed, 19 nets routed again
+
+Two NAND2 drivers stay above the target with no larger size; they read
+1.16 and 1.14 ns on the flow's extraction, under the limit of 1.5 ns by
+more than sign-off's ratio of 1.12. The detailed router ended with no
+marker. The pairs stand side by side in their used cells' rows, but bit 0's
+load lies on the far side of its used cell, where bit 3's Metal2 wire
+passes, so the trial ECO's new wire steps over it on Metal3
+(``engine_eco.rst``).
+
+SP8 is release 1.2's engine.
 
 Still open
 ----------

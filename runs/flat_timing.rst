@@ -445,3 +445,24 @@ netlist, bank 4 came 48 ps earlier than F06's earliest bank and the
 exchange unit's registers 22 ps earlier than F06's latest. The late
 insertion is 2.356 ns of the 5.1 ns allowed. A lower bank floor in the tree
 step (SP5) did not narrow the skew on the flow's own measure.
+
+F08: release 1.2
+----------------
+
+F08 timed the engine of run SP8, release 1.2's, with the tile of T05. SP8
+keeps SP3's clock tree and changes a few cells after routing, so the
+figures are F07's but for the fast setup (+3.092 ns against +3.085) and one
+read path (tile 2, +1.617 against +1.618 ns)::
+
+  FLAT func slow_1p08V_125C setup 0.645 ns (total 0.000) hold 0.036 ns (total 0.000)
+  FLAT func fast_1p32V_m40C setup 3.092 ns (total 0.000) hold 0.057 ns (total 0.000)
+  FLAT shift slow_1p08V_125C setup 6.165 ns (total 0.000) hold 0.036 ns (total 0.000)
+  FLAT shift fast_1p32V_m40C setup 7.040 ns (total 0.000) hold 0.057 ns (total 0.000)
+  FLAT clock slow_1p08V_125C: core_clk 12879 sinks, insertion 1.556 to 2.244 ns, late 2.356 ns, skew 0.688 ns
+  FLAT clock fast_1p32V_m40C: core_clk 12879 sinks, insertion 0.657 to 1.017 ns, late 1.068 ns, skew 0.360 ns
+
+Reads into the tiles keep at least +1.363 ns (tile 1, over 4,150 um) and
+writes from the tiles at least +1.550 ns (tile 0, over 3,475 um). The flat
+core_clk skew is 0.688 ns of 0.7 ns, 12 ps left, and the late insertion
+2.356 ns of 5.1 ns. SP7, whose pairs were fixed before the tree, had failed
+this check at 0.707 ns (``engine_spares.rst``).

@@ -2,7 +2,7 @@ name,figure,value
 engine,bench_sweep_cycles,4146
 engine,bench_sweeps_end_ns,185180
 engine,bench_sweeps_start_ns,29120
-engine,cell_area_um2,536072
+engine,cell_area_um2,536077
 engine,core_area_um2,6.09314e+06
 engine,die_area_um2,6.2011e+06
 engine,excepted_endpoints,4020

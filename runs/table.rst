@@ -93,6 +93,40 @@ F06     both   flat on sign-off's  +0.352   0      +0.057  -         -      -   
                extraction, H11
 R4      both   clean checkout,     +1.104   0      +0.057  95 (a)    0      533,205      ``release_1_1.rst``
                release 1.1
+T05     tile   routed, spare       +0.560   0      +0.088  0         0      310,555      ``engine_spares.rst``
+               cells, signed off
+SP1     engine spares, revision,   -2.94    -      -       -         0      -            ``engine_spares.rst``
+               bank fed half a
+               period off (flow)
+SP3     engine spares, feed of     +1.127   0      +0.036  259 (a)   0      536,072      ``engine_spares.rst``
+               the leaf's
+               polarity, signed
+               off
+SP4     engine SP3 without spares  +0.642   -      +0.150  261 (a)   -      -            ``engine_spares.rst``
+               (global route,
+               flow)
+SP5     engine SP3, bank floor     +1.169   -      +0.055  -         0      -            ``engine_spares.rst``
+               0.60 ns (flow)
+SP6     engine revision pairs      +1.128   -      +0.090  222 (a)   0      540,671      ``engine_spares.rst``
+               before the tree,
+               flow; slew 1.521
+SP7     engine SP6 with the route  +1.095   0      +0.053  222 (a)   0      540,678      ``engine_spares.rst``
+               closure; flat skew
+               0.707 ns
+SP8     engine SP3 with the route  +1.127   0      +0.036  259 (a)   0      536,077      ``engine_spares.rst``
+               closure, signed
+               off
+F07     both   flat on sign-off's  +0.645   0      +0.036  -         -      -            ``flat_timing.rst``
+               extraction, SP3
+F08     both   flat on sign-off's  +0.645   0      +0.036  -         -      -            ``flat_timing.rst``
+               extraction, SP8
+RM1-6   engine remap cells traced  -        -      -       -         -      -            ``engine_remap.rst``
+EC1     engine revision 1 by a     +1.127   0      +0.036  -         0      -            ``engine_eco.rst``
+               metal-only ECO
+I1      engine interface against   -        -      -       -         -      -            ``engine_eco.rst``
+               release 1.1
+R5      both   clean checkout,     +1.127   0      +0.036  259 (a)   0      536,077      ``release_1_2.rst``
+               release 1.2
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
@@ -101,4 +135,6 @@ capacity; detailed routing ends with no marker. Listed in
 sign-off's at the slow corner and hold at the fast one, from its slack
 check alone. H1, H2 and H4 give the flow's own final slack, H3 and H5 to
 H11 sign-off's; H5, H6 and H8 to H11 were timed by sign-off's slack check
-alone.
+alone. SP runs give sign-off's figures unless marked as the flow's. SP6's
+sign-off failed its electrical check on a slew and was stopped; SP7 passed
+sign-off whole, and its flat clock check failed on the skew.
