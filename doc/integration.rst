@@ -367,8 +367,8 @@ driven by ``u_host.u_revision.g_bit[k].u_low`` (``sg13g2_tielo``), with
 ``u_host.u_revision.g_bit[k].u_high`` (``sg13g2_tiehi``) fixed against it
 in the same row and unconnected. A metal ECO that sets a bit breaks
 ``u_low``'s ``L_LO`` and ``u_high``'s own stub net, and makes ``u_high``'s
-``L_HI`` onto the bit's net; the bit's nets lie on Metal1, Via1 and Metal2
-within a few microns of the cells.
+``L_HI`` onto the bit's net; the bits' nets lie on Metal1, Via1 and Metal2
+within a few microns of the cells, and the four pairs stand together.
 
 An ECO is a file of ``break INSTANCE PIN`` and ``make INSTANCE PIN NET``
 lines against one release's routed engine, with any RTL change as a patch
@@ -381,10 +381,11 @@ ECO_PATCH=...`` synthesizes the patched copy. The sign-off command judges
 the result with ``signoff/engine_eco.toml``, which has the engine's limits
 and a ``[frozen]`` table whose start is the release's final DEF: cells,
 fill, pins, pin order, outline and ports unchanged, and every layer from
-Via2 up unchanged, so that the masks of Metal1, Via1 and Metal2 alone are
-new. An ECO that needs Metal3 must say so in that table. The trial that
-set the revision to 1 (run EC1, ``runs/engine_eco.rst``) changed Metal1,
-Via1 and Metal2 and passed.
+Via3 up unchanged, so that the masks of Metal1 to Metal3 and Via1 and Via2
+alone are new. An ECO that can stay on Metal1 and Metal2 should hold Via2
+and Metal3 too. The trial that set the revision to 1 (run EC1,
+``runs/engine_eco.rst``) changed Metal1 to Metal3, since bit 0's new wire
+steps over bit 3's Metal2 wire, and passed.
 
 Release 1.2 keeps release 1.1's ports, pin shapes, pin order and outline,
 shown by the frozen check against release 1.1 rebuilt from its commit

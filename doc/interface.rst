@@ -237,7 +237,7 @@ meeting                          outcome
 load beats during a run or dump  not accepted (``s_axis_tready`` low)
 START or DUMP during a load      PSLVERR
 DUMP while records are queued    impossible: DUMP is refused while RUNNING
-bank read and write, one address never issued in one cycle by the scheduler
+read and write of one address    never issued in one cycle by the scheduler
 two reads or writes, one bank    never issued in one cycle (bank mapping)
 configuration write while run    PSLVERR
 STOP in the last sweep           the run ends after that sweep, as it would anyway

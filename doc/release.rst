@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 makes the engine ready for fixes with metal masks alone. Both
+levels carry spare cells, ID holds a revision field that a metal change
+sets, and a scripted ECO stage on a release's routed engine is judged by
+the sign-off command's frozen check. The function, every target and both
+passes are kept. Release 1.2 is commit 2892739, which run R5
+(``runs/release_1_2.rst``) built and signed off from a clean checkout with
+the release bars at both levels; the engine is run SP8
+(``runs/engine_spares.rst``) and the tile run T05. The bench's test code is
+that of release 1.1: ``git diff 0006135 -- tb/mce_tb.sv`` is empty, and
+``tb/`` gains only the models of the two tie cells. Releases 1.0 and 1.1
+stay buildable from their commits (``make engine-interface`` rebuilds 1.1).
+
+Changes
+~~~~~~~
+
+- Spare cells in both levels, created after global placement where each
+  level's logic lies, in full and small clusters (:doc:`floorplan`, Spare
+  cells): 372 in the tile (2.30% of its logic cells), 442 in the engine
+  (2.72%).
+- ID bits 15:12 are a revision field, 0 as drawn, each bit driven by a tie
+  cell with one of the other value fixed beside it (:doc:`interface`,
+  :doc:`floorplan`, Revision cells).
+- The route step of the engine ends with a closure on the routed wires,
+  which fixes the revision pairs and makes drivers above the repair's slew
+  target one size larger, routing only the nets of the cells that changed.
+- The bank clock feed tries only tree nets of the leaf's polarity (run SP1,
+  which fed two banks half a period off).
+- ``make engine-eco`` applies an ECO file of connections to a release's
+  routed engine, routes only the touched nets with every other wire held,
+  and splices them into the base; ``signoff/engine_eco.toml`` judges it.
+  The trial that sets the revision to 1 (``make eco-trial``, run EC1) is not
+  released.
+- The engine's sign-off configuration is split into a common include and a
+  file per build; ``signoff/engine_interface.toml`` holds the engine's ports,
+  pins, pin order and outline to release 1.1's (run I1).
+- Engine mutant 9 is proved unobservable (:doc:`verification`), and the
+  remap cells are traced to the repairs' rebuild pass
+  (``runs/engine_remap.rst``).
+
+Figures
+~~~~~~~
+
+=============================  ===================================
+figure                         value
+=============================  ===================================
+setup, slow corner             tile +0.560 ns, engine +1.127 ns,
+                               flat +0.645 ns
+hold, every corner             tile +0.088 ns, engine +0.036 ns,
+                               flat +0.036 ns
+core_clk insertion, skew       2.356 ns late, 0.688 ns (slow);
+                               1.068 ns late, 0.360 ns (fast)
+static IR drop                 tile 0.18%, engine 0.12%
+power at the workload          117.54 mW, was 119.65 mW
+engine's own cells             28.46 mW, was 28.63 mW
+placed cells                   engine 31,275 (442 spares), tile
+                               20,101 (372 spares)
+cell area                      engine 536,077 um2, tile 310,555
+                               um2
+global-route overflow          259 tracks on 226 edges at the end
+                               of the route step (95 in 1.1)
+die                            2838.24 x 2184.84 um, as 1.1
+sweep                          4,146 cycles
+=============================  ===================================
+
+Open items
+~~~~~~~~~~
+
+- The flat core_clk skew is 0.688 ns of 0.7 ns at the slow corner
+  (0.662 in release 1.1). A lower bank floor in the tree step (SP5) did not
+  narrow it.
+- The overflow at the end of the engine's route step rose from 95 to 259
+  tracks with the new netlist and tile views, which start placement
+  elsewhere; the spares move it within what any change of placement does
+  (SP4). It stays in ``signoff/pending``.
+- The trial ECO of the revision needs Metal3 and Via2 besides Metal1, Via1
+  and Metal2: bit 0's load lies beyond its used tie cell, where bit 3's
+  Metal2 wire passes.
+- The ECO's sign-off leaves out the function group, power and drop (the
+  bench expects revision 0) and the goals check (the engine's locked goal on
+  the sweep is a bench figure); the ECO's own goals are read from its frozen
+  figures.
+- Two NAND2 drivers read 1.16 and 1.14 ns on the flow's extraction, above
+  the repair's slew target, with no larger size; sign-off passes them.
+- The open items of releases 1.1 and 1.0 below that are not closed here
+  stay open.
+
 Release 1.1
 -----------
 
