@@ -89,3 +89,6 @@ The trial ECO (EC1) and the interface check (I1) stand outside ``make
 signoff`` and were run in the workspace (``engine_eco.rst``). An earlier
 start of R5 at commit 690e75d, on SP7, was stopped after the engine's flow,
 once the workspace found SP7's flat skew over the limit.
+
+CI on commit 266e59a (``bash .ci/run`` in a fresh clone, empty HOME) passed
+8 of 8 steps in 474 s.
