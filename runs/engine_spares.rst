@@ -34,7 +34,7 @@ tracks of the real capacity. SP1's share is over 3% of the 16,258 logic
 cells; the engine's logic cells at 3% are 487.
 
 Before building further, ``signoff run --early`` ran on the first placed
-layouts with spares (the tile's ``3_place.def`` and SP1's
+layouts with spares (the tile's ``3_place.def`` and SP2's
 ``3_3_place_gp.def``) and passed its constraint checks at both levels
 (lock, constrained, exceptions, sdc); the spare flops' tied clock pins
 raised nothing there. CI runs both on every landing.
