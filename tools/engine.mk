@@ -202,23 +202,9 @@ $(ENGINE_PICTURES)/layout.png: $(ENGINE_RESULTS)/grt.def flow/engine/pictures.tc
 # A functional ECO's RTL change is a patch, applied to a copy of rtl/ in the
 # ECO's build; the copy is synthesized by the same script, and its design
 # file names the copy for the sign-off command's checks against the RTL.
-ECO_BUILD ?= build/engine_eco
-ECO_PATCH ?=
-ECO_SOURCE := $(ECO_BUILD)/src
-
-$(ECO_SOURCE)/patched: $(wildcard rtl/*.sv) $(ECO_PATCH) designs/engine.json
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/rtl
-	$(if $(ECO_PATCH),patch -d $(ECO_SOURCE) -p1 < $(ECO_PATCH))
-	$(PYTHON) -c 'import json, sys; d = json.load(open("designs/engine.json")); \
-	  d["files"] = [sys.argv[1] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $(ECO_BUILD)/design.json
-	touch $@
-
 .PHONY: engine-eco-netlist
 ifneq ($(abspath $(ENGINE_BUILD)),$(abspath $(ECO_BUILD)))
-$(ECO_BUILD)/synth/mce_engine.v: $(ECO_SOURCE)/patched
+$(ECO_BUILD)/synth/mce_engine.v: $(ECO_SOURCE)/rtl/.patched
 	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO_BUILD) ENGINE_RTL="$(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))" $@
 endif
 

@@ -4,9 +4,10 @@
 # ECO_LAYERS, and every other wire and cell stays as the base has it. The
 # flow's final report and GDS merge then run on the result in ECO_BUILD.
 ECO_BASE ?= build/engine/results/ihp-sg13g2/engine/base/6_final.def
-ECO_FILE ?= tests/cases/eco/revision_1.eco
+ECO_FILE ?= $(ECO_DIR)/run_done.eco
 ECO_BUILD ?= build/engine_eco
-ECO_LAYERS ?= Metal1 Via1 Metal2
+ECO_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3
+ECO_MAX_FANOUT ?= 8
 ECO_SIGNOFF ?= signoff/engine_eco.toml
 ECO_SPARE_PREFIX ?= spare_
 ECO_MOVE_CELL ?=
@@ -32,7 +33,7 @@ ECO_CASES := $(wildcard tests/cases/eco/reject_*.eco)
 # Copies of the base, the ECO file and the layer list, refreshed only when
 # their content changes, so that each stage redoes only what an edit reaches.
 # A copy whose source is gone is removed.
-ECO_GOALS ?= $(filter engine-eco engine-eco-bad engine-eco-reject,$(MAKECMDGOALS))
+ECO_GOALS ?= $(filter engine-eco engine-eco-bad engine-eco-reject engine-eco-branch-bad,$(MAKECMDGOALS))
 eco-sync = if [ -f $(1) ]; then cmp -s $(1) $(2) || cp $(1) $(2); else rm -f $(2); fi
 ifneq ($(ECO_GOALS),)
   $(shell mkdir -p $(ECO_INPUTS); \
@@ -64,18 +65,22 @@ $(ECO_INPUTS)/edits.eco:
 # EDITS
 # The base with the ECO's connections, and the nets that changed with their
 # pins.
-$(ECO_WORK)/patched.def $(ECO_WORK)/nets.txt &: $(ECO_INPUTS)/base.def $(ECO_INPUTS)/edits.eco \
-  $(ECO_INPUTS)/layers.txt $(ECO_INPUTS)/mce_tile.lef flow/engine/eco_def.py
+$(ECO_WORK)/patched.def $(ECO_WORK)/nets.txt $(ECO_WORK)/branches.txt &: $(ECO_INPUTS)/base.def \
+  $(ECO_INPUTS)/edits.eco $(ECO_INPUTS)/layers.txt $(ECO_INPUTS)/mce_tile.lef flow/engine/eco_def.py
 	mkdir -p $(ECO_WORK)
 	$(ECO_DEF_TOOL) patch --base $(ECO_INPUTS)/base.def --eco $(ECO_INPUTS)/edits.eco --lef $(ECO_LEFS) \
-	  --layers $$(cat $(ECO_INPUTS)/layers.txt) --out $(ECO_WORK)/patched.def --nets $(ECO_WORK)/nets.txt
+	  --layers $$(cat $(ECO_INPUTS)/layers.txt) --max-fanout $(ECO_MAX_FANOUT) --out $(ECO_WORK)/patched.def \
+	  --nets $(ECO_WORK)/nets.txt --branches $(ECO_WORK)/branches.txt > $(ECO_WORK)/patch.log
+	cat $(ECO_WORK)/patch.log
 
 # ROUTE OF THE TOUCHED NETS
 # The session writes under other names and fails on any antenna or router
 # violation, so that only a clean route is kept.
-$(ECO_WORK)/routed.def $(ECO_WORK)/counts.json &: $(ECO_WORK)/patched.def $(ECO_WORK)/nets.txt flow/engine/eco.tcl
+$(ECO_WORK)/routed.def $(ECO_WORK)/counts.json &: $(ECO_WORK)/patched.def $(ECO_WORK)/nets.txt \
+  $(ECO_WORK)/branches.txt flow/engine/eco.tcl
 	rm -f $(ECO_WORK)/routed.def $(ECO_WORK)/counts.json
 	ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_WORK)/patched.def ECO_NETS=$(ECO_WORK)/nets.txt \
+	  ECO_BRANCHES=$(ECO_WORK)/branches.txt \
 	  ECO_LAYERS="$$(cat $(ECO_INPUTS)/layers.txt)" ECO_DRC=$(ECO_WORK)/drc.rpt \
 	  ECO_COUNTS=$(ECO_WORK)/counts.tmp.json ECO_ROUTED_DEF=$(ECO_WORK)/routed.tmp.def \
 	  $(ECO_LAYPNR) flow/engine/eco.tcl > $(ECO_WORK)/route.log 2>&1; status=$$?; \
@@ -89,7 +94,7 @@ $(ECO_WORK)/routed.def $(ECO_WORK)/counts.json &: $(ECO_WORK)/patched.def $(ECO_
 # the base in those nets alone.
 $(ECO_WORK)/spliced.def: $(ECO_WORK)/routed.def $(ECO_INPUTS)/base.def flow/engine/eco_def.py
 	$(ECO_DEF_TOOL) splice --base $(ECO_INPUTS)/base.def --routed $(ECO_WORK)/routed.def --lef $(ECO_LEFS) \
-	  --nets $(ECO_WORK)/nets.txt --out $@.tmp
+	  --nets $(ECO_WORK)/nets.txt --branches $(ECO_WORK)/branches.txt --out $@.tmp
 	mv $@.tmp $@
 
 # FINAL DATABASE, REPORT AND GDS
@@ -122,7 +127,7 @@ $(ECO_REPORTS)/eco_figures.tsv: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_fina
   $(ECO_BASE_RESULTS)/6_final.gds flow/engine/eco_def.py
 	mkdir -p $(ECO_REPORTS)
 	$(ECO_DEF_TOOL) figures --base $(ECO_INPUTS)/base.def --final $(ECO_RESULTS)/6_final.def --lef $(ECO_LEFS) \
-	  --nets $(ECO_WORK)/nets.txt --layers $$(cat $(ECO_INPUTS)/layers.txt) --counts $(ECO_WORK)/counts.json \
+	  --nets $(ECO_WORK)/nets.txt --branches $(ECO_WORK)/branches.txt --per-net $(ECO_REPORTS)/eco_nets.tsv --layers $$(cat $(ECO_INPUTS)/layers.txt) --counts $(ECO_WORK)/counts.json \
 	  --base-gds $(ECO_BASE_RESULTS)/6_final.gds --gds $(ECO_RESULTS)/6_final.gds --out $@.tmp
 	mv $@.tmp $@
 
@@ -153,6 +158,21 @@ engine-eco-bad: $(ECO_RESULTS)/6_final.def $(ECO_INPUTS)/base.def
 	  if [ $$status -ne 1 ]; then echo "the sign-off command did not run the frozen check"; exit 1; fi
 	$(ECO_DEF_TOOL) verdict --report $(ECO_BAD_SIGNOFF)/report.json --check frozen --record $(ECO_BAD)/moved.txt
 
+# BRANCH, BAD INPUT
+# A routed DEF whose first branch net came back without its new wiring must
+# be refused by the splice.
+.PHONY: engine-eco-branch-bad
+engine-eco-branch-bad: $(ECO_WORK)/routed.def $(ECO_WORK)/branches.txt
+	mkdir -p $(ECO_BUILD)/branch_bad
+	$(ECO_DEF_TOOL) unroute --input $(ECO_WORK)/routed.def --branches $(ECO_WORK)/branches.txt \
+	  --out $(ECO_BUILD)/branch_bad/routed.def
+	@if $(ECO_DEF_TOOL) splice --base $(ECO_INPUTS)/base.def --routed $(ECO_BUILD)/branch_bad/routed.def \
+	  --lef $(ECO_LEFS) --nets $(ECO_WORK)/nets.txt --branches $(ECO_WORK)/branches.txt \
+	  --out $(ECO_BUILD)/branch_bad/spliced.def > $(ECO_BUILD)/branch_bad/splice.log 2>&1; then \
+	  echo "the splice took a branch without its wiring"; exit 1; fi
+	grep -q 'was not routed' $(ECO_BUILD)/branch_bad/splice.log || { cat $(ECO_BUILD)/branch_bad/splice.log; exit 1; }
+	@echo "the splice refused a branch without its wiring: $$(tail -1 $(ECO_BUILD)/branch_bad/splice.log)"
+
 # ECO FILES, BAD INPUT
 # Each case names what its rejection must say on its first line.
 engine-eco-reject: $(ECO_INPUTS)/base.def $(ECO_INPUTS)/mce_tile.lef $(ECO_CASES) flow/engine/eco_def.py
@@ -162,7 +182,8 @@ engine-eco-reject: $(ECO_INPUTS)/base.def $(ECO_INPUTS)/mce_tile.lef $(ECO_CASES
 	  name=$$(basename $$case .eco); expected=$$(sed -n '1s/^# expect: //p' $$case); \
 	  if [ -z "$$expected" ]; then echo "$$case: no expected message"; exit 1; fi; \
 	  if $(ECO_DEF_TOOL) patch --base $(ECO_INPUTS)/base.def --eco $$case --lef $(ECO_LEFS) --layers $(ECO_LAYERS) \
-	    --out $(ECO_BUILD)/reject/$$name.def --nets $(ECO_BUILD)/reject/$$name.txt > $(ECO_BUILD)/reject/$$name.log 2>&1; then \
+	    --max-fanout $(ECO_MAX_FANOUT) --out $(ECO_BUILD)/reject/$$name.def --nets $(ECO_BUILD)/reject/$$name.txt \
+	    --branches $(ECO_BUILD)/reject/$$name.branches > $(ECO_BUILD)/reject/$$name.log 2>&1; then \
 	    echo "$$case: accepted"; exit 1; fi; \
 	  grep -q -F "$$expected" $(ECO_BUILD)/reject/$$name.log || { echo "$$case: rejected for another reason"; \
 	    cat $(ECO_BUILD)/reject/$$name.log; exit 1; }; \
@@ -171,3 +192,55 @@ engine-eco-reject: $(ECO_INPUTS)/base.def $(ECO_INPUTS)/mce_tile.lef $(ECO_CASES
 	rm -f $(ECO_BUILD)/reject/*.def
 
 endif
+
+# CHECKS ON THE ECO'S ENGINE
+# The project's own checks, run on the ECO's routed netlist and patched
+# sources in folders of the ECO build.
+.PHONY: eco-scan-chains eco-scan-sim eco-scan-sim-bad eco-eqcheck eco-fourstate eco-spares
+
+ECO_CHAINS := $(ECO_REPORTS)/scan_chains.rpt
+ECO_SCAN := $(ECO_BUILD)/scan_sim
+ECO_SCAN_LENGTHS = $(shell awk 'FNR == NR { tile[$$2] = $$4; next } FNR > 1 { \
+  printf "+length%d=%d ", $$1, $$6 + ($$3 == "-" ? 0 : tile[$$4] + tile[$$5]) }' \
+  $(ENGINE_TILE_CHAINS) FS='\t' $(1))
+
+# The chains as the ECO's netlist has them, traced from each scan input.
+$(ECO_CHAINS): $(ECO_RESULTS)/6_final.v scripts/scan_chains.py
+	mkdir -p $(ECO_REPORTS)
+	$(PYTHON) scripts/scan_chains.py $< --out $@.tmp
+	mv $@.tmp $@
+
+eco-scan-chains: $(ECO_CHAINS)
+	@cat $(ECO_CHAINS)
+
+eco-scan-sim: $(ECO_RESULTS)/6_final.v $(ECO_CHAINS) $(ENGINE_SCAN)/cells.v scripts/engine_scan_tb.sv
+	mkdir -p $(ECO_SCAN)
+	poppy sim --top engine_scan_tb --seed 1 --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL \
+	  $(call ECO_SCAN_LENGTHS,$(ECO_CHAINS)) $(ENGINE_SCAN_SOURCES) $< \
+	  > $(ECO_SCAN)/sim.log 2>&1; status=$$?; grep '^SCAN' $(ECO_SCAN)/sim.log; exit $$status
+
+# The same netlist with release 1.2's chain lengths must fail on the chain
+# that gained the RUN_DONE register.
+eco-scan-sim-bad: $(ECO_RESULTS)/6_final.v $(ECO_CHAINS) $(ENGINE_CHAINS) $(ENGINE_SCAN)/cells.v
+	mkdir -p $(ECO_SCAN)
+	poppy sim --top engine_scan_tb --seed 1 --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL \
+	  $(call ECO_SCAN_LENGTHS,$(ENGINE_CHAINS)) $(ENGINE_SCAN_SOURCES) $< \
+	  > $(ECO_SCAN)/sim_bad.log 2>&1; status=$$?; grep '^SCAN' $(ECO_SCAN)/sim_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the scan shift passed release 1.2's chain lengths"; exit 1; fi
+	grep -q '^SCAN FAIL' $(ECO_SCAN)/sim_bad.log || { echo "the scan shift did not reach its check"; exit 1; }
+	echo "the scan shift failed on release 1.2's chain lengths as expected"
+
+eco-eqcheck: $(ECO_RESULTS)/6_final.v $(ECO_SOURCE)/rtl/.patched
+	$(MAKE) --no-print-directory engine-eqcheck ENGINE_EQ=$(ECO_BUILD)/eqcheck ENGINE_EQ_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  ENGINE_RTL="$(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))"
+
+eco-fourstate: $(ECO_SOURCE)/rtl/.patched $(ECO_SOURCE)/tb/.patched
+	mkdir -p $(ECO_BUILD)/fourstate
+	sed 's|^\(rtl\|tb\)/|$(ECO_SOURCE)/&|' tb/files.f > $(ECO_BUILD)/fourstate/files.f
+	$(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(ECO_BUILD)/fourstate \
+	  POPPY_FILES="-f $(ECO_BUILD)/fourstate/files.f +define+FUNCTIONAL $(SRAM_MODELS)"
+
+eco-spares: $(ECO_RESULTS)/6_final.def scripts/spare_figures.py
+	$(PYTHON) scripts/spare_figures.py --def $< --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --synth $(ECO_BUILD)/synth/mce_engine.v --full-reach 350 --small-reach 150 > $(ECO_REPORTS)/spares.txt; \
+	  status=$$?; cat $(ECO_REPORTS)/spares.txt; exit $$status

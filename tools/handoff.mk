@@ -150,3 +150,17 @@ clock-insertion-bad: flat-inputs
 	if [ $$status -eq 0 ]; then echo "the clock check passed a target of 0.1 ns"; exit 1; fi
 	@grep -q '^FLAT FAIL: core_clk at the $(FLAT_SLOW) corner, insertion' $(FLAT_DIR)/clock_bad.log
 	@echo "the clock check failed on the 0.1 ns target as expected"
+
+# NEW PATHS OF AN ECO
+# Worst setup and hold through each net that an ECO declared, in both modes at
+# both corners, with the flat netlist.
+ECO_PATH_NETS ?=
+.PHONY: flat-eco-paths
+flat-eco-paths: flat-inputs
+	@test -n "$(ECO_PATH_NETS)" || { echo "no ECO_PATH_NETS"; exit 1; }
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat-session,$(corner),$(mode),scripts/eco_paths.tcl,$(FLAT_DIR)/eco_$(mode)_$(corner),\
+	    FLAT_OUT=$(FLAT_DIR)/eco_$(mode)_$(corner) ECO_NETS="$(ECO_PATH_NETS)") \
+	  grep -E '^FLAT (eco|FAIL|ERROR)' $(FLAT_DIR)/eco_$(mode)_$(corner).log;)) \
+	exit $$status

@@ -6,12 +6,14 @@ FOURSTATE_RUNS := reset_min core_reset workload
 
 .PHONY: fourstate bench-poppy
 
+FOURSTATE_DIR ?= build/fourstate
+
 fourstate:
-	mkdir -p build/fourstate
+	mkdir -p $(FOURSTATE_DIR)
 	for test in $(FOURSTATE_RUNS); do \
 	  poppy sim $(POPPY_FILES) --top mce_tb +test=$$test +period_ns=7.518 \
-	    > build/fourstate/$$test.log 2>&1 || { tail -20 build/fourstate/$$test.log; exit 1; }; \
-	  grep -q '^BENCH PASS' build/fourstate/$$test.log || { tail -20 build/fourstate/$$test.log; exit 1; }; \
+	    > $(FOURSTATE_DIR)/$$test.log 2>&1 || { tail -20 $(FOURSTATE_DIR)/$$test.log; exit 1; }; \
+	  grep -q '^BENCH PASS' $(FOURSTATE_DIR)/$$test.log || { tail -20 $(FOURSTATE_DIR)/$$test.log; exit 1; }; \
 	  echo "four-state $$test: BENCH PASS"; \
 	done
 

@@ -101,6 +101,14 @@ handoff-views: handoff-sources
 	  || { echo "an input changed while the views were written"; exit 1; }
 	ls -l $(VIEWS_DIR)
 
+# The abstract alone, from a sign-off run's DEF.
+.PHONY: handoff-lef-only
+handoff-lef-only:
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	HANDOFF_LEFS="$(HANDOFF_LEFS) $(VIEWS_TILE_VIEWS)/mce_tile.lef" HANDOFF_DEF=$(SIGNOFF_ENGINE)/layout/final.def \
+	  HANDOFF_LEF=$(VIEWS_DIR)/mce_engine.lef $(HANDOFF_LAYPNR) scripts/handoff_abstract.tcl \
+	  > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -5 $(VIEWS_WORK)/abstract.log; exit 1; }
+
 # PICTURE
 # The routed engine from the sign-off DEF, drawn by the open router's viewer.
 handoff-picture:
