@@ -17,6 +17,17 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+# A branch net keeps its wiring, and only its tap pin and new pins are routed.
+set branches [dict create]
+set handle [open $::env(ECO_BRANCHES)]
+foreach line [split [read $handle] "\n"] {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] >= 3} {
+    dict set branches [lindex $words 0] [lrange $words 1 end]
+  }
+}
+close $handle
+
 # ROUTING LAYERS
 # The routing layers in the ECO's list bound the route. Metal1 counts as one,
 # since the global router needs a layer in each direction, so the router may
@@ -39,42 +50,127 @@ set bottom [lindex $routing 0 1]
 set top [lindex $routing end 1]
 puts "eco: routing on $bottom to $top"
 
+# WIRE SHAPES
+# A net's wire as a list of vias (via, x, y) and segments (layer and box).
+proc wire_items {net} {
+  set items {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $items
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend items [list via $via {*}[$shape getViaXY]]
+    } else {
+      set box [$shape getBox]
+      lappend items [list wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $items
+}
+
+# A net's wires as special shapes of the same net.
+proc wire_to_special {net} {
+  set items [wire_items $net]
+  if {![llength $items]} {
+    return 0
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach item $items {
+    odb::dbSBox_create $special {*}[lrange $item 1 end] NONE
+  }
+  odb::dbWire_destroy [$net getWire]
+  return [llength $items]
+}
+
 # HELD NETS
 # The router moves wires of nets that it does not route, FIXED or not, so
 # every net that the ECO leaves alone becomes special, its wires turned into
 # special shapes that the router treats as obstructions.
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 set held {}
 set held_shapes 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[dict exists $touched $name] || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set special [odb::dbSWire_create $net ROUTED]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $special $via $x $y NONE
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $special [$shape getTechLayer] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-      incr held_shapes
-    }
-    odb::dbWire_destroy $wire
-  }
+  incr held_shapes [wire_to_special $net]
   $net setSpecial
   lappend held $net
 }
 puts "eco: [llength $held] nets held with $held_shapes shapes"
+
+# BRANCH NETS
+# The base wiring becomes special shapes of the net itself, so the router
+# connects to it as its own metal, and the pins that the base wiring already
+# reaches leave the net until the route is written.
+
+# The tap is the base via on the tap pin: a block pin on that via's upper
+# metal takes the branch, so that no second cut lands on the pin.
+proc tap_via {net iterm} {
+  set pin [$iterm getBBox]
+  foreach item [wire_items $net] {
+    lassign $item kind via x y
+    if {$kind ne "via"} continue
+    if {$x < [$pin xMin] || $x > [$pin xMax] || $y < [$pin yMin] || $y > [$pin yMax]} continue
+    set top [$via getTopLayer]
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $top} {
+        return [list $top [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  return {}
+}
+
+set parked {}
+set parked_names [dict create]
+set taps {}
+dict for {name pins} $branches {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no branch net $name in the patched design"
+  }
+  set keep [lmap pin $pins { string map {\\ {}} $pin }]
+  set tap_name [lindex $keep 0]
+  set tap_box {}
+  foreach iterm [$net getITerms] {
+    if {"[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" eq $tap_name} {
+      set tap_box [tap_via $net $iterm]
+    }
+  }
+  if {$tap_box ne {}} {
+    set keep [lrange $keep 1 end]
+    set bterm [odb::dbBTerm_create $net "eco_tap_$name"]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin {*}$tap_box
+    $bpin setPlacementStatus PLACED
+    lappend taps $bterm
+  }
+  set shapes [wire_to_special $net]
+  set routed_pins 0
+  foreach iterm [$net getITerms] {
+    set pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    if {$pin in $keep} {
+      incr routed_pins
+    } else {
+      lappend parked [list $iterm $net]
+      dict set parked_names $pin $name
+      dict set parked_names [string map {\\ {}} [[$iterm getInst] getName]] $name
+      $iterm disconnect
+    }
+  }
+  if {$routed_pins != [llength $keep]} {
+    error "branch net $name: found $routed_pins of its [llength $keep] pins to route"
+  }
+  puts "eco: branch $name keeps $shapes shapes, routes [llength $keep] pins and [expr {$tap_box ne {} ? "a tap on the base via at [lrange $tap_box 1 end]" : "its tap pin"}]"
+}
 
 # TOUCHED NETS
 set routed {}
@@ -82,6 +178,10 @@ dict for {name pins} $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "no net $name in the patched design"
+  }
+  if {[dict exists $branches $name]} {
+    lappend routed $name
+    continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -120,26 +220,107 @@ foreach name $routed {
 if {![file exists $::env(ECO_DRC)]} {
   error "the router wrote no violation report"
 }
+# A branch net's base wiring lies on pins that leave the net in this
+# session, and the router checks those shapes too. A violation whose sources
+# are only such a net and its own parked pins, and which touches none of the
+# branch's new shapes, belongs to the base layout and is counted apart.
+proc new_boxes {net} {
+  set boxes {}
+  foreach item [wire_items $net] {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item - via x y
+      foreach box [$via getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } else {
+      lassign $item - layer x0 y0 x1 y1
+      lappend boxes [list [$layer getName] $x0 $y0 $x1 $y1]
+    }
+  }
+  return $boxes
+}
+
+set branch_boxes [dict create]
+dict for {name pins} $branches {
+  dict set branch_boxes $name [new_boxes [$block findNet $name]]
+}
+
+proc marker_kind {sources bbox layer} {
+  global branches parked_names branch_boxes touched
+  set nets {}
+  set others {}
+  foreach source $sources {
+    if {[string match "net:*" $source]} {
+      lappend nets [string map {\\ {}} [string range $source 4 end]]
+    } else {
+      lappend others [string map {\\ {}} [regsub {^[a-z]+:} $source {}]]
+    }
+  }
+  set touched_net 0
+  foreach net $nets {
+    foreach name [dict keys $touched] {
+      if {[string map {\\ {}} $name] eq $net} { set touched_net 1 }
+    }
+  }
+  if {[llength $nets] != 1} {
+    return [expr {$touched_net ? "touched" : "other"}]
+  }
+  set net [lindex $nets 0]
+  set branch ""
+  foreach name [dict keys $branches] {
+    if {[string map {\\ {}} $name] eq $net} { set branch $name }
+  }
+  if {$branch eq ""} {
+    return [expr {$touched_net ? "touched" : "other"}]
+  }
+  foreach other $others {
+    if {![dict exists $parked_names $other] || [dict get $parked_names $other] ne $branch} {
+      return touched
+    }
+  }
+  lassign $bbox x0 y0 x1 y1
+  foreach box [dict get $branch_boxes $branch] {
+    lassign $box on a b c d
+    if {$on eq $layer && $x0 <= $c && $a <= $x1 && $y0 <= $d && $b <= $y1} {
+      return touched
+    }
+  }
+  return base
+}
+
 set drc 0
 set drc_touched 0
+set drc_base 0
+set sources {}
 set handle [open $::env(ECO_DRC)]
 foreach line [split [read $handle] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr drc
-  } elseif {[string match "srcs:*" [string trim $line]]} {
-    foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-      if {[string match "net:*" $source] && [dict exists $touched [string range $source 4 end]]} {
+  set line [string trim $line]
+  if {[string match "violation type:*" $line]} {
+    set type [string trim [string range $line 15 end]]
+  } elseif {[string match "srcs:*" $line]} {
+    set sources [lrange [regexp -all -inline {\S+} $line] 1 end]
+  } elseif {[regexp {^bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    set bbox [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * 1000)} }]
+    set kind [marker_kind $sources $bbox $layer]
+    if {$kind eq "base"} {
+      incr drc_base
+      puts "eco: base-layout marker $type on $layer: $sources"
+    } else {
+      incr drc
+      if {$kind eq "touched"} {
         incr drc_touched
-        break
       }
+      puts "eco: marker $type on $layer at $bbox: $sources"
     }
   }
 }
 close $handle
+puts "eco: $drc_base markers on branch nets' base wiring and parked pins alone"
 puts "eco: antenna violations $antenna, router violations $drc ($drc_touched on touched nets)"
 
 set handle [open $::env(ECO_COUNTS) w]
-puts $handle "{\"antenna\": $antenna, \"drc\": $drc, \"drc_touched\": $drc_touched, \"routed\": [llength $routed]}"
+puts $handle "{\"antenna\": $antenna, \"drc\": $drc, \"drc_touched\": $drc_touched, \"drc_base\": $drc_base, \"routed\": [llength $routed]}"
 close $handle
 
 # ROUTED DEF
@@ -151,6 +332,18 @@ foreach net $held {
     odb::dbSWire_destroy $special
   }
   $net clearSpecial
+}
+dict for {name pins} $branches {
+  foreach special [[$block findNet $name] getSWires] {
+    odb::dbSWire_destroy $special
+  }
+}
+foreach bterm $taps {
+  odb::dbBTerm_destroy $bterm
+}
+foreach item $parked {
+  lassign $item iterm net
+  $iterm connect $net
 }
 write_def $::env(ECO_ROUTED_DEF)
 

@@ -176,13 +176,15 @@ def read_eco(path):
                 continue
             fields = text.split()
             where = f"{path}:{number}"
-            if fields[0] == "break" and len(fields) == 3:
+            if fields[0] == "net" and len(fields) == 2:
+                edits.append((where, "net", None, None, fields[1]))
+            elif fields[0] == "break" and len(fields) == 3:
                 edits.append((where, "break", fields[1], fields[2], None))
             elif fields[0] == "make" and len(fields) == 4:
                 edits.append((where, "make", fields[1], fields[2], fields[3]))
             else:
                 raise EcoError(f"{where}: cannot parse '{text}' "
-                               "(break INSTANCE PIN, or make INSTANCE PIN NET)")
+                               "(net NAME, break INSTANCE PIN, or make INSTANCE PIN NET)")
     if not edits:
         raise EcoError(f"{path}: no edit")
     return edits
@@ -196,12 +198,25 @@ def drives(design, macros, instance, pin):
     return macros.get(master, {}).get(pin, {}).get("direction") in ("OUTPUT", "INOUT")
 
 
-def apply_edits(design, macros, edits):
-    """Connections of every net after the edits, and the nets that they touched."""
+def apply_edits(design, macros, edits, max_fanout):
+    """Connections of every net after the edits, the nets that they touched,
+    the nets that they declared, and the pins that each net gained and lost."""
     connections = {name: list(design.nets[name]["connections"]) for name in design.order}
     owner = design.pin_owner()
     touched = []
+    declared = []
+    gained = {}
+    lost = {}
+    broken = set()
+    used = {plain(name) for name in list(design.nets) + list(design.special) + list(design.ports)}
     for where, kind, instance, pin, net in edits:
+        if kind == "net":
+            if plain(net) in used:
+                raise EcoError(f"{where}: the name {net} is already in use")
+            used.add(plain(net))
+            declared.append(net)
+            connections[net] = []
+            continue
         instance = lookup(design.components, instance, "instance", where)
         master = design.components[instance]["master"]
         if master not in macros:
@@ -216,27 +231,45 @@ def apply_edits(design, macros, edits):
                 raise EcoError(f"{where}: {instance} {pin} is not connected")
             old = owner.pop(key)
             connections[old].remove(key)
+            if key in gained.get(old, []):
+                gained[old].remove(key)
+            else:
+                lost.setdefault(old, []).append(key)
+            broken.add(instance)
             changed = old
         else:
             if key in owner:
                 raise EcoError(f"{where}: {instance} {pin} is already on net {owner[key]}")
             if plain(net) in {plain(name) for name in design.special}:
                 raise EcoError(f"{where}: {net} is a supply net")
-            net = lookup(design.nets, net, "net", where)
+            if net not in declared:
+                net = lookup(design.nets, net, "net", where)
             if drives(design, macros, instance, pin):
                 for other in connections[net]:
                     if drives(design, macros, *other):
                         raise EcoError(f"{where}: {net} is already driven by {other[0]} {other[1]}")
             connections[net].append(key)
             owner[key] = net
+            gained.setdefault(net, []).append(key)
+            loads = [item for item in connections[net] if not drives(design, macros, *item)]
+            if not drives(design, macros, instance, pin) and len(loads) > max_fanout:
+                raise EcoError(f"{where}: {net} would drive {len(loads)} loads, above the fanout limit of {max_fanout}")
             changed = net
         if changed not in touched:
             touched.append(changed)
+    for net in declared:
+        if not any(drives(design, macros, *pin) for pin in connections[net]):
+            raise EcoError(f"declared net {net} has no driver")
+        if all(drives(design, macros, *pin) for pin in connections[net]):
+            raise EcoError(f"declared net {net} has no load")
     for net in touched:
         pins = connections[net]
         if pins and not any(drives(design, macros, *pin) for pin in pins):
             raise EcoError(f"net {net} is left with loads and no driver")
-    return connections, touched
+    connected = {instance for pins in connections.values() for instance, _ in pins}
+    for instance in sorted(broken - connected):
+        raise EcoError(f"{instance} is left without a connection and would drop out of the netlist")
+    return connections, touched, declared, gained, lost
 
 
 def net_text(name, connections, rest):
@@ -341,33 +374,74 @@ def layers_of(text, vias):
 
 # COMMANDS
 
+def place_of(design, instance):
+    match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", design.components[instance]["text"])
+    if not match:
+        raise EcoError(f"{instance} is not placed")
+    return int(match.group(1)), int(match.group(2))
+
+
 def command_patch(args):
     design = Design(args.base)
     macros, lef_vias = read_lefs(args.lef)
     edits = read_eco(args.eco)
-    connections, touched = apply_edits(design, macros, edits)
+    connections, touched, declared, gained, lost = apply_edits(design, macros, edits, args.max_fanout)
     vias = via_layers(design, lef_vias)
     allowed = set(args.layers)
+
+    # A net that keeps every pin and gains some keeps its wiring, and only a
+    # branch from its nearest pin to the new ones is routed.
+    branches = {}
     for name in touched:
+        if name in declared or lost.get(name) or not gained.get(name):
+            continue
+        if not routing_text(design.nets[name]["text"]):
+            continue
+        old = [item for item in design.nets[name]["connections"] if item[0] != "PIN"]
+        if not old:
+            continue
+        new = gained[name]
+        x, y = place_of(design, new[0][0])
+        tap = min(old, key=lambda item: abs(place_of(design, item[0])[0] - x) + abs(place_of(design, item[0])[1] - y))
+        branches[name] = (tap, new)
+    for name in touched:
+        if name in declared or name in branches:
+            continue
         outside = layers_of(design.nets[name]["text"], vias) - allowed
         if outside:
             raise EcoError(f"net {name} has wiring on {' '.join(sorted(outside))}, "
                            f"outside the ECO's layers {' '.join(args.layers)}")
     lines = list(design.lines)
     for name in touched:
+        if name in declared:
+            continue
         net = design.nets[name]
-        lines[net["first"]] = net_text(name, connections[name], net["rest"])
+        rest = net["rest"]
+        if name not in branches:
+            routing = routing_text(net["text"])
+            if routing:
+                rest = rest[:rest.index(routing)].rstrip() + " ;\n"
+        lines[net["first"]] = net_text(name, connections[name], rest)
         for index in range(net["first"] + 1, net["last"] + 1):
             lines[index] = ""
+    start, end = section_bounds(lines, "NETS")
+    count = len(design.order) + len(declared)
+    lines[start] = f"NETS {count} ;\n"
+    lines[end] = "".join(net_text(name, connections[name], " + USE SIGNAL ;\n") for name in declared) + lines[end]
     with open(args.out, "w", newline="") as handle:
         handle.writelines(lines)
     with open(args.nets, "w") as handle:
         for name in touched:
             pins = " ".join(f"{instance}/{pin}" for instance, pin in connections[name])
             handle.write(f"{name} {len(connections[name])} {pins}\n")
+    with open(args.branches, "w") as handle:
+        for name, (tap, new) in branches.items():
+            pins = " ".join(f"{instance}/{pin}" for instance, pin in new)
+            handle.write(f"{name} {tap[0]}/{tap[1]} {pins}\n")
     for name in touched:
-        print(f"touched {name}: {len(design.nets[name]['connections'])} pins before, "
-              f"{len(connections[name])} after")
+        before = len(design.nets[name]["connections"]) if name in design.nets else 0
+        kind = "declared" if name in declared else "branch" if name in branches else "whole"
+        print(f"touched {name} ({kind}): {before} pins before, {len(connections[name])} after")
 
 
 def read_touched(path):
@@ -379,17 +453,29 @@ def read_touched(path):
     return touched
 
 
+def read_branches(path):
+    branches = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields:
+                branches[fields[0]] = (tuple(fields[1].rsplit("/", 1)), [tuple(item.rsplit("/", 1)) for item in fields[2:]])
+    return branches
+
+
 def command_splice(args):
     base = Design(args.base)
     routed = Design(args.routed)
     _, lef_vias = read_lefs(args.lef)
     touched = read_touched(args.nets)
+    branches = read_branches(args.branches)
     vias = via_layers(base, lef_vias)
     base_components = "".join(base.lines[base.component_lines[0]:base.component_lines[1] + 1])
     routed_components = "".join(routed.lines[routed.component_lines[0]:routed.component_lines[1] + 1])
     if base_components != routed_components:
         raise EcoError("the routing session changed the components: a cell was added, moved or removed")
     lines = list(base.lines)
+    declared = []
     for name, pins in touched.items():
         if name not in routed.nets:
             raise EcoError(f"the routed DEF lacks net {name}")
@@ -399,33 +485,77 @@ def command_splice(args):
         for token in re.findall(r"\) (\w+)", net["text"]):
             if token not in vias and token not in ("RECT", "MASK", "VIRTUAL"):
                 raise EcoError(f"net {name} uses via {token}, which the base DEF and LEFs lack")
+        text = net["text"]
+        if name in branches:
+            text = branch_text(base.nets[name]["text"], net, name)
+        if name not in base.nets:
+            declared.append(text)
+            continue
         old = base.nets[name]
-        lines[old["first"]] = net["text"]
+        lines[old["first"]] = text
         for index in range(old["first"] + 1, old["last"] + 1):
             lines[index] = ""
+    start, end = section_bounds(lines, "NETS")
+    lines[start] = f"NETS {len(base.order) + len(declared)} ;\n"
+    lines[end] = "".join(declared) + lines[end]
     with open(args.out, "w", newline="") as handle:
         handle.writelines(lines)
-    compare(base, Design(args.out), set(touched))
-    print(f"spliced {len(touched)} nets into {args.out}")
+    result = Design(args.out)
+    compare(base, result, set(touched))
+    for name in branches:
+        check_branch(base.nets[name]["text"], result.nets[name]["text"], name)
+    print(f"spliced {len(touched)} nets into {args.out}, {len(branches)} of them as branches")
+
+
+def branch_text(base_text, routed, name):
+    """A branch net's base statement with the routed branch's paths added."""
+    paths = routing_text(routed["text"])
+    if not paths:
+        raise EcoError(f"branch net {name} was not routed")
+    paths = re.sub(r"^\+ (ROUTED|FIXED)", "NEW", paths).rstrip()
+    if not paths.endswith(";"):
+        raise EcoError(f"cannot read the routed paths of {name}")
+    body = base_text.rstrip()
+    if not body.endswith(";"):
+        raise EcoError(f"cannot read the base statement of {name}")
+    return body[:-1].rstrip() + "\n      " + paths + "\n"
+
+
+def check_branch(base_text, final_text, name):
+    """A branch net keeps every base path and gains at least one."""
+    def paths(text):
+        routing = routing_text(text)
+        return [path.strip().rstrip(";").strip() for path in re.split(r"\+ (?:ROUTED|FIXED)\b|\bNEW\b", routing) if path.strip()]
+    old, new = paths(base_text), paths(final_text)
+    missing = [path for path in old if path not in new]
+    if missing:
+        raise EcoError(f"branch net {name} lost {len(missing)} base paths, the first {missing[0]}")
+    if len(new) <= len(old):
+        raise EcoError(f"branch net {name} gained no path")
 
 
 def compare(base, result, touched):
     """Every line outside the touched nets' statements must be the base's.
 
-    Comment lines are left out: the final report's writer adds one.
+    Comment lines and the NETS count are left out: the final report's writer
+    adds a comment, and declared nets raise the count.
     """
     def outside(design):
         keep = []
         skip = set()
         for name in touched:
-            net = design.nets[name]
-            skip.update(range(net["first"], net["last"] + 1))
+            if name in design.nets:
+                net = design.nets[name]
+                skip.update(range(net["first"], net["last"] + 1))
         for index, line in enumerate(design.lines):
-            if index not in skip and not line.startswith("#"):
+            if index not in skip and not line.startswith("#") and not line.startswith("NETS "):
                 keep.append(line)
         return keep
     if outside(base) != outside(result):
         raise EcoError(f"{result.path} differs from the base outside the touched nets")
+    extra = set(result.nets) - set(base.nets) - touched
+    if extra:
+        raise EcoError(f"{result.path} has nets that the ECO did not declare: {' '.join(sorted(extra)[:5])}")
 
 
 GDS_VIAS = {"Via1": (19, 0), "Via2": (29, 0), "Via3": (49, 0), "Via4": (66, 0),
@@ -523,6 +653,7 @@ def command_figures(args):
     final = Design(args.final)
     _, lef_vias = read_lefs(args.lef)
     touched = read_touched(args.nets)
+    branches = read_branches(args.branches)
     vias = via_layers(base, lef_vias)
     compare(base, final, set(touched))
     removed, added = {}, {}
@@ -531,23 +662,40 @@ def command_figures(args):
     changed = set()
     rerouted = []
     unwired = []
+    per_net = []
     for name in touched:
-        old_text = base.nets[name]["text"]
+        old_text = base.nets[name]["text"] if name in base.nets else ""
         new_text = final.nets[name]["text"]
-        lengths, cuts, places = wiring(old_text, vias)
-        add_to(removed, lengths)
-        add_to(removed_cuts, cuts)
-        removed_places |= places
-        lengths, cuts, places = wiring(new_text, vias)
-        add_to(added, lengths)
-        add_to(added_cuts, cuts)
-        added_places |= places
-        if not (lengths or cuts):
+        old_lengths, old_cuts, old_places = wiring(old_text, vias)
+        new_lengths, new_cuts, new_places = wiring(new_text, vias)
+        kept = name in branches
+        net_added = {layer: new_lengths.get(layer, 0) - (old_lengths.get(layer, 0) if kept else 0)
+                     for layer in new_lengths}
+        net_added = {layer: value for layer, value in net_added.items() if value}
+        net_removed = {} if kept else old_lengths
+        add_to(added, net_added)
+        add_to(removed, net_removed)
+        add_to(added_cuts, {cut: new_cuts[cut] - (old_cuts.get(cut, 0) if kept else 0) for cut in new_cuts})
+        add_to(removed_cuts, {} if kept else old_cuts)
+        removed_places |= old_places - new_places
+        added_places |= new_places - old_places
+        if not (new_lengths or new_cuts):
             unwired.append(name)
+        kind = "declared" if name not in base.nets else "branch" if kept else "whole"
         if layers_of(old_text, vias) or layers_of(new_text, vias):
             if routing_text(old_text) != routing_text(new_text):
                 rerouted.append(name)
-                changed |= layers_of(old_text, vias) | layers_of(new_text, vias)
+                new_layers = layers_of(new_text, vias)
+                if kept:
+                    base_paths = set(re.split(r"\bNEW\b|\+ ROUTED\b", routing_text(old_text)))
+                    extra = " NEW ".join(path for path in re.split(r"\bNEW\b|\+ ROUTED\b", routing_text(new_text))
+                                         if path.strip() and path not in base_paths)
+                    new_layers = layers_of("+ ROUTED " + extra, vias)
+                    changed |= new_layers
+                else:
+                    changed |= layers_of(old_text, vias) | new_layers
+        per_net.append((name, kind, len(final.nets[name]["connections"]), per_layer(net_added, 1000),
+                        per_layer(net_removed, 1000)))
     outside = sorted(changed - set(args.layers))
     with open(args.counts) as handle:
         counts = json.load(handle)
@@ -570,6 +718,10 @@ def command_figures(args):
     with open(args.out, "w") as handle:
         for key, value in figures:
             handle.write(f"{key}\t{value}\n")
+    with open(args.per_net, "w") as handle:
+        handle.write("net\tkind\tpins\twire added (um)\twire removed (um)\n")
+        for row in per_net:
+            handle.write("\t".join(str(item) for item in row) + "\n")
     with open(args.out) as handle:
         sys.stdout.write(handle.read())
     for fault in faults[:20]:
@@ -611,6 +763,24 @@ def command_move(args):
     print(f"moved {name} by one site, {step} database units")
 
 
+def command_unroute(args):
+    """A copy of a routed DEF with one net's wiring taken out."""
+    design = Design(args.input)
+    branches = read_branches(args.branches)
+    name = lookup(design.nets, args.net or next(iter(branches)), "net", "unroute")
+    net = design.nets[name]
+    routing = routing_text(net["text"])
+    if not routing:
+        raise EcoError(f"net {name} has no wiring to take out")
+    lines = list(design.lines)
+    lines[net["first"]] = net["text"].replace(routing, "").rstrip() + " ;\n"
+    for index in range(net["first"] + 1, net["last"] + 1):
+        lines[index] = ""
+    with open(args.out, "w", newline="") as handle:
+        handle.writelines(lines)
+    print(f"took the wiring of {name} out")
+
+
 def command_verdict(args):
     """The frozen check failed on the moved cell, and on nothing else."""
     try:
@@ -649,6 +819,8 @@ def main():
     patch.add_argument("--layers", nargs="+", required=True)
     patch.add_argument("--out", required=True)
     patch.add_argument("--nets", required=True)
+    patch.add_argument("--branches", required=True)
+    patch.add_argument("--max-fanout", type=int, default=8)
     patch.set_defaults(run=command_patch)
 
     splice = commands.add_parser("splice")
@@ -656,6 +828,7 @@ def main():
     splice.add_argument("--routed", required=True)
     splice.add_argument("--lef", nargs="+", required=True)
     splice.add_argument("--nets", required=True)
+    splice.add_argument("--branches", required=True)
     splice.add_argument("--out", required=True)
     splice.set_defaults(run=command_splice)
 
@@ -664,6 +837,8 @@ def main():
     figures.add_argument("--final", required=True)
     figures.add_argument("--lef", nargs="+", required=True)
     figures.add_argument("--nets", required=True)
+    figures.add_argument("--branches", required=True)
+    figures.add_argument("--per-net", required=True)
     figures.add_argument("--layers", nargs="+", required=True)
     figures.add_argument("--counts", required=True)
     figures.add_argument("--base-gds", required=True)
@@ -679,6 +854,13 @@ def main():
     move.add_argument("--out", required=True)
     move.add_argument("--record", required=True)
     move.set_defaults(run=command_move)
+
+    unroute = commands.add_parser("unroute")
+    unroute.add_argument("--input", required=True)
+    unroute.add_argument("--branches", required=True)
+    unroute.add_argument("--net", default="")
+    unroute.add_argument("--out", required=True)
+    unroute.set_defaults(run=command_unroute)
 
     verdict = commands.add_parser("verdict")
     verdict.add_argument("--report", required=True)
