@@ -350,3 +350,67 @@ the review of the plan for release 1.2, and the last from its runs.
        above the repair's target on the flow's extraction are made one size
        larger in place and only their nets routed again.
      - Runs SP7 and SP8; sign-off's electrical check.
+
+Review of revision 1
+--------------------
+
+Revision 1 adds STATUS.RUN_DONE as a metal-only ECO on release 1.2. The plan
+was reviewed before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO stage could only make pins onto nets of the base DEF, and
+       every spare output is open, so the new register's output, the gates'
+       outputs and the new scan link had no net to go on.
+     - high
+     - The ECO file declares new nets; the stage writes, routes and splices
+       them, allows no undeclared net and counts them as rerouted.
+     - Reject cases ``reject_undeclared``, ``reject_declared_driver``,
+       ``reject_declared_loads`` and ``reject_name_in_use``
+       (``make engine-eco-reject``); run EC2.
+   * - E2
+     - A tie cell whose last connection the ECO breaks leaves the netlist
+       but stays in the GDS, so the hand-off netlist check and the chip's
+       LVS fail on it.
+     - high
+     - The stage refuses an ECO that leaves a cell without a connection.
+       Revision bit 0's low tie cell takes the stub net that the high one
+       leaves, and spare tie cells keep their net.
+     - Case ``reject_tie_dropped``; the cells_removed goal of 0;
+       ``make handoff`` and its netlist check on revision 1.
+   * - E3
+     - The nets that the new register joins may already drive 8 loads, the
+       fanout limit, clock leaves included.
+     - medium
+     - Each net was chosen with at most 7 loads before the new pin, and the
+       stage refuses a make past the limit.
+     - Case ``reject_fanout``; sign-off's electrical check on revision 1;
+       the load counts in ``runs/engine_eco.rst``.
+   * - E4
+     - The stage rerouted every touched net whole and stopped on base
+       wiring above its layers, so the clock leaf, reset and scan enable
+       nets would move every sink's arrival.
+     - medium
+     - A net that keeps all its pins and gains some keeps its wiring; only
+       a branch from a via of that wiring to the new pins is routed and
+       spliced under the net's name.
+     - ``make engine-eco-branch-bad``; the per-net figures and clock
+       insertion in ``runs/engine_eco.rst``; the frozen check.
+   * - E5
+     - RUN_DONE is set from the output stream's handshake, so its register
+       is a stream port register, and the chip top's SDC and clock
+       insertion report change with it.
+     - low
+     - The register's clock leaf was chosen with its arrival inside the
+       stream group's range; SDC and clock insertion report are listed as
+       replaced.
+     - ``make eco-clock-insertion``; sign-off's clocks check;
+       ``make handoff`` with its model check.

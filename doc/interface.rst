@@ -76,7 +76,17 @@ bit  name            meaning
 3    LATTICE_VALID   a complete load has ended with tlast on beat 2047
 4    LOAD_ERROR      sticky; a load ended early or missed tlast; write 1 to clear
 5    STOP_PENDING    STOP was written and the current sweep has not ended
+6    RUN_DONE        revision 1 and later: sticky; a run ended; write 1 to clear.
+                     Reads 0 in revision 0
 ===  ==============  ========================================================
+
+RUN_DONE is set in the cycle in which RUNNING falls, whether the run ended
+after RUN_SWEEPS sweeps or after a STOP, and holds until the host writes 1 to
+bit 6. A write of 0 leaves it, and a load or a dump never sets it. When a run
+ends in the cycle of a clearing write, the bit stays set. The core reset
+clears it, and the APB reset does not. Because RUNNING reads 0 both before a
+run and after it, a host that polls STATUS tells a finished run from one not
+yet started by RUN_DONE.
 
 ID:
 
@@ -84,11 +94,13 @@ ID:
 bits   name        content
 =====  ==========  ===========================================================
 31:16  CODE        0x4D43
-15:12  REVISION    0 as drawn; a change of the metal and via layers sets it
+15:12  REVISION    0 in release 1.2, 1 in revision 1; set by the metal and via layers
 11:0   LANES       site lanes per tile (4 or 8)
 =====  ==========  ===========================================================
 
-With REVISION 0, ID reads 0x4D430000 + LANES. Each REVISION bit comes from a
+With REVISION 0, ID reads 0x4D430000 + LANES, and with REVISION 1
+0x4D431000 + LANES. Firmware tells revision 1 by ID bits 15:12 and uses
+RUN_DONE only there. Each REVISION bit comes from a
 tie cell of its own, so it reads the same in every cycle and through every
 reset.
 

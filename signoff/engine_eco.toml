@@ -2,11 +2,9 @@ include = ["signoff/engine.limits.toml", "signoff/engine_common.toml"]
 name = "engine-eco"
 design = "$eco_build/design.json"
 
-# A metal-only ECO on release 1.2's routed engine: its design is the patched
-# copy of the RTL, its netlist that copy's synthesis, its layout the ECO
-# stage's. The ECO may change Metal1 to Metal3: the tie cells' pins are on
-# Metal1 and signals start on Metal2, and the revision trial's new wire must
-# step over another bit's Metal2 wire on Metal3. Every layer above is held.
+# Revision 1 as a metal-only ECO on release 1.2's routed engine: STATUS gains
+# RUN_DONE and ID reads revision 1. The design is the patched copy of the RTL
+# and bench, the netlist that copy's synthesis, the layout the ECO stage's.
 [vars]
 tile_views = "build/tile/views"
 eco_build = "build/engine_eco"
@@ -17,23 +15,28 @@ synth = "$eco_build/synth/mce_engine.v"
 def = "$eco_build/results/ihp-sg13g2/engine/base/6_final.def"
 gds = "$eco_build/results/ihp-sg13g2/engine/base/6_final.gds"
 
+# FROZEN
+# The ECO draws on Metal1 to Metal3 with Via1 and Via2: cell pins are on
+# Metal1 and the new wires need both routing directions above it. Every
+# layer above is held. The RUN_DONE register is a spare flop that joins a
+# leaf of the core_clk tree, so the tree gains exactly that sink.
 [frozen]
 start = "$base/results/ihp-sg13g2/engine/base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_f01_sdfrbpq_1"]
+reason = "spare_f01_sdfrbpq_1 becomes the RUN_DONE register, a new sink of clknet_leaf_101_core_clk"
 
 # TARGETS
-# No cell added, resized or moved, and no more nets rerouted than the ECO
-# file touches. A tie cell that the ECO leaves with no connection drops out
-# of the netlist and counts as removed, though it stays in the layout, which
-# base_layers holds; the revision trial leaves one.
+# No cell added, removed, moved or resized: every tie cell keeps a net. The
+# nets rerouted are at most those that the ECO file touches or declares.
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -45,4 +48,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 27
