@@ -502,23 +502,28 @@ def command_splice(args):
         handle.writelines(lines)
     result = Design(args.out)
     compare(base, result, set(touched))
+    for name, pins in touched.items():
+        if set(result.nets[name]["connections"]) != pins:
+            raise EcoError(f"net {name} has other pins in the spliced DEF than the ECO gives it")
     for name in branches:
         check_branch(base.nets[name]["text"], result.nets[name]["text"], name)
     print(f"spliced {len(touched)} nets into {args.out}, {len(branches)} of them as branches")
 
 
 def branch_text(base_text, routed, name):
-    """A branch net's base statement with the routed branch's paths added."""
+    """A branch net's base statement with the routed pins and the routed
+    branch's paths added."""
     paths = routing_text(routed["text"])
     if not paths:
         raise EcoError(f"branch net {name} was not routed")
     paths = re.sub(r"^\+ (ROUTED|FIXED)", "NEW", paths).rstrip()
     if not paths.endswith(";"):
         raise EcoError(f"cannot read the routed paths of {name}")
-    body = base_text.rstrip()
-    if not body.endswith(";"):
+    _, _, rest = split_net(base_text)
+    rest = rest.rstrip()
+    if not rest.endswith(";"):
         raise EcoError(f"cannot read the base statement of {name}")
-    return body[:-1].rstrip() + "\n      " + paths + "\n"
+    return net_text(name, routed["connections"], rest[:-1].rstrip() + "\n      " + paths + "\n")
 
 
 def check_branch(base_text, final_text, name):
