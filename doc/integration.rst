@@ -9,11 +9,11 @@ on its north edge.
 Views
 -----
 
-``make handoff`` writes the views of the signed-off engine into
-``build/handoff`` and then runs their checks. It takes what the sign-off
-command wrote for each level (``build/signoff/tile`` and
-``build/signoff/engine``: the DEF and netlist of the layout and the SPEF of
-each corner) and the GDS of the engine's flow, and builds nothing. A missing
+``make handoff`` writes the views of revision 1 into ``build/handoff`` and
+then runs their checks. It takes what the sign-off command wrote for each
+level (``build/signoff/tile`` and ``build/signoff/engine_eco``: the DEF and
+netlist of the layout and the SPEF of each corner), the GDS of the ECO
+stage and the flat clock report of the ECO's engine, and builds nothing. A missing
 file stops it with the file's name.
 
 The inputs must come from one run. The netlist and SPEF of a level must not
@@ -317,17 +317,21 @@ controlled from their pins. Both are plain inputs, held at 0 in function.
 =======  ========  ============  ================  =================
 chain    clock     length        input             output
 =======  ========  ============  ================  =================
-0        core_clk  1,604         ``scan_in[0]``    ``scan_out[0]``
-1        core_clk  1,604         ``scan_in[1]``    ``scan_out[1]``
-2        core_clk  1,604         ``scan_in[2]``    ``scan_out[2]``
-3        core_clk  1,604         ``scan_in[3]``    ``scan_out[3]``
-4        core_clk  1,604         ``scan_in[4]``    ``scan_out[4]``
-5        core_clk  1,603         ``scan_in[5]``    ``scan_out[5]``
-6        core_clk  1,605         ``scan_in[6]``    ``scan_out[6]``
-7        core_clk  1,603         ``scan_in[7]``    ``scan_out[7]``
+0        core_clk  1,606         ``scan_in[0]``    ``scan_out[0]``
+1        core_clk  1,606         ``scan_in[1]``    ``scan_out[1]``
+2        core_clk  1,607         ``scan_in[2]``    ``scan_out[2]``
+3        core_clk  1,606         ``scan_in[3]``    ``scan_out[3]``
+4        core_clk  1,606         ``scan_in[4]``    ``scan_out[4]``
+5        core_clk  1,605         ``scan_in[5]``    ``scan_out[5]``
+6        core_clk  1,607         ``scan_in[6]``    ``scan_out[6]``
+7        core_clk  1,605         ``scan_in[7]``    ``scan_out[7]``
 8        apb_clk   84            ``scan_in[8]``    ``scan_out[8]``
 =======  ========  ============  ================  =================
 
+The lengths are revision 1's, from the chains traced in its netlist
+(``make eco-scan-chains``). In release 1.2 chain 2 has 1,606 flops; revision
+1 stitches the RUN_DONE register into it between
+``u_exchange.perm_q[2][3]`` and ``u_exchange.perm_q[3][3]``.
 Chains 0 to 7 each pass through two of the four chains of one tile. The
 chains shift at 25 MHz, with 10 ns for the tester on either side of each
 chain port. ``make engine-scan-sim`` shifts a pattern through every chain of
@@ -370,22 +374,39 @@ in the same row and unconnected. A metal ECO that sets a bit breaks
 ``L_HI`` onto the bit's net; the bits' nets lie on Metal1, Via1 and Metal2
 within a few microns of the cells, and the four pairs stand together.
 
-An ECO is a file of ``break INSTANCE PIN`` and ``make INSTANCE PIN NET``
-lines against one release's routed engine, with any RTL change as a patch
-that make applies to a copy of ``rtl/``. ``make engine-eco ECO_FILE=...
-ECO_LAYERS=...`` applies the edits to the release's final DEF, routes only
-the nets it touched on the allowed layers while every other net is held as
-it was, splices their wiring into the base DEF, and runs the flow's final
-report and GDS merge on the result. ``make engine-eco-netlist
-ECO_PATCH=...`` synthesizes the patched copy. The sign-off command judges
-the result with ``signoff/engine_eco.toml``, which has the engine's limits
-and a ``[frozen]`` table whose start is the release's final DEF: cells,
-fill, pins, pin order, outline and ports unchanged, and every layer from
-Via3 up unchanged, so that the masks of Metal1 to Metal3 and Via1 and Via2
-alone are new. An ECO that can stay on Metal1 and Metal2 should hold Via2
-and Metal3 too. The trial that set the revision to 1 (run EC1,
-``runs/engine_eco.rst``) changed Metal1 to Metal3, since bit 0's new wire
-steps over bit 3's Metal2 wire, and passed.
+An ECO lives in a folder of ``eco/``: a file of ``net NAME``, ``break
+INSTANCE PIN`` and ``make INSTANCE PIN NET`` lines against one release's
+routed engine, and the RTL and bench changes as patches that make applies to
+copies of ``rtl/`` and ``tb/``. ``make engine-eco`` applies the edits to the
+release's final DEF and routes only the nets they touch on the allowed
+layers (``ECO_LAYERS``, Metal1 to Metal3 by default) while every other net is
+held as it was. A net that keeps its pins and gains some keeps its wiring,
+and only a branch from a via of that wiring to the new pins is routed. The
+stage then splices the new wiring into the base DEF and runs the flow's
+final report and GDS merge on the result. It refuses an undeclared net, a
+declared net without a driver or a load, a name in use, a net driven past
+the fanout limit of 8 and a cell left without a connection
+(``make engine-eco-reject``). ``make engine-eco-netlist`` synthesizes the
+patched copy. The sign-off command judges the result with
+``signoff/engine_eco.toml``, which has the engine's limits and a
+``[frozen]`` table whose start is the release's final DEF: cells, fill,
+pins, pin order, outline, ports and the clock tree unchanged, and every
+layer from Via3 up unchanged, so that the masks of Metal1 to Metal3 and
+Via1 and Via2 alone are new.
+
+Revision 1
+~~~~~~~~~~
+
+Revision 1 (release 1.2.1) adds STATUS.RUN_DONE (:doc:`interface`) as a
+metal-only ECO on release 1.2 (``eco/run_done``, run EC2 in
+``runs/engine_eco.rst``). Firmware tells it by ID bits 15:12, which read 1;
+release 1.2 reads 0 there and has no RUN_DONE. For revision 1 the chip top
+replaces the engine's GDS, netlist, Liberty at both corners, SPEF, SDC and
+clock insertion report, since the new register is a stream port register
+of ``core_clk``. The LEF and the floorplan stay: ports, pin shapes, pin
+order and outline equal release 1.2's (``make eco-lef`` and the frozen
+check). Metal1 to Metal3, Via1 and Via2 are the masks that change. Chain 2
+gains the RUN_DONE register and is one flop longer (Test, above).
 
 Release 1.2 keeps release 1.1's ports, pin shapes, pin order and outline,
 shown by the frozen check against release 1.1 rebuilt from its commit

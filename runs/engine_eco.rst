@@ -135,3 +135,176 @@ Not run
 The function group (the bench and gate simulation of the ECO's netlist),
 power and drop, the goals check, and the stricter antenna deck of the
 closing notes.
+
+EC2: revision 1, STATUS.RUN_DONE as a metal-only ECO
+====================================================
+
+Revision 1 adds STATUS bit 6, RUN_DONE, and sets ID's revision field to 1 on
+release 1.2's routed engine (SP8), with spare cells, the revision pair and
+metal alone. ``eco/run_done`` holds the RTL patch, the bench patch and the
+ECO file; ``signoff/engine_eco.toml`` judges the result.
+
+Logic
+-----
+
+The patched RTL sets RUN_DONE on ``run_end`` and clears it on a write of 1
+to STATUS bit 6, with the run end taking priority. In the routed netlist
+``run_end`` is no single net: the a21oi in front of ``running_q`` ANDs
+``record_done`` (``_13990_``) with the run's last-sweep-or-stop term
+(``_14264_``). The STATUS decode exists in both polarities (``_05697_``
+and ``_02463_``), the write strobe only inverted (``net15401``, NAND of
+``access_valid_q`` and ``access_write_q``), and write data bit 6 on five
+buffered nets. Nets were matched to these functions by simulating every
+net of the netlist on random register states biased towards the STATUS
+address. Read data bit 6 is the complement of an and3 (``_18856_``), whose
+input C is the complement of the RUN_SWEEPS and SWEEP_COUNT terms, so the
+new term masks that input and the read data net itself, which runs on
+Metal4, stays as it is.
+
+========================  =========================  ==================================================
+spare                     function                   inputs
+========================  =========================  ==================================================
+``spare_f01_o21ai_1``     status write               A1 ``net15401``, A2 ``_02463_``, B1 left tied high
+                                                     (a NOR of the two)
+``spare_f01_nand2_2``     clear, active low          status write, write data bit 6 (``net18434``)
+``spare_f01_a22oi_1``     next state, inverted       ``_13990_`` and ``_14264_``; RUN_DONE and clear
+``spare_f01_nor2_2``      inverter                   next state inverted, B left tied low
+``spare_f01_sdfrbpq_1``   RUN_DONE register          D next state, CLK ``clknet_leaf_101_core_clk``,
+                                                     RESET_B ``net19301``, SCE ``net16043``,
+                                                     SCD ``u_exchange.perm_q[2][3]``
+``spare_s04_nand2_1``     STATUS and RUN_DONE,       ``_05697_``, RUN_DONE
+                          inverted
+``spare_s22_inv_1``       inverter                   the NAND's output
+``spare_s04_inv_1``       inverter                   ``_05986_`` (and3 input C as released)
+``spare_s04_nor2_1``      new and3 input C           both inverters' outputs
+========================  =========================  ==================================================
+
+Full cluster f01 (1,479 um, 1,701 um) is the nearest full cluster to the run
+control logic (about 190 um), and holds one of each gate the next-state
+logic needs once the OAI21 serves as a NOR. Small cluster s04 lies 4 um from
+``record_done``'s driver and 45 um from the and3's C input, and s22, 65 um
+west of it, gives the second inverter of the read path. Nine spare cells
+are used: one scan flop, one AOI22, one OAI21, two NAND2, two NOR2 and two
+inverters; 433 of the engine's 442 spares remain, the tie cells included.
+
+Nets that gain a pin
+--------------------
+
+Each net was chosen with at most 7 loads before the new pin:
+
+=============================  ==============================  ======  =====
+net                            carries                         before  after
+=============================  ==============================  ======  =====
+``net15401``                   write strobe, inverted          1       2
+``_02463_``                    STATUS decode, inverted         3       4
+``net18434``                   write data bit 6                5       6
+``_13990_``                    ``record_done``                 4       5
+``_14264_``                    last sweep or stop              2       3
+``clknet_leaf_101_core_clk``   core_clk leaf                   4       5
+``net19301``                   synchronized core reset         6       7
+``net16043``                   ``scan_en`` tree                5       6
+``_05697_``                    STATUS decode                   6       7
+=============================  ==============================  ======  =====
+
+The other buffered nets of write data bit 6 either drive 8 loads
+(``net18432``) or lie farther away. ``net19301`` comes from the same
+reset synchronizer's test-mode bypass as LOAD_ERROR's reset
+(``u_core_reset_sync.u_bypass``), and the clock leaf is one of the
+ungated ``core_clk`` tree's, of the rising polarity, 11 um from the
+register. On the flow's extraction its sinks arrive at 1.959 ns, inside
+the stream group's range of 1.929 to 2.049 ns on the same extraction.
+
+Scan: chain 2 runs from ``u_exchange.perm_q[2][3]`` to
+``u_exchange.perm_q[3][3]`` 11 um from the register; RUN_DONE goes between
+them, and chain 2 grows from 1,606 to 1,607 flops.
+
+Route
+-----
+
+The stage now keeps the wiring of a net that only gains pins. In the
+scratch session such a net's wire becomes special shapes of the same net,
+every pin that the wire already reaches leaves the net, and a block pin on
+the upper metal of the base via at the tap (the net's pin nearest the new
+one) stands in for the net. The router then routes the new pin to that
+block pin, and the splice adds the new paths and pins to the base
+statement, which keeps every base path. Two earlier forms failed in the
+scratch session:
+
+- with the base pins left on the net, the router routed the whole net
+  again next to the kept shapes and ended with 29 markers (shorts and
+  spacing against other nets);
+- with the tap pin itself as the second pin, the router put its access via
+  5 nm beside the base via on six of the nine taps::
+
+    violation type: Cut Short
+      srcs: net:_14264_
+      bbox = (1287.2700, 1660.1650) - (1287.4550, 1660.3550) on Layer Via1
+
+The router also reports what the base shapes do against the pins that left
+the net, since it checks them as the net's own: 93 such markers lie on the
+nine nets' base wiring and touch none of the new shapes, and the stage
+counts them apart. Every other marker fails the stage; there were none.
+The first sign-off of the result found the nine new pins undriven, because
+the splice had kept the base statement's pin list; it now takes the routed
+pin list and checks every spliced net's pins.
+
+``make engine-eco`` on SP8 (figures in
+``build/engine_eco/reports/ihp-sg13g2/engine/base/eco_figures.tsv``):
+
+=========================  ============================================
+figure                     value
+=========================  ============================================
+nets touched               27: 9 declared, 9 branches, 9 routed whole
+nets rerouted              26 (the unused tie cell's stub has no wire)
+wire added                 Metal1 1.72 um, Metal2 517.47 um,
+                           Metal3 1,434.85 um
+wire removed               Metal2 84.50 um, Metal3 161.64 um
+vias added, removed        Via1 53 and Via2 87, Via1 46 and Via2 20
+layers changed             Metal1, Via1, Metal2, Via2, Metal3
+antenna, router markers    0, 0 (93 on base wiring, counted apart)
+GDS vias against the DEF   0 faults
+=========================  ============================================
+
+Wire added per net (um):
+
+==============================  ========  ==================================
+net                             kind      added
+==============================  ========  ==================================
+``eco_run_done``                declared  Metal1 0.34, Metal2 84.22,
+                                          Metal3 191.10
+``eco_read_mask``               declared  Metal2 46.08, Metal3 102.06
+``eco_read_hit_n``              declared  Metal2 30.30, Metal3 66.24
+``eco_read_hit``                declared  Metal2 29.88, Metal3 65.22
+``eco_run_done_d``              declared  Metal2 7.62, Metal3 22.98
+``eco_status_write``            declared  Metal2 6.78, Metal3 3.36
+``eco_clear_n``                 declared  Metal2 6.72, Metal3 1.44
+``eco_read_n``                  declared  Metal3 4.75
+``eco_run_done_n``              declared  Metal2 3.13, Metal3 4.32
+``_14264_``                     branch    Metal2 44.70, Metal3 198.19
+``_13990_``                     branch    Metal1 0.48, Metal2 7.56,
+                                          Metal3 192.78
+``net18434``                    branch    Metal2 23.58, Metal3 162.90
+``net15401``                    branch    Metal1 0.48, Metal2 39.30,
+                                          Metal3 148.62
+``_02463_``                     branch    Metal2 34.14, Metal3 125.04
+``_05697_``                     branch    Metal2 26.04, Metal3 23.04
+``net16043``                    branch    Metal2 4.20, Metal3 20.16
+``net19301``                    branch    Metal2 7.20, Metal3 20.10
+``clknet_leaf_101_core_clk``    branch    Metal2 12.84, Metal3 2.40
+``_05986_``                     whole     Metal2 41.89, Metal3 22.56
+                                          (removed 2.23 and 72.42)
+``u_exchange.perm_q[2][3]``     whole     Metal2 33.38, Metal3 29.28
+                                          (removed 35.04 and 27.84)
+``_06140_`` (ID bit 12)         whole     Metal2 0.93, Metal3 2.88
+                                          (removed Metal2 2.00)
+tie nets of f01, s04, s22       whole     Metal1 0.42, Metal2 26.98,
+                                          Metal3 25.44 (removed 45.23
+                                          and 61.38)
+==============================  ========  ==================================
+
+Every new net runs on Metal2 and Metal3; no wire needed Metal4.
+
+Revision pair: ``u_high`` of bit 0 drives ID bit 12's net ``_06140_``, and
+``u_low`` takes ``u_high``'s former stub ``_14342_``, so both tie cells
+keep a net and stay in the netlist. The tie cell of s04 keeps its net with
+no load, and every other tie net of the used clusters keeps a load.
