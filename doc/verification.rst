@@ -319,3 +319,52 @@ Known weaknesses
 - The write-landing assertion in ``mce_engine`` fires if clocks run from a
   random start before any reset. The bench applies its first reset before
   the first clock edge.
+
+Revision 1
+----------
+
+Revision 1 is verified on copies: ``eco/run_done/rtl.patch`` and
+``eco/run_done/tb.patch`` are applied to copies of ``rtl/`` and ``tb/`` in
+``build/engine_eco/src``, and ``build/engine_eco/design.json`` names them for
+the sign-off command, which runs the patched bench on the patched RTL, on
+its synthesized netlist and on the ECO's routed netlist, with coverage,
+mutants and power on its workload. CI runs the patched bench at RTL
+(``make eco-bench``). The bench's twelve runs stay; the new checks join
+them:
+
+- RUN_DONE set after runs of RUN_SWEEPS sweeps (workload, swaps, edge,
+  stall, core_reset, apb_reset, errors) and after a STOP (restart).
+- Held across reads and a write of 0 to bit 6, cleared by a write of 1,
+  and independent of LOAD_ERROR's bit 4 in both directions (restart,
+  errors); never set by a load or a dump (load_dump's exact STATUS values,
+  restart, errors).
+- Cleared by the core reset (core_reset) and kept through an APB reset
+  (apb_reset, edge).
+- The run end and a clearing write in the same core cycle leave the bit
+  set (restart). The bench measures the crossing's latency on the run's own
+  START, where ``s_axis_tready`` falls, holds ``m_axis_tready`` low on the
+  last beat, and lets it go so that the run ends one cycle after, in the
+  same cycle as, and one cycle before the clearing write takes effect. The
+  outcomes set, set and clear only hold if the alignment is exact. The
+  alignment relies on a STATUS write crossing with the same latency as a
+  CTRL write.
+- ID reads 0x4D431000 + LANES in every run.
+
+``make eco-bench-bad`` runs the patched bench on the released RTL, where
+every run fails at the ID read, and on the 13 RTL cases in
+``tests/cases/eco/run_done_*.patch``, each of which breaks one rule above
+(the clearing write winning over the run end, a write of 0 clearing, a
+dump, a load or a read touching the bit, STOP-ended or sweep-ended runs
+not setting it, another STATUS bit clearing it or being cleared by it, the
+APB reset clearing it, the core reset not clearing it, revision 0); each
+fails at least one run. Not checked: that STATUS bit 6 reads 0 in revision
+0 (the patched bench stops at the ID read there), a run end or a clearing
+write in the cycle of a core reset, and an APB reset during a clearing
+write, whose outcome is free.
+
+The RUN_DONE register joins scan chain 2. ``make eco-scan-chains`` traces
+the chains in the ECO's netlist, ``make eco-scan-sim`` shifts through them
+with those lengths, and ``make eco-scan-sim-bad`` must fail with release
+1.2's lengths, on chain 2. ``make eco-eqcheck`` proves the ECO's routed
+netlist against the patched RTL, and ``make eco-fourstate`` runs the
+four-state runs on the patched RTL and bench.
