@@ -15,6 +15,22 @@ engine,setup_slack_ns,1.12677
 engine,synth_cells,17433
 engine,timed_endpoints,26044
 engine,wire_length_um,3.90761e+06
+engine-eco,bench_sweep_cycles,4146
+engine-eco,bench_sweeps_end_ns,185180
+engine-eco,bench_sweeps_start_ns,29120
+engine-eco,cell_area_um2,536077
+engine-eco,core_area_um2,6.09314e+06
+engine-eco,die_area_um2,6.2011e+06
+engine-eco,excepted_endpoints,4022
+engine-eco,exceptions,16
+engine-eco,hold_slack_ns,0.035904
+engine-eco,max_delays_ns,27.5
+engine-eco,period_ns,7.518
+engine-eco,power_mw,117.549
+engine-eco,setup_slack_ns,1.12671
+engine-eco,synth_cells,17419
+engine-eco,timed_endpoints,26050
+engine-eco,wire_length_um,3.90932e+06
 tile,bench_sweep_cycles,4146
 tile,bench_sweeps_end_ns,185180
 tile,bench_sweeps_start_ns,29120
