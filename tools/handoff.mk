@@ -164,3 +164,15 @@ flat-eco-paths: flat-inputs
 	    FLAT_OUT=$(FLAT_DIR)/eco_$(mode)_$(corner) ECO_NETS="$(ECO_PATH_NETS)") \
 	  grep -E '^FLAT (eco|FAIL|ERROR)' $(FLAT_DIR)/eco_$(mode)_$(corner).log;)) \
 	exit $$status
+
+# SINK ARRIVALS
+# Every core_clk sink's insertion at both corners, for a comparison of two
+# runs.
+.PHONY: flat-sinks
+flat-sinks: flat-inputs
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat-session,$(corner),func,scripts/flat_sinks.tcl,$(FLAT_DIR)/sinks_$(corner),\
+	    FLAT_OUT=$(FLAT_DIR)/sinks_$(corner).tsv) \
+	  grep -E '^FLAT (sinks|ERROR)' $(FLAT_DIR)/sinks_$(corner).log;) \
+	exit $$status
