@@ -146,7 +146,7 @@ SIGNOFF_STEPS := tile-final tile-views engine-final signoff-tile signoff-engine 
   tile-spares tile-spares-bad engine-spares \
   engine-eco engine-eco-netlist eco-design signoff-engine-eco engine-eco-bad engine-eco-reject engine-eco-branch-bad eco-bench-bad \
   eco-scan-chains eco-scan-sim eco-scan-sim-bad eco-eqcheck eco-fourstate eco-spares \
-  eco-flat-timing eco-clock-insertion eco-paths handoff eco-lef
+  eco-flat-timing eco-clock-insertion eco-paths eco-clock-sinks handoff eco-lef
 
 .PHONY: signoff signoff-tile signoff-engine
 
@@ -170,7 +170,7 @@ ECO_SIGNOFF_OUT := build/signoff/engine_eco
 ECO_FLAT := FLAT_DIR=build/flat_eco SIGNOFF_ENGINE=$(ECO_SIGNOFF_OUT)
 HANDOFF_BASE := build/handoff_base
 
-.PHONY: eco-design signoff-engine-eco eco-flat-timing eco-clock-insertion eco-paths eco-lef
+.PHONY: eco-design signoff-engine-eco eco-flat-timing eco-clock-insertion eco-paths eco-clock-sinks eco-lef
 
 eco-design: $(ECO_BUILD)/design.json
 
@@ -190,6 +190,16 @@ eco-paths:
 handoff: SIGNOFF_ENGINE = $(ECO_SIGNOFF_OUT)
 handoff: VIEWS_FLOW = $(ECO_BUILD)/results/ihp-sg13g2/engine/base
 handoff: VIEWS_CLOCK_REPORT = build/flat_eco/clock_insertion.rpt
+
+# Every core_clk sink's arrival on release 1.2 and on revision 1, the sinks
+# of the RUN_DONE register's clock leaf listed.
+eco-clock-sinks:
+	$(MAKE) --no-print-directory flat-sinks
+	$(MAKE) --no-print-directory flat-sinks $(ECO_FLAT)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  $(PYTHON) scripts/clock_sinks.py build/flat/sinks_$$corner.tsv build/flat_eco/sinks_$$corner.tsv \
+	    --corner $$corner --net clknet_leaf_101_core_clk || exit 1; \
+	done | tee build/flat_eco/clock_sinks.txt
 
 eco-lef:
 	mkdir -p $(HANDOFF_BASE)
