@@ -244,3 +244,15 @@ eco-spares: $(ECO_RESULTS)/6_final.def scripts/spare_figures.py
 	$(PYTHON) scripts/spare_figures.py --def $< --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --synth $(ECO_BUILD)/synth/mce_engine.v --full-reach 350 --small-reach 150 > $(ECO_REPORTS)/spares.txt; \
 	  status=$$?; cat $(ECO_REPORTS)/spares.txt; exit $$status
+
+# PICTURE
+# The ECO's area with its new nets, branches and cells.
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.def $(ECO_WORK)/branches.txt flow/engine/eco_picture.tcl
+	mkdir -p $(ECO_REPORTS)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ECO_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$(abspath doc/pictures/engine_eco.png) \
+	  PICTURE_NEW_NETS="$$(sed -n 's/^net //p' $(ECO_INPUTS)/edits.eco | tr '\n' ' ')" \
+	  PICTURE_BRANCH_NETS="$$(cut -d' ' -f1 $(ECO_WORK)/branches.txt | tr '\n' ' ')" \
+	  PICTURE_CELLS="$$(sed -n 's/^\(break\|make\) \(spare_[^ ]*\) .*/\2/p' $(ECO_INPUTS)/edits.eco | sort -u | tr '\n' ' ')" \
+	  $(OPENROAD) -threads 4 -no_init flow/engine/eco_picture.tcl > $(ECO_REPORTS)/eco_picture.log 2>&1
+	test -s doc/pictures/engine_eco.png
