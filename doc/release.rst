@@ -1,6 +1,92 @@
 Releases
 ========
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is revision 1 of the engine, made as a metal-only ECO on
+release 1.2's routed engine. STATUS bit 6, RUN_DONE, is set when a run
+ends and held until the host writes 1 to it, so that a host polling STATUS
+tells a finished run from one not yet started; ID's revision field reads 1
+(:doc:`interface`). Ports, other registers, streams, results and the
+sweep's cycles are those of release 1.2. Run R6 (``runs/release_1_2_1.rst``)
+built and signed it off from a clean checkout with the release bars. It
+rebuilt release 1.2's tile and engine with their DEF hashes, applied the
+ECO, and signed off the tile, the base engine and the ECO's engine, each
+with SIGNOFF PASS, before the project's checks on both engines and the
+hand-off views of revision 1.
+
+Changes
+~~~~~~~
+
+- ``rtl/`` and ``tb/`` are locked as released in 1.2. The RTL and bench
+  changes are ``eco/run_done/rtl.patch`` and ``eco/run_done/tb.patch``,
+  which make applies to copies in ``build/engine_eco/src``; the bench
+  patch's checks join the existing twelve runs.
+- ``eco/run_done/run_done.eco`` builds RUN_DONE from one full spare cluster
+  (f01: the scan flop, AOI22, OAI21, NAND2, NOR2) and two small ones (s04,
+  s22: NAND2, NOR2, two inverters), and moves ID bit 12 to the high tie
+  cell of its pair, whose low cell takes the stub net. No cell is added,
+  removed, moved or resized; 26 nets are rerouted on Metal1 to Metal3 with
+  Via1 and Via2, and every layer above is unchanged.
+- The ECO stage declares new nets, keeps the wiring of nets that only gain
+  pins and routes a branch to them from a via of that wiring, refuses a
+  make past the fanout limit of 8, and refuses a cell left without a
+  connection (run EC2, ``runs/engine_eco.rst``). Six reject cases and a
+  branch case are added.
+- ``signoff/engine_eco.toml`` runs every group on revision 1: the patched
+  bench on RTL and netlists, coverage, mutants, power and drop on its
+  workload, the locked goals, and a ``[frozen]`` table on release 1.2's
+  final DEF that keeps base layers, pins, pin order, outline, ports and
+  the clock tree, but for the RUN_DONE register as a new sink.
+- ``make signoff`` applies the ECO and runs the project's checks on it:
+  scan chains traced in its netlist and shifted, equivalence against the
+  patched RTL, four-state runs, spare figures, flat timing, clock insertion,
+  the new paths, and the hand-off views of revision 1. CI runs the patched
+  bench.
+- The trial of release 1.2 (``make eco-trial``, run EC1) is replaced by this
+  ECO.
+
+Figures
+~~~~~~~
+
+=================================  =====================  =====================
+figure                             release 1.2            revision 1
+=================================  =====================  =====================
+setup, slow / fast (engine)        +1.127 / +3.055 ns     +1.127 / +3.055 ns
+hold, slow / fast (engine)         +0.036 / +0.057 ns     +0.036 / +0.057 ns
+flat setup / hold                  +0.645 / +0.036 ns     +0.645 / +0.036 ns
+flat core_clk skew, late           0.688 ns, 2.356 ns     0.688 ns, 2.356 ns
+stream port registers, slow        199, 2.055-2.179 ns    200, 2.055-2.179 ns
+power, engine                      117.54 mW              117.55 mW
+synthesized cells, engine          17,433                 17,419
+placed cells, engine               31,275                 31,275
+scan chain 2                       1,606                  1,607
+spares used                        0 of 442               9 of 442
+=================================  =====================  =====================
+
+The new paths keep at least +2.042 ns of setup at the slow corner and
++0.261 ns of hold at the fast one (``make eco-paths``). The synthesized
+netlist of the patched RTL is the reference of the sign-off command's
+equivalence check only; the layout is release 1.2's with the ECO.
+
+For the chip top
+~~~~~~~~~~~~~~~~
+
+Revision 1 replaces the engine's GDS, netlist, Liberty at both corners,
+SPEF, SDC and clock insertion report; LEF and floorplan stay
+(:doc:`integration`, Revision 1). Firmware tells revision 1 by ID bits
+15:12.
+
+Open
+~~~~
+
+- The flat core_clk skew keeps 12 ps to its limit.
+- Release 1.2's global-route overflow stays listed in ``signoff/pending``.
+- The bench does not check STATUS bit 6 in revision 0, nor a run end or a
+  clearing write in the cycle of a core reset.
+- Release 1.2's other open items stay.
+
 Release 1.2
 -----------
 

@@ -308,3 +308,125 @@ Revision pair: ``u_high`` of bit 0 drives ID bit 12's net ``_06140_``, and
 ``u_low`` takes ``u_high``'s former stub ``_14342_``, so both tie cells
 keep a net and stay in the netlist. The tie cell of s04 keeps its net with
 no load, and every other tie net of the used clusters keeps a load.
+
+Sign-off
+--------
+
+The first whole run of ``signoff/engine_eco.toml`` failed the structure
+check on the nine new pins of the branch nets, which the splice had left
+out of the nets' pin lists::
+
+  FAIL  structure    6 of 7 items passed, 14 s
+          fail undriven: 9 undriven nets and pins not listed under [[allow]] what = "undriven":
+            spare_f01_a22oi_1.A1, spare_f01_a22oi_1.A2, spare_f01_nand2_2.B, spare_f01_o21ai_1.A1, ...
+
+After the fix a second run passed every check but LVS and levels, which
+found no signed-off run of the tile in the workspace, and record, which
+had no row yet. With the tile signed off, the third run (``--record``)
+gave::
+
+  PASS  equiv        6 of 6 items passed, 254 s
+  PASS  frozen       15 of 15 items passed, 271 s
+          note: clock_tree: frozen.except allows 1 changes
+  PASS  slack        45 of 45 items passed, 288 s
+  PASS  lvs          11 of 11 items passed, 882 s
+  PASS  rtl          7 of 7 items passed, 1581 s
+  PASS  gatesim      24 of 24 items passed, 1649 s
+  PASS  drc          3 of 3 items passed, 1762 s
+  PASS  mutants      2 of 2 items passed, 1949 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS engine-eco: 31 passed; not applicable: rebuilt, faults, record
+
+The frozen figures are cells added 0, removed 0, resized 0, moved 0 and 26
+nets rerouted, against the goals of 0 and at most 27. The equivalence and
+RTL checks prove the ECO's netlist against the patched RTL, so RUN_DONE and
+revision 1 are in the layout. The patched bench passes on the RTL and on
+both netlists (gate simulation, 24 items), coverage holds, and the mutant
+draw catches 28 of 30 and 19 of 20, with release 1.2's three known
+survivors (``doc/verification.rst``). Power at the workload is 117.55 mW
+(release 1.2: 117.54 mW).
+
+=============================  ===============  ===============
+engine, sign-off               release 1.2      revision 1
+=============================  ===============  ===============
+setup, func, slow / fast       +1.127 / +3.055  +1.127 / +3.055
+hold, func, slow / fast        +0.036 / +0.057  +0.036 / +0.057
+setup, shift, slow / fast      +6.165 / +7.040  +6.159 / +7.038
+hold, shift, slow / fast       +0.036 / +0.057  +0.036 / +0.057
+=============================  ===============  ===============
+
+New paths
+---------
+
+``make eco-paths`` times the worst path through each declared net with
+both netlists flat, in both modes at both corners (ns)::
+
+  net                mode   slow setup  slow hold  fast setup  fast hold
+  eco_status_write   func     4.629       1.606      6.273       0.596
+  eco_clear_n        func     4.629       1.606      6.273       0.596
+  eco_run_done_n     func     2.042       1.038      3.393       0.364
+  eco_run_done_d     func     2.042       1.038      3.393       0.364
+  eco_run_done       func     4.645       0.793      6.369       0.261
+  eco_read_n         func     3.076       1.587      5.741       0.548
+  eco_read_hit_n     func     3.604       1.915      5.942       0.635
+  eco_read_hit       func     3.604       1.915      5.942       0.635
+  eco_read_mask      func     3.076       1.587      5.741       0.548
+  eco_run_done       shift   37.127       0.793     38.851       0.261
+
+The run end to the register is the path through ``eco_run_done_d``
+(+2.042 ns), the register to the read data the one through
+``eco_read_mask`` (+3.076 ns); the scan link from RUN_DONE to
+``perm_q[3][3]`` keeps +0.261 ns of hold at the fast corner in shift mode.
+No hold miss needed a spare.
+
+Clock
+-----
+
+The RUN_DONE register is a stream port register: it captures
+``m_axis_tready`` through ``record_done``. Flat clock insertion on the
+sign-off parasitics (``make clock-insertion`` on release 1.2 in run R6,
+``make eco-clock-insertion`` on revision 1), in ns:
+
+=========================  ============================  ============================
+row                        release 1.2                   revision 1
+=========================  ============================  ============================
+stream, slow               199, 2.055 to 2.179, 0.125    200, 2.055 to 2.179, 0.124
+stream, fast               199, 0.895 to 0.980, 0.086    200, 0.895 to 0.980, 0.085
+all core_clk sinks, slow   12,879, 1.556 to 2.244,       12,880, 1.556 to 2.244,
+                           skew 0.688, late 2.356        skew 0.688, late 2.356
+all core_clk sinks, fast   0.657 to 1.017, skew 0.360    0.657 to 1.017, skew 0.360
+=========================  ============================  ============================
+
+The new register arrives at 2.096 ns (slow) and 0.916 ns (fast), inside
+the stream group. ``make eco-clock-sinks`` compares every sink's insertion
+between the two runs: the four other sinks of ``clknet_leaf_101_core_clk``
+arrive 13.3 to 13.5 ps later at the slow corner and 5.4 to 5.5 ps at the
+fast one, the sinks of the neighbouring leaf ``clknet_leaf_98_core_clk``
+1.9 ps and 0.6 ps later, and no other sink moves by more than 1 ps. The
+skew keeps its 12 ps margin.
+
+Bad inputs
+----------
+
+- ``make engine-eco-reject``: 16 ECO files, six of them new (an undeclared
+  net, a declared net without a driver, one without a load, a name in use,
+  a make past the fanout limit, a tie cell left without a connection), each
+  refused for its own reason.
+- ``make engine-eco-branch-bad``: the first branch net's new wiring taken
+  out of the routed DEF; the splice refuses it (``branch net net15401 was
+  not routed``).
+- ``make engine-eco-bad``: a spare moved by one site fails the frozen check
+  on that cell alone.
+- ``make eco-bench-bad``: the patched bench fails on the released RTL and on
+  each of the 13 RTL cases (``doc/verification.rst``).
+- ``make eco-scan-sim-bad``: the shift with release 1.2's chain lengths
+  fails on chain 2 alone (``the output follows the input after 1607
+  cycles, length 1606``).
+
+Not run
+-------
+
+The stricter antenna deck of the closing notes, and the kit's density
+check. The router's 93 markers on the branch nets' base wiring are counted
+apart and not examined one by one; the sign-off command's DRC and LVS of
+the result pass.

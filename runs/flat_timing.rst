@@ -466,3 +466,24 @@ writes from the tiles at least +1.550 ns (tile 0, over 3,475 um). The flat
 core_clk skew is 0.688 ns of 0.7 ns, 12 ps left, and the late insertion
 2.356 ns of 5.1 ns. SP7, whose pairs were fixed before the tree, had failed
 this check at 0.707 ns (``engine_spares.rst``).
+
+F09: revision 1
+---------------
+
+F09 timed the ECO's engine of run EC2, revision 1, with the tile of T05, on
+the sign-off command's parasitics of both (``make eco-flat-timing``,
+``make eco-clock-insertion``, ``make eco-paths``; run again in R6)::
+
+  FLAT func slow_1p08V_125C setup 0.645 ns (total 0.000) hold 0.036 ns (total 0.000)
+  FLAT func fast_1p32V_m40C setup 3.092 ns (total 0.000) hold 0.057 ns (total 0.000)
+  FLAT shift slow_1p08V_125C setup 6.159 ns (total 0.000) hold 0.036 ns (total 0.000)
+  FLAT shift fast_1p32V_m40C setup 7.038 ns (total 0.000) hold 0.057 ns (total 0.000)
+  FLAT clock slow_1p08V_125C: core_clk 12880 sinks, insertion 1.556 to 2.244 ns, late 2.356 ns, skew 0.688 ns
+  FLAT clock fast_1p32V_m40C: core_clk 12880 sinks, insertion 0.657 to 1.017 ns, late 1.068 ns, skew 0.360 ns
+
+The figures are F08's but for the shift setup, which passes through the
+longer chain 2 (+6.159 against +6.165 ns). The bank and tile paths are
+unchanged (reads at least +1.363 ns, writes at least +1.550 ns), and the
+RUN_DONE register adds one sink inside the stream group, so the skew stays
+0.688 ns, 12 ps within its limit. The paths through the ECO's new nets are
+in ``engine_eco.rst`` (EC2).

@@ -127,6 +127,13 @@ I1      engine interface against   -        -      -       -         -      -   
                release 1.1
 R5      both   clean checkout,     +1.127   0      +0.036  259 (a)   0      536,077      ``release_1_2.rst``
                release 1.2
+EC2     engine revision 1,         +1.127   0      +0.036  -         0      536,077      ``engine_eco.rst``
+               STATUS.RUN_DONE by
+               a metal-only ECO
+F09     both   flat on sign-off's  +0.645   0      +0.036  -         -      -            ``flat_timing.rst``
+               extraction, EC2
+R6      both   clean checkout,     +1.127   0      +0.036  259 (a)   0      536,077      ``release_1_2_1.rst``
+               release 1.2.1
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
