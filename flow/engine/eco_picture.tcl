@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common cell_view.tcl]
+
 # DESIGN
 foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
 read_def $::env(PICTURE_DEF)
@@ -26,16 +28,7 @@ proc draw_eco {} {
   set margin [ord::microns_to_dbu 40]
   set area [list [ord::dbu_to_microns [expr {$xmin - $margin}]] [ord::dbu_to_microns [expr {$ymin - $margin}]] \
     [ord::dbu_to_microns [expr {$xmax + $margin}]] [ord::dbu_to_microns [expr {$ymax + $margin}]]]
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/Metal1" visible true
-  gui::set_display_controls "Layers/Metal2" visible true
-  gui::set_display_controls "Layers/Metal3" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Misc/Scale bar" visible true
+  cell_view {Metal1 Metal2 Metal3}
   foreach name $::env(PICTURE_NEW_NETS) { select -type Net -name $name -highlight 0 }
   foreach name $::env(PICTURE_BRANCH_NETS) { select -type Net -name $name -highlight 1 }
   foreach name $::env(PICTURE_CELLS) { select -type Inst -name $name -highlight 2 }
