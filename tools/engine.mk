@@ -214,7 +214,7 @@ engine-eco-netlist: $(ECO_BUILD)/synth/mce_engine.v
 # Count, mix, share and reach of the spares in the routed engine, and a
 # picture of them; the reaches are those of flow/engine/place_hooks.tcl.
 .PHONY: engine-spares
-engine-spares: $(ENGINE_RESULTS)/6_final.def scripts/spare_figures.py flow/common/spare_picture.tcl
+engine-spares: $(ENGINE_RESULTS)/6_final.def scripts/spare_figures.py flow/common/spare_picture.tcl flow/common/cell_view.tcl
 	$(PYTHON) scripts/spare_figures.py --def $< --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --synth $(ENGINE_SYNTH)/mce_engine.v --full-reach 350 --small-reach 150 > $(ENGINE_REPORTS)/spares.txt; \
 	  status=$$?; cat $(ENGINE_REPORTS)/spares.txt; exit $$status

@@ -248,7 +248,7 @@ eco-spares: $(ECO_RESULTS)/6_final.def scripts/spare_figures.py
 # PICTURE
 # The ECO's area with its new nets, branches and cells.
 .PHONY: eco-picture
-eco-picture: $(ECO_RESULTS)/6_final.def $(ECO_WORK)/branches.txt flow/engine/eco_picture.tcl
+eco-picture: $(ECO_RESULTS)/6_final.def $(ECO_WORK)/branches.txt flow/engine/eco_picture.tcl flow/common/cell_view.tcl
 	mkdir -p $(ECO_REPORTS)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ECO_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$(abspath doc/pictures/engine_eco.png) \
 	  PICTURE_NEW_NETS="$$(sed -n 's/^net //p' $(ECO_INPUTS)/edits.eco | tr '\n' ' ')" \

@@ -138,7 +138,7 @@ tile-pictures: $(TILE_RESULTS)/3_place.def flow/common/pictures.tcl
 # Count, mix, share and reach of the spares in the routed tile, and a picture
 # of them; the reaches are those of flow/tile/place.tcl.
 .PHONY: tile-spares
-tile-spares: $(TILE_RESULTS)/6_final.def scripts/spare_figures.py flow/common/spare_picture.tcl
+tile-spares: $(TILE_RESULTS)/6_final.def scripts/spare_figures.py flow/common/spare_picture.tcl flow/common/cell_view.tcl
 	$(PYTHON) scripts/spare_figures.py --def $< --lef $(TILE_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  --synth $(TILE_BUILD)/synth/mce_tile.v --full-reach 150 --small-reach 75 > $(TILE_REPORTS)/spares.txt; \
 	  status=$$?; cat $(TILE_REPORTS)/spares.txt; exit $$status
