@@ -213,24 +213,25 @@ Clocks
 
 ``core_clk`` enters on the west edge and reaches every register of the
 engine, the clock pins of the 16 banks and the tiles' own trees. The flat
-clock report (``clock_insertion.rpt``) gives, for run F06
-(``runs/flat_timing.rst``), the insertion range and skew in ns:
+clock report (``clock_insertion.rpt``) gives, for revision 1 (run F09,
+``runs/flat_timing.rst``), the insertion range and skew in ns:
 
 =================================  ======================  ======================
 sinks                              slow: insertion, skew   fast: insertion, skew
 =================================  ======================  ======================
-engine registers (4,347)           2.060 to 2.266, 0.206   0.900 to 1.064, 0.164
-tile registers (4 x 2,125)         1.985 to 2.148, 0.163   0.824 to 0.969, 0.145
-bank clock pins (32)               1.604 to 1.803, 0.200   0.667 to 0.789, 0.122
-all sinks (12,879)                 1.604 to 2.266, 0.662   0.667 to 1.064, 0.397
-stream port registers (199)        2.099 to 2.249, 0.150   0.915 to 1.018, 0.103
+engine registers (4,348)           2.040 to 2.244, 0.204   0.885 to 1.017, 0.133
+tile registers (4 x 2,125)         1.977 to 2.087, 0.110   0.857 to 0.933, 0.076
+bank clock pins (32)               1.556 to 1.720, 0.164   0.657 to 0.764, 0.107
+all sinks (12,880)                 1.556 to 2.244, 0.688   0.657 to 1.017, 0.360
+stream port registers (200)        2.055 to 2.179, 0.124   0.895 to 0.980, 0.085
 =================================  ======================  ======================
 
 Insertion is the mean of a sink's early and late arrival. The largest late
-arrival, with the constraints' derates, is 2.379 ns at the slow corner and
-1.118 ns at the fast one. The stream port registers are the 199 that
+arrival, with the constraints' derates, is 2.356 ns at the slow corner and
+1.068 ns at the fast one. The stream port registers are the 200 that
 capture an ``s_axis_*`` or ``m_axis_*`` input or drive such an output, with
-a mean of 2.197 ns (slow) and 0.985 ns (fast). The banks are clocked ahead
+a mean of 2.125 ns (slow) and 0.936 ns (fast); revision 1's RUN_DONE
+register is one of them, at 2.096 ns and 0.916 ns. The banks are clocked ahead
 of the registers that drive them on purpose (``doc/floorplan.rst``,
 Clocking).
 
@@ -241,7 +242,7 @@ clock latency at the stream ports. The port budgets below count from the
 same arrival.
 
 - ``apb_clk`` enters on the north edge and clocks only the APB slave and its
-  synchronizers (84 registers, 0.724 to 0.760 ns at the slow corner, 0.302 to 0.325 ns at
+  synchronizers (84 registers, 0.720 to 0.726 ns at the slow corner, 0.286 to 0.296 ns at
   the fast one). It is asynchronous to ``core_clk``.
 - In shift mode both clocks run at 25 MHz. Chains 0 to 7 shift on
   ``core_clk`` and chain 8 on ``apb_clk``.

@@ -399,11 +399,12 @@ all core_clk sinks, fast   0.657 to 1.017, skew 0.360    0.657 to 1.017, skew 0.
 
 The new register arrives at 2.096 ns (slow) and 0.916 ns (fast), inside
 the stream group. ``make eco-clock-sinks`` compares every sink's insertion
-between the two runs: the four other sinks of ``clknet_leaf_101_core_clk``
-arrive 13.3 to 13.5 ps later at the slow corner and 5.4 to 5.5 ps at the
-fast one, the sinks of the neighbouring leaf ``clknet_leaf_98_core_clk``
-1.9 ps and 0.6 ps later, and no other sink moves by more than 1 ps. The
-skew keeps its 12 ps margin.
+between the two runs (R6): the four other sinks of
+``clknet_leaf_101_core_clk`` arrive 13.3 to 13.4 ps later at the slow
+corner and 5.4 to 5.5 ps at the fast one, the sinks of the neighbouring
+leaf ``clknet_leaf_98_core_clk`` up to 1.9 ps and 0.7 ps later, seven sinks
+of leaves 108 and 68 up to 1.2 ps at the slow corner, and every other sink
+less than 1 ps. The skew keeps its 12 ps margin.
 
 Bad inputs
 ----------
