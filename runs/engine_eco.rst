@@ -5,7 +5,9 @@ EC1 sets ID's revision field to 1 on release 1.2's routed engine (run SP8)
 with the metal-only ECO stage, and judges it with the sign-off command's
 own ECO configuration (``signoff/engine_eco.toml``). It is a trial and is
 not released: ``make eco-trial`` runs it outside ``make signoff``, in
-``build/engine_eco`` and ``build/signoff/engine_eco``.
+``build/engine_eco`` and ``build/signoff/engine_eco``. Revision 1 (EC2)
+replaced the trial, its target and its two files, which stay in commit
+2892739.
 
 The change
 ----------
