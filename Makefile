@@ -13,7 +13,7 @@ BENCH_RUNS := workload load_dump swaps edge restart stall core_reset apb_reset r
 all: check
 
 # CONTINUOUS INTEGRATION
-CI_TARGETS := model-check bench-lanes8 bench-gate-bad eco-bench mutant-replay signoff-function tile-ci tile-views engine-early
+CI_TARGETS := model-check bench bench-lanes8 bench-gate-bad mutant-replay signoff-function tile-ci tile-views engine-early
 
 check:
 	scripts/ci_steps.sh $(CI_TARGETS)
@@ -55,67 +55,25 @@ bench-gate-bad: $(RTL) $(BENCH) $(CELL_MODELS)
 	! timeout 120 $(GATE_BAD)/Vmce_tb +test=workload +period_ns=7.518 > $(GATE_BAD)/workload.log 2>&1
 	grep -m 1 'mce_bank.sv' $(GATE_BAD)/workload.log
 
-# ECO SOURCES AND BENCH
-# An ECO's RTL and bench changes are patches, applied to copies in the ECO's
-# build; rtl/ and tb/ stay as released. The copies' design file names them
-# for synthesis and for the sign-off command.
-ECO_DIR ?= eco/run_done
-ECO_BUILD ?= build/engine_eco
-ECO_PATCH ?= $(ECO_DIR)/rtl.patch
-ECO_BENCH_PATCH ?= $(ECO_DIR)/tb.patch
-ECO_SOURCE := $(ECO_BUILD)/src
-
-$(ECO_SOURCE)/rtl/.patched: $(wildcard rtl/*.sv) $(ECO_PATCH)
-	rm -rf $(ECO_SOURCE)/rtl
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/rtl
-	$(if $(ECO_PATCH),patch -d $(ECO_SOURCE) -p1 < $(ECO_PATCH))
-	touch $@
-
-$(ECO_SOURCE)/tb/.patched: $(wildcard tb/*.sv tb/*/*.v) $(ECO_BENCH_PATCH)
-	rm -rf $(ECO_SOURCE)/tb
-	mkdir -p $(ECO_SOURCE)
-	cp -r tb $(ECO_SOURCE)/tb
-	$(if $(ECO_BENCH_PATCH),patch -d $(ECO_SOURCE) -p1 < $(ECO_BENCH_PATCH))
-	touch $@
-
-$(ECO_BUILD)/design.json: $(ECO_SOURCE)/rtl/.patched $(ECO_SOURCE)/tb/.patched designs/engine.json
-	$(PYTHON) -c 'import json, sys; d = json.load(open("designs/engine.json")); \
-	  copy = lambda f: sys.argv[1] + "/" + f if f.startswith(("rtl/", "tb/")) else f; \
-	  d["files"] = [copy(f) for f in d["files"]]; \
-	  d["bench"]["files"] = [copy(f) for f in d["bench"]["files"]]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
-
-ECO_BENCH := $(ECO_BUILD)/bench
-$(ECO_BENCH)/lanes4/Vmce_tb: $(ECO_SOURCE)/rtl/.patched $(ECO_SOURCE)/tb/.patched $(CELL_MODELS)
-	mkdir -p $(@D)
-	$(call BENCH_BUILD,4,$(@D),$(addprefix $(ECO_SOURCE)/,$(RTL)),$(ECO_SOURCE)/$(BENCH))
-
-.PHONY: eco-bench eco-bench-bad
-eco-bench: $(ECO_BENCH)/lanes4/Vmce_tb
-	scripts/run_bench.sh $(ECO_BENCH)/lanes4
-
-# ECO BENCH, BAD INPUT
-# The patched bench must fail on the released RTL, which has no RUN_DONE and
-# revision 0, and on each RTL case in tests/cases/eco/run_done_*.patch.
-ECO_BENCH_BAD := $(ECO_BUILD)/bench_bad
-ECO_BENCH_CASES := $(wildcard tests/cases/eco/run_done_*.patch)
-eco-bench-bad: $(ECO_SOURCE)/rtl/.patched $(ECO_SOURCE)/tb/.patched $(CELL_MODELS) $(ECO_BENCH_CASES)
-	@test -n "$(ECO_BENCH_CASES)" || { echo "no RTL case in tests/cases/eco"; exit 1; }
-	rm -rf $(ECO_BENCH_BAD)
-	mkdir -p $(ECO_BENCH_BAD)/released
-	$(call BENCH_BUILD,4,$(ECO_BENCH_BAD)/released,$(RTL),$(ECO_SOURCE)/$(BENCH))
-	! scripts/run_bench.sh $(ECO_BENCH_BAD)/released
-	for case in $(ECO_BENCH_CASES); do \
-	  name=$$(basename $$case .patch); mkdir -p $(ECO_BENCH_BAD)/$$name; \
-	  cp -r $(ECO_SOURCE)/rtl $(ECO_BENCH_BAD)/$$name/rtl; \
-	  patch -d $(ECO_BENCH_BAD)/$$name -p1 < $$case || exit 1; \
-	  $(MAKE) --no-print-directory eco-bench-case CASE_DIR=$(ECO_BENCH_BAD)/$$name || exit 1; \
+# RUN_DONE AND REVISION, BAD INPUTS
+# The bench must fail on release 1.2's RTL, which has no RUN_DONE and reads
+# revision 0 (rtl/ with eco/run_done/rtl.patch taken back), and on each RTL
+# case in tests/cases/eco/run_done_*.patch.
+RUN_DONE_BAD := build/bench/run_done_bad
+RUN_DONE_CASES := $(wildcard tests/cases/eco/run_done_*.patch)
+.PHONY: bench-run-done-bad bench-case
+bench-run-done-bad: $(RTL) $(BENCH) $(CELL_MODELS) $(RUN_DONE_CASES) eco/run_done/rtl.patch
+	@test -n "$(RUN_DONE_CASES)" || { echo "no RTL case in tests/cases/eco"; exit 1; }
+	rm -rf $(RUN_DONE_BAD)
+	for case in release_1_2 $(RUN_DONE_CASES); do \
+	  name=$$(basename $$case .patch); mkdir -p $(RUN_DONE_BAD)/$$name; cp -r rtl $(RUN_DONE_BAD)/$$name/rtl; \
+	  if [ $$case = release_1_2 ]; then patch -R -d $(RUN_DONE_BAD)/$$name -p1 < eco/run_done/rtl.patch || exit 1; \
+	  else patch -d $(RUN_DONE_BAD)/$$name -p1 < $$case || exit 1; fi; \
+	  $(MAKE) --no-print-directory bench-case CASE_DIR=$(RUN_DONE_BAD)/$$name || exit 1; \
 	done
 
-.PHONY: eco-bench-case
-eco-bench-case:
-	$(call BENCH_BUILD,4,$(CASE_DIR),$(addprefix $(CASE_DIR)/,$(RTL)),$(ECO_SOURCE)/$(BENCH))
+bench-case:
+	$(call BENCH_BUILD,4,$(CASE_DIR),$(addprefix $(CASE_DIR)/,$(RTL)))
 	! scripts/run_bench.sh $(CASE_DIR)
 
 # MUTANT ANSWERS
@@ -143,10 +101,8 @@ signoff-function:
 SIGNOFF_STEPS := tile-final tile-views engine-final signoff-tile signoff-engine \
   tile-scan-sim tile-scan-sim-bad engine-scan-sim engine-scan-sim-bad engine-eqcheck engine-eqcheck-bad \
   mutant-proof fourstate flat-timing flat-timing-bad clock-insertion clock-insertion-bad tile-check-floorplan \
-  tile-spares tile-spares-bad engine-spares \
-  engine-eco engine-eco-netlist eco-design signoff-engine-eco engine-eco-bad engine-eco-reject engine-eco-branch-bad eco-bench-bad \
-  eco-scan-chains eco-scan-sim eco-scan-sim-bad eco-eqcheck eco-fourstate eco-spares \
-  eco-flat-timing eco-clock-insertion eco-paths eco-clock-sinks handoff eco-lef
+  tile-spares tile-spares-bad engine-spares bench-run-done-bad engine-eco-reject \
+  engine-interface handoff interface-lef
 
 .PHONY: signoff signoff-tile signoff-engine
 
@@ -162,61 +118,17 @@ signoff-tile:
 signoff-engine:
 	signoff run signoff/engine.toml -j 4 --out build/signoff/engine $(SIGNOFF_ARGS)
 
-# REVISION 1
-# The metal-only ECO on the routed engine, signed off with its own
-# configuration, then the flat checks with the ECO's engine. The hand-off
-# views are revision 1's, and their LEF must equal release 1.2's.
-ECO_SIGNOFF_OUT := build/signoff/engine_eco
-ECO_FLAT := FLAT_DIR=build/flat_eco SIGNOFF_ENGINE=$(ECO_SIGNOFF_OUT)
-HANDOFF_BASE := build/handoff_base
-
-.PHONY: eco-design signoff-engine-eco eco-flat-timing eco-clock-insertion eco-paths eco-clock-sinks eco-lef
-
-eco-design: $(ECO_BUILD)/design.json
-
-signoff-engine-eco: $(ECO_BUILD)/design.json
-	signoff run signoff/engine_eco.toml -j 4 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
-
-eco-flat-timing:
-	$(MAKE) --no-print-directory flat-timing $(ECO_FLAT)
-
-eco-clock-insertion:
-	$(MAKE) --no-print-directory clock-insertion $(ECO_FLAT)
-
-eco-paths:
-	$(MAKE) --no-print-directory flat-eco-paths $(ECO_FLAT) \
-	  ECO_PATH_NETS="$$(sed -n 's/^net //p' $(ECO_DIR)/run_done.eco | tr '\n' ' ')"
-
-handoff: SIGNOFF_ENGINE = $(ECO_SIGNOFF_OUT)
-handoff: VIEWS_FLOW = $(ECO_BUILD)/results/ihp-sg13g2/engine/base
-handoff: VIEWS_CLOCK_REPORT = build/flat_eco/clock_insertion.rpt
-
-# Every core_clk sink's arrival on release 1.2 and on revision 1, the sinks
-# of the RUN_DONE register's clock leaf listed.
-eco-clock-sinks:
-	$(MAKE) --no-print-directory flat-sinks
-	$(MAKE) --no-print-directory flat-sinks $(ECO_FLAT)
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  $(PYTHON) scripts/clock_sinks.py build/flat/sinks_$$corner.tsv build/flat_eco/sinks_$$corner.tsv \
-	    --corner $$corner --net clknet_leaf_101_core_clk || exit 1; \
-	done | tee build/flat_eco/clock_sinks.txt
-
-eco-lef:
-	mkdir -p $(HANDOFF_BASE)
-	$(MAKE) --no-print-directory handoff-lef-only SIGNOFF_ENGINE=build/signoff/engine VIEWS_DIR=$(HANDOFF_BASE) \
-	  VIEWS_WORK=$(HANDOFF_BASE)/work
-	diff $(HANDOFF_BASE)/mce_engine.lef build/handoff/mce_engine.lef
-	@echo "revision 1's LEF equals release 1.2's"
-
-# INTERFACE AGAINST RELEASE 1.1
-# Release 1.1 is rebuilt from its commit in a folder of its own, and sign-off's
-# frozen check holds this engine's ports, pin shapes, pin order and outline to
-# that one's. It runs outside make signoff.
-INTERFACE_RELEASE := 0006135
-INTERFACE_SOURCE := build/release_1_1
+# INTERFACE AGAINST RELEASE 1.2
+# Release 1.2 (commit 2892739) is rebuilt from its commit in a folder of its
+# own. Sign-off's frozen check holds this engine's ports, pin shapes, pin order
+# and outline to that one's, and the hand-off LEF must equal the LEF written
+# the same way from release 1.2's final DEF.
+INTERFACE_RELEASE := 2892739
+INTERFACE_SOURCE := build/release_1_2
 INTERFACE_DEF := $(INTERFACE_SOURCE)/build/engine/results/ihp-sg13g2/engine/base/6_final.def
+INTERFACE_LEF_DIR := build/interface_lef
 
-.PHONY: engine-interface
+.PHONY: engine-interface interface-lef
 $(INTERFACE_DEF):
 	rm -rf $(INTERFACE_SOURCE)
 	mkdir -p $(INTERFACE_SOURCE)
@@ -226,6 +138,13 @@ $(INTERFACE_DEF):
 
 engine-interface: $(INTERFACE_DEF) build/engine/results/ihp-sg13g2/engine/base/6_final.def
 	signoff run signoff/engine_interface.toml --only frozen --out build/signoff/engine_interface -v
+
+interface-lef: $(INTERFACE_DEF)
+	mkdir -p $(INTERFACE_LEF_DIR)
+	$(MAKE) --no-print-directory handoff-lef-only HANDOFF_LEF_DEF=$(INTERFACE_DEF) VIEWS_DIR=$(INTERFACE_LEF_DIR) \
+	  VIEWS_WORK=$(INTERFACE_LEF_DIR)/work
+	diff $(INTERFACE_LEF_DIR)/mce_engine.lef build/handoff/mce_engine.lef
+	@echo "the hand-off LEF equals release 1.2's"
 
 # POWER, CELLS AND BANK HOLD BY KIND
 # From the sign-off command's outputs of one run of both levels: the power at

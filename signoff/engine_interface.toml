@@ -2,12 +2,12 @@ include = ["signoff/engine.limits.toml", "signoff/engine_common.toml"]
 name = "engine-interface"
 design = "designs/engine.json"
 
-# The engine of this release against release 1.1's, rebuilt from its commit,
+# The engine of this release against release 1.2's, rebuilt from its commit,
 # whose outline, ports and pins the chip top was floorplanned with.
 [vars]
 tile_views = "build/tile/views"
 build = "build/engine"
-release = "build/release_1_1/build/engine"
+release = "build/release_1_2/build/engine"
 
 [files]
 synth = "$build/synth/mce_engine.v"

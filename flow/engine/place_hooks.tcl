@@ -31,12 +31,12 @@ source [file join [file dirname [info script]] .. common spares.tcl]
 
 
 # REVISION CELLS
-# The unused tie cell of each revision bit starts beside the used one, which
-# global placement put by its load; the route step's closure fixes the pairs.
-foreach inst [$block getInsts] {
-  if {![string match u_host.u_revision.*.u_low [$inst getName]]} continue
-  set twin [$block findInst [string map {.u_low .u_high} [$inst getName]]]
-  if {$twin eq "NULL"} { utl::error FLW 962 "[$inst getName] has no twin" }
+# Of each revision bit's tie cells, global placement put the one that drives
+# the bit's load beside its load; the other starts beside it, and the route
+# step's closure fixes the pairs.
+source [file join [file dirname [info script]] revision_pairs.tcl]
+foreach pair [revision_pairs $block] {
+  lassign $pair inst twin
   lassign [$inst getLocation] x y
   $twin setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
   $twin setPlacementStatus PLACED

@@ -45,25 +45,16 @@ foreach net [$block getNets] {
 }
 
 # REVISION CELLS
-# Each bit's unused tie cell goes against the used one in its row, on the
-# side away from the load, so that a metal change joins it to the load with
-# a few microns of Metal2. Both are then fixed. Set beside it after global
+# Each bit's unused tie cell goes against the one that drives the bit's
+# load, in its row, on the side away from the load, so that a metal change
+# joins it to the load with a few microns of Metal2. Both are then fixed. Set beside it after global
 # placement alone, the unused cell ended up to a row away with other nets'
 # Metal2 between (run SP3); fixed there before the tree, the pairs moved the
 # whole tree and the flat skew (run SP7).
+source [file join [file dirname [info script]] revision_pairs.tcl]
 set pairs 0
-foreach inst [$block getInsts] {
-  if {![string match u_host.u_revision.*.u_low [$inst getName]]} continue
-  set twin [$block findInst [string map {.u_low .u_high} [$inst getName]]]
-  if {$twin eq "NULL"} { utl::error FLW 962 "[$inst getName] has no twin" }
-  set load_x ""
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach other [[$iterm getNet] getITerms] {
-      if {$other ne $iterm} { set load_x [lindex [$other getAvgXY] 1] }
-    }
-  }
-  if {$load_x eq ""} { utl::error FLW 963 "[$inst getName] drives no load" }
+foreach pair [revision_pairs $block] {
+  lassign $pair inst twin load_x
   set box [$inst getBBox]
   if {$load_x < ([$box xMin] + [$box xMax]) / 2} {
     set x [$box xMax]

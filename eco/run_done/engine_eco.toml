@@ -1,3 +1,6 @@
+# Record of release 1.2.1 (commit 53535cc): revision 1 signed off as a metal-only
+# ECO on release 1.2. It runs from that commit, where the ECO is built; from
+# release 1.3 on, revision 1 is in the RTL and this file is not run.
 include = ["signoff/engine.limits.toml", "signoff/engine_common.toml"]
 name = "engine-eco"
 design = "$eco_build/design.json"
