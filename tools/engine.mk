@@ -136,7 +136,7 @@ $(eval $(call engine-step,2_floorplan.sdc,$(ENGINE_RESULTS)/2_1_floorplan.odb))
 $(eval $(call engine-step,3_1_place_gp_skip_io.odb,$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc))
 $(eval $(call engine-step,3_2_place_iop.odb,$(ENGINE_RESULTS)/3_1_place_gp_skip_io.odb))
 $(eval $(call engine-step,3_3_place_gp.odb,$(ENGINE_RESULTS)/3_2_place_iop.odb flow/engine/tile_nets_hold.tcl \
-  flow/engine/place_hooks.tcl flow/engine/tile_nets_release.tcl flow/engine/scan_stitch.tcl flow/common/spares.tcl))
+  flow/engine/place_hooks.tcl flow/engine/revision_pairs.tcl flow/engine/tile_nets_release.tcl flow/engine/scan_stitch.tcl flow/common/spares.tcl))
 $(eval $(call engine-step,3_4_place_resized.odb,$(ENGINE_RESULTS)/3_3_place_gp.odb flow/engine/tile_cells.tcl))
 $(eval $(call engine-step,3_5_place_dp.odb,$(ENGINE_RESULTS)/3_4_place_resized.odb))
 $(eval $(call engine-step,3_place.odb,$(ENGINE_RESULTS)/3_5_place_dp.odb))
@@ -146,7 +146,7 @@ $(eval $(call engine-step,4_1_cts.odb,$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RES
 $(eval $(call engine-step,4_cts.odb,$(ENGINE_RESULTS)/4_1_cts.odb))
 $(eval $(call engine-step,5_1_grt.odb,$(ENGINE_RESULTS)/4_cts.odb flow/engine/tile_antennas.tcl \
   flow/engine/global_route_hooks.tcl flow/engine/bank_hold_keep.tcl flow/engine/repair_refresh.tcl))
-$(eval $(call engine-step,5_2_route.odb,$(ENGINE_RESULTS)/5_1_grt.odb flow/engine/route_closure.tcl))
+$(eval $(call engine-step,5_2_route.odb,$(ENGINE_RESULTS)/5_1_grt.odb flow/engine/route_closure.tcl flow/engine/revision_pairs.tcl))
 $(eval $(call engine-step,5_3_fillcell.odb,$(ENGINE_RESULTS)/5_2_route.odb))
 $(eval $(call engine-step,5_route.odb,$(ENGINE_RESULTS)/5_3_fillcell.odb))
 $(eval $(call engine-step,5_route.sdc,$(ENGINE_RESULTS)/5_1_grt.odb))
@@ -197,18 +197,6 @@ $(ENGINE_PICTURES)/layout.png: $(ENGINE_RESULTS)/grt.def flow/engine/pictures.tc
 	PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$(ENGINE_RESULTS)/grt.def PICTURE_DIR=$(abspath $(ENGINE_PICTURES)) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/engine/pictures.tcl \
 	  > $(ENGINE_LOGS)/pictures.log 2>&1
-
-# ECO DESIGN AND NETLIST
-# A functional ECO's RTL change is a patch, applied to a copy of rtl/ in the
-# ECO's build; the copy is synthesized by the same script, and its design
-# file names the copy for the sign-off command's checks against the RTL.
-.PHONY: engine-eco-netlist
-ifneq ($(abspath $(ENGINE_BUILD)),$(abspath $(ECO_BUILD)))
-$(ECO_BUILD)/synth/mce_engine.v: $(ECO_SOURCE)/rtl/.patched
-	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO_BUILD) ENGINE_RTL="$(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))" $@
-endif
-
-engine-eco-netlist: $(ECO_BUILD)/synth/mce_engine.v
 
 # SPARE CELLS
 # Count, mix, share and reach of the spares in the routed engine, and a

@@ -4,11 +4,11 @@
 # ECO_LAYERS, and every other wire and cell stays as the base has it. The
 # flow's final report and GDS merge then run on the result in ECO_BUILD.
 ECO_BASE ?= build/engine/results/ihp-sg13g2/engine/base/6_final.def
-ECO_FILE ?= $(ECO_DIR)/run_done.eco
+ECO_FILE ?=
 ECO_BUILD ?= build/engine_eco
 ECO_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3
 ECO_MAX_FANOUT ?= 8
-ECO_SIGNOFF ?= signoff/engine_eco.toml
+ECO_SIGNOFF ?=
 ECO_SPARE_PREFIX ?= spare_
 ECO_MOVE_CELL ?=
 
@@ -194,9 +194,9 @@ engine-eco-reject: $(ECO_INPUTS)/base.def $(ECO_INPUTS)/mce_tile.lef $(ECO_CASES
 endif
 
 # CHECKS ON THE ECO'S ENGINE
-# The project's own checks, run on the ECO's routed netlist and patched
-# sources in folders of the ECO build.
-.PHONY: eco-scan-chains eco-scan-sim eco-scan-sim-bad eco-eqcheck eco-fourstate eco-spares
+# The project's own checks, run on the ECO's routed netlist in folders of the
+# ECO build.
+.PHONY: eco-scan-chains eco-scan-sim eco-scan-sim-bad eco-eqcheck eco-spares
 
 ECO_CHAINS := $(ECO_REPORTS)/scan_chains.rpt
 ECO_SCAN := $(ECO_BUILD)/scan_sim
@@ -219,26 +219,21 @@ eco-scan-sim: $(ECO_RESULTS)/6_final.v $(ECO_CHAINS) $(ENGINE_SCAN)/cells.v scri
 	  $(call ECO_SCAN_LENGTHS,$(ECO_CHAINS)) $(ENGINE_SCAN_SOURCES) $< \
 	  > $(ECO_SCAN)/sim.log 2>&1; status=$$?; grep '^SCAN' $(ECO_SCAN)/sim.log; exit $$status
 
-# The same netlist with release 1.2's chain lengths must fail on the chain
-# that gained the RUN_DONE register.
+# The same netlist with the base's chain lengths must fail on a chain that
+# gained or lost a register.
 eco-scan-sim-bad: $(ECO_RESULTS)/6_final.v $(ECO_CHAINS) $(ENGINE_CHAINS) $(ENGINE_SCAN)/cells.v
 	mkdir -p $(ECO_SCAN)
 	poppy sim --top engine_scan_tb --seed 1 --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL \
 	  $(call ECO_SCAN_LENGTHS,$(ENGINE_CHAINS)) $(ENGINE_SCAN_SOURCES) $< \
 	  > $(ECO_SCAN)/sim_bad.log 2>&1; status=$$?; grep '^SCAN' $(ECO_SCAN)/sim_bad.log; \
-	  if [ $$status -eq 0 ]; then echo "the scan shift passed release 1.2's chain lengths"; exit 1; fi
+	  if [ $$status -eq 0 ]; then echo "the scan shift passed the base's chain lengths"; exit 1; fi
 	grep -q '^SCAN FAIL' $(ECO_SCAN)/sim_bad.log || { echo "the scan shift did not reach its check"; exit 1; }
-	echo "the scan shift failed on release 1.2's chain lengths as expected"
+	echo "the scan shift failed on the base's chain lengths as expected"
 
-eco-eqcheck: $(ECO_RESULTS)/6_final.v $(ECO_SOURCE)/rtl/.patched
-	$(MAKE) --no-print-directory engine-eqcheck ENGINE_EQ=$(ECO_BUILD)/eqcheck ENGINE_EQ_NETLIST=$(ECO_RESULTS)/6_final.v \
-	  ENGINE_RTL="$(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))"
-
-eco-fourstate: $(ECO_SOURCE)/rtl/.patched $(ECO_SOURCE)/tb/.patched
-	mkdir -p $(ECO_BUILD)/fourstate
-	sed 's|^\(rtl\|tb\)/|$(ECO_SOURCE)/&|' tb/files.f > $(ECO_BUILD)/fourstate/files.f
-	$(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(ECO_BUILD)/fourstate \
-	  POPPY_FILES="-f $(ECO_BUILD)/fourstate/files.f +define+FUNCTIONAL $(SRAM_MODELS)"
+# The ECO's netlist against the RTL in rtl/, into which an ECO's change is
+# rolled before its run.
+eco-eqcheck: $(ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory engine-eqcheck ENGINE_EQ=$(ECO_BUILD)/eqcheck ENGINE_EQ_NETLIST=$(ECO_RESULTS)/6_final.v
 
 eco-spares: $(ECO_RESULTS)/6_final.def scripts/spare_figures.py
 	$(PYTHON) scripts/spare_figures.py --def $< --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

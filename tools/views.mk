@@ -101,11 +101,12 @@ handoff-views: handoff-sources
 	  || { echo "an input changed while the views were written"; exit 1; }
 	ls -l $(VIEWS_DIR)
 
-# The abstract alone, from a sign-off run's DEF.
+# The abstract alone, from a sign-off run's DEF or from HANDOFF_LEF_DEF.
+HANDOFF_LEF_DEF ?= $(SIGNOFF_ENGINE)/layout/final.def
 .PHONY: handoff-lef-only
 handoff-lef-only:
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	HANDOFF_LEFS="$(HANDOFF_LEFS) $(VIEWS_TILE_VIEWS)/mce_tile.lef" HANDOFF_DEF=$(SIGNOFF_ENGINE)/layout/final.def \
+	HANDOFF_LEFS="$(HANDOFF_LEFS) $(VIEWS_TILE_VIEWS)/mce_tile.lef" HANDOFF_DEF=$(HANDOFF_LEF_DEF) \
 	  HANDOFF_LEF=$(VIEWS_DIR)/mce_engine.lef $(HANDOFF_LAYPNR) scripts/handoff_abstract.tcl \
 	  > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -5 $(VIEWS_WORK)/abstract.log; exit 1; }
 
