@@ -258,6 +258,7 @@ dict for {inst_name entry} $buffers {
   # more than 600 um away, or a step that three links cannot bring back above
   # the floor, ends the climb.
   set net $leaf
+  set fed $leaf
   set polarity [expr {[::inversions $leaf] % 2}]
   set count 0
   estimate_parasitics -placement
@@ -282,13 +283,16 @@ dict for {inst_name entry} $buffers {
       lassign [::bank_timing $bank slow $margin] arrival need
     }
     if {$arrival < $floor} {
+      # Back to the last net that fed the tap: the one climbed past may have
+      # the other polarity.
       foreach link [lreverse $links] { ::remove_link $buffer $link }
-      ::feed $tap $net
-      $tap setLocation {*}[::nearest_pin $net $point $tap]
+      ::feed $tap $fed
+      $tap setLocation {*}[::nearest_pin $fed $point $tap]
       estimate_parasitics -placement
       break
     }
     set net $up
+    set fed $up
     incr count [llength $links]
     set room [::room $bank $margin $cover]
     if {[llength $links] > 0} break

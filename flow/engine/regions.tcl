@@ -51,3 +51,28 @@ foreach channel $plan::channels {
   lappend counts $count
 }
 puts "regions: pair channel registers $counts"
+
+# WRITE REGISTERS BY HALF
+# The network's write registers of each high index feed the four banks of
+# one half. Left free, all of them stood just above the spine's middle, and
+# their words made a band of overflow there (runs B2 and B3a). Those of the
+# even (north) indices are held above the middle and those of the odd ones
+# below it. Bit n of a register of width w is high index n / w, as mce_net
+# packs them.
+lassign $plan::spine_box left bottom right top
+set middle [expr {($bottom + $top) / 2}]
+set north [region_of write_north [list $left [expr {$middle + 100}] $right [expr {$middle + 500}]]]
+set south [region_of write_south [list $left [expr {$middle - 500}] $right [expr {$middle - 100}]]]
+set counts {0 0}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_net\.wr_(data|address|low|valid|full|color|half|y_odd|z_odd)_q\\?\[(\d+)\\?\]} [$inst getName] -> kind bit]} continue
+  set width [dict get {data 32 address 8 low 2 valid 1 full 1 color 1 half 1 y_odd 1 z_odd 1} $kind]
+  if {($bit / $width) % 2 == 0} {
+    $north addInst $inst
+    lset counts 0 [expr {[lindex $counts 0] + 1}]
+  } else {
+    $south addInst $inst
+    lset counts 1 [expr {[lindex $counts 1] + 1}]
+  }
+}
+puts "regions: write registers north [lindex $counts 0], south [lindex $counts 1]"

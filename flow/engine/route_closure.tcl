@@ -47,20 +47,42 @@ foreach net [$block getNets] {
 # REVISION CELLS
 # Each bit's unused tie cell goes against the one that drives the bit's
 # load, in its row, on the side away from the load, so that a metal change
-# joins it to the load with a few microns of Metal2. Both are then fixed. Set beside it after global
-# placement alone, the unused cell ended up to a row away with other nets'
-# Metal2 between (run SP3); fixed there before the tree, the pairs moved the
-# whole tree and the flat skew (run SP7).
+# joins it to the load with a few microns of Metal2. Both are then fixed.
+# Set beside it after global placement alone, the unused cell ended up to a
+# row away with other nets' Metal2 between (run SP3); fixed there before the
+# tree, the pairs moved the whole tree and the flat skew (run SP7). Where
+# another pair's cell stands on that side, the unused cell takes the other.
 source [file join [file dirname [info script]] revision_pairs.tcl]
+proc overlaps {box others} {
+  lassign $box x1 y1 x2 y2
+  foreach other $others {
+    lassign $other a1 b1 a2 b2
+    if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} { return 1 }
+  }
+  return 0
+}
 set pairs 0
+set taken {}
+foreach pair [revision_pairs $block] {
+  set box [[lindex $pair 0] getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 foreach pair [revision_pairs $block] {
   lassign $pair inst twin load_x
   set box [$inst getBBox]
-  if {$load_x < ([$box xMin] + [$box xMax]) / 2} {
-    set x [$box xMax]
-  } else {
-    set x [expr {[$box xMin] - [[$twin getMaster] getWidth]}]
+  set width [[$twin getMaster] getWidth]
+  set right [$box xMax]
+  set left [expr {[$box xMin] - $width}]
+  set sides [expr {$load_x < ([$box xMin] + [$box xMax]) / 2 ? [list $right $left] : [list $left $right]}]
+  set x ""
+  foreach side $sides {
+    if {![overlaps [list $side [$box yMin] [expr {$side + $width}] [$box yMax]] $taken]} {
+      set x $side
+      break
+    }
   }
+  if {$x eq ""} { utl::error FLW 965 "[$twin getName] has no free place beside [$inst getName]" }
+  lappend taken [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]
   $twin setOrient [$inst getOrient]
   $twin setLocation $x [$box yMin]
   $inst setPlacementStatus FIRM

@@ -50,9 +50,32 @@ proc beside {tile pins width height} {
   return [list $x [expr {$y - $height / 2}]]
 }
 
+# Position at the spine's edge on a tile's side, at its pins' mean height.
+proc at_spine {tile pins width height} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $plan::spine_box left bottom right top
+  set box [$tile getBBox]
+  set sum 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set sum [expr {$sum + $y}]
+  }
+  set y [expr {$sum / [llength $pins]}]
+  if {[$box xMax] < $left * $dbu} {
+    set x [expr {round($left * $dbu) + $::tile_cell_step}]
+  } else {
+    set x [expr {round($right * $dbu) - $::tile_cell_step - $width}]
+  }
+  return [list $x [expr {$y - $height / 2}]]
+}
+
 # BROADCAST NETS
 # A net that reaches more than one tile, or a tile and other cells, gets one
-# buffer for each tile, which then takes only that tile's pins.
+# buffer for each tile, which then takes only that tile's pins. The buffer
+# stands at the spine's edge at the pins' height: beside the pins, the buffers
+# of tile0 and tile3 (or tile1 and tile2) share a tile channel, and the net
+# between them ran its whole length (cfg_data, rd_y and rd_z in run B1). The
+# clock's buffers stay beside the pins, since the tree takes their place.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set nets {}
 dict for {index tile} $plan::tiles {
@@ -77,7 +100,8 @@ dict for {name net} $nets {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $names] \
       -buffer_name tile_pin_buffer -net_name tile_pin_net]
     set inst [$block findInst [get_full_name $buffer]]
-    lassign [beside [$block findInst $tile] $pins [$buffer_master getWidth] [$buffer_master getHeight]] x y
+    set place [expr {[[[lindex $pins 0] getMTerm] getName] eq "core_clk" ? "beside" : "at_spine"}]
+    lassign [$place [$block findInst $tile] $pins [$buffer_master getWidth] [$buffer_master getHeight]] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr inserted
@@ -105,6 +129,7 @@ dict for {index tile} $plan::tiles {
       set inst [$driver getInst]
     }
     if {![is_repeater $inst] || [$inst isFixed]} continue
+    if {[string match tile_pin_buffer* [$inst getName]]} continue
     set master [$inst getMaster]
     lassign [beside $tile $tile_pins [$master getWidth] [$master getHeight]] x y
     $inst setLocation $x $y
