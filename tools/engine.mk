@@ -288,3 +288,13 @@ $(ENGINE_REPORTS)/repair_audit_%.txt: $(ENGINE_RESULTS)/5_1_grt.odb scripts/repa
 	RA_KIND=$* RA_OUT=$(abspath $@) $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/repair_audit.tcl \
 	  RUN_LOG_NAME_STEM=repair_audit_$* > /dev/null
 	test -s $@
+
+# OVERFLOW BY REGION
+# The global route step's first and last congestion reports split by region,
+# with the nets and cells under each overflowing edge and the spine's cuts.
+.PHONY: engine-overflow
+$(ENGINE_REPORTS)/overflow/overflow_split.txt: $(ENGINE_RESULTS)/5_1_grt.odb scripts/overflow_split.py
+	ROUTER=$(LAYPNR) $(PYTHON) scripts/overflow_split.py $(ENGINE_BUILD) $(ENGINE_REPORTS)/overflow > /dev/null
+
+engine-overflow: $(ENGINE_REPORTS)/overflow/overflow_split.txt
+	cat $<
