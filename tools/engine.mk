@@ -36,8 +36,11 @@ $(shell mkdir -p $(ENGINE_TILE_VIEWS); for view in $(ENGINE_TILE_NAMES) mce_tile
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
 # -max_sink_slew keeps the register pins sharp. CTS_ARGS replaces the flow's own
-# options, so the cluster size of the fanout limit is given again.
-ENGINE_CTS_ARGS := -sink_clustering_size 8 -max_skew 0.15 -max_sink_slew 0.18
+# options, so the cluster size of the fanout limit is given again. At a bound
+# of 0.15 ns the builder kept all of it back for routing (CTS-0911) and left
+# 198 ps of skew in its own tree (run W1); at 0.08 ns it left 83 ps (W2), and
+# the routed engine's registers spread over 0.188 ns against 0.276.
+ENGINE_CTS_ARGS := -sink_clustering_size 8 -max_skew 0.08 -max_sink_slew 0.18
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_CONFIG) \
   WORK_HOME=$(abspath $(ENGINE_BUILD)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 \
