@@ -142,7 +142,30 @@ module mce_net
   logic             rd_dump_q;
   logic             rd_epoch_q;
   logic [2:0][3:0][3:0] select_low_q;     // by port and high index, one-hot
-  logic [3:0][2:0][3:0] select_high_q;    // by tile and port, one-hot
+  logic [2:0][1:0][1:0] select_cross_q;   // by port and half, one-hot over the half's rows
+  logic [3:0][2:0][2:0] select_tile_q;    // by tile and port, one-hot over two own rows and the crossing row
+
+  // High indices by port
+  // Even high indices are the north half of the banks, odd ones the south
+  // half, and tiles 0 and 1 are the north tiles.
+  logic [2:0][1:0]      base_high;        // read by tile 0
+  logic [2:0][1:0]      north_cross;      // north row that the south tiles read
+  logic [2:0][1:0]      south_cross;      // south row that the north tiles read
+  logic [3:0][2:0][1:0] tile_high;        // by tile and port
+
+  always_comb begin
+    base_high[0] = array_high_q + 2'd1;
+    base_high[1] = array_high_q;
+    base_high[2] = array_high_q + (array_prime_q ? 2'd3 : 2'd0);
+
+    for (int p = 0; p < 3; p++) begin
+      north_cross[p] = (base_high[p] + 2'd3) & 2'd2;
+      south_cross[p] = base_high[p] | 2'd1;
+      for (int k = 0; k < TILES; k++) begin
+        tile_high[k][p] = 2'(k) + base_high[p];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,10 +191,18 @@ module mce_net
       select_low_q[1][h] <= 4'b0001 << (array_low_q + 2'd3);
       select_low_q[2][h] <= 4'b0001 << (array_low_q + 2'd1);
     end
+    for (int p = 0; p < 3; p++) begin
+      select_cross_q[p][0] <= 2'b01 << north_cross[p][1];
+      select_cross_q[p][1] <= 2'b01 << south_cross[p][1];
+    end
     for (int k = 0; k < TILES; k++) begin
-      select_high_q[k][0] <= 4'b0001 << (2'(k) + array_high_q + 2'd1);
-      select_high_q[k][1] <= 4'b0001 << (2'(k) + array_high_q);
-      select_high_q[k][2] <= 4'b0001 << (2'(k) + array_high_q + (array_prime_q ? 2'd3 : 2'd0));
+      for (int p = 0; p < 3; p++) begin
+        if (tile_high[k][p][0] == 1'(k / 2)) begin
+          select_tile_q[k][p] <= 3'b001 << tile_high[k][p][1];
+        end else begin
+          select_tile_q[k][p] <= 3'b100;
+        end
+      end
     end
   end
 
@@ -184,25 +215,37 @@ module mce_net
   assign rd_z = rd_z_q;
 
   // READ SELECT
-  // The low index is common to a port in every tile, so each port first picks
-  // one bank of every high index and each tile then picks its high index. The
-  // selects are one-hot, with a copy for every row of 32 multiplexers, so that
-  // no select register has to reach more than one row.
+  // Each half sends the other half's tiles one row per port, so that only 96
+  // bits cross the middle of the spine each way. The selects are one-hot, with
+  // a copy for every row of 32 multiplexers, so that no select register has to
+  // reach more than one row.
   logic [2:0][3:0][31:0] column_data;      // by port and high index
+  logic [2:0][1:0][31:0] cross_data;       // by port and sending half
   logic [2:0][3:0][31:0] port_data;        // by port and tile
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
+      // Bank of each high index
       for (int h = 0; h < 4; h++) begin
         column_data[p][h] = '0;
         for (int l = 0; l < 4; l++) begin
           column_data[p][h] = column_data[p][h] | ({32{select_low_q[p][h][l]}} & bank_data[4 * h + l]);
         end
       end
+
+      // Row crossing from each half
+      for (int half = 0; half < 2; half++) begin
+        cross_data[p][half] = '0;
+        for (int row = 0; row < 2; row++) begin
+          cross_data[p][half] = cross_data[p][half] | ({32{select_cross_q[p][half][row]}} & column_data[p][2 * row + half]);
+        end
+      end
+
+      // Row of each tile
       for (int k = 0; k < TILES; k++) begin
-        port_data[p][k] = '0;
-        for (int h = 0; h < 4; h++) begin
-          port_data[p][k] = port_data[p][k] | ({32{select_high_q[k][p][h]}} & column_data[p][h]);
+        port_data[p][k] = {32{select_tile_q[k][p][2]}} & cross_data[p][1 - k / 2];
+        for (int row = 0; row < 2; row++) begin
+          port_data[p][k] = port_data[p][k] | ({32{select_tile_q[k][p][row]}} & column_data[p][2 * row + k / 2]);
         end
       end
     end
