@@ -41,7 +41,7 @@ ifneq ($(ECO_GOALS),)
     $(call eco-sync,$(ECO_BASE_RESULTS)/6_1_fill.sdc,$(ECO_INPUTS)/6_1_fill.sdc); \
     $(call eco-sync,$(ECO_BASE_RESULTS)/6_final.sdc,$(ECO_INPUTS)/6_final.sdc); \
     $(call eco-sync,$(ECO_TILE_SOURCE)/mce_tile.lef,$(ECO_INPUTS)/mce_tile.lef); \
-    $(call eco-sync,$(ECO_FILE),$(ECO_INPUTS)/edits.eco); \
+    $(if $(ECO_FILE),$(call eco-sync,$(ECO_FILE),$(ECO_INPUTS)/edits.eco),rm -f $(ECO_INPUTS)/edits.eco); \
     echo "$(ECO_LAYERS)" | cmp -s - $(ECO_INPUTS)/layers.txt || echo "$(ECO_LAYERS)" > $(ECO_INPUTS)/layers.txt)
 endif
 
