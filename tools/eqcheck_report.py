@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 
@@ -11,6 +12,8 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--difference-at", metavar="CELL",
                         help="expect a proven difference whose suspect is CELL")
+    parser.add_argument("--difference-on", metavar="PATTERN",
+                        help="expect a proven difference at a point whose name matches PATTERN")
     args = parser.parse_args()
 
     try:
@@ -37,11 +40,14 @@ def main():
         print("why: %s" % report["why"])
 
     # OUTCOME
-    if args.difference_at:
+    if args.difference_at or args.difference_on:
         if exit_code != 1 or verdict != "NOT-EQUIVALENT":
             sys.exit("expected a proven difference, got %s (exit %d)" % (verdict, exit_code))
-        if "suspect cell %s " % args.difference_at not in report.get("why", "") + " ":
+        if args.difference_at and "suspect cell %s " % args.difference_at not in report.get("why", "") + " ":
             sys.exit("the difference does not point at %s" % args.difference_at)
+        points = [difference["golden"] for difference in comparison.get("differences", [])]
+        if args.difference_on and not any(re.fullmatch(args.difference_on, point) for point in points):
+            sys.exit("no difference at %s, only at %s" % (args.difference_on, ", ".join(points) or "none"))
         return
     full = comparison["compare_points_compared"] == comparison["compare_points_comparable"] > 0
     if exit_code != 0 or verdict != "EQUIVALENT" or not full or unsettled or comparison["differences_found"]:
