@@ -185,3 +185,4 @@ clean-bench:
 -include tools/engine_eqcheck.mk
 -include tools/engine_eco.mk
 -include tools/views.mk
+-include tools/net_eqcheck.mk
