@@ -101,7 +101,7 @@ signoff-function:
 SIGNOFF_STEPS := tile-final tile-views engine-final signoff-tile signoff-engine \
   tile-scan-sim tile-scan-sim-bad engine-scan-sim engine-scan-sim-bad engine-eqcheck engine-eqcheck-bad \
   mutant-proof fourstate flat-timing flat-timing-bad clock-insertion clock-insertion-bad tile-check-floorplan \
-  tile-spares tile-spares-bad engine-spares bench-run-done-bad engine-eco-reject \
+  tile-spares tile-spares-bad engine-spares bench-run-done-bad net-eqcheck net-eqcheck-bad engine-eco-reject \
   engine-interface handoff interface-lef
 
 .PHONY: signoff signoff-tile signoff-engine
