@@ -44,13 +44,23 @@ proc ::reaches_block {net} {
   return 0
 }
 
+# A buffer that a port drives, or that drives a port, is the port's own
+# buffer: taken out, it left s_axis_tlast on logic alone (run W2).
+proc ::at_port {inst} {
+  foreach pin {A X} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { return 1 }
+  }
+  return 0
+}
+
 set names {}
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} continue
   if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
   if {![regexp {^(rebuffer|load_slew|fanout|max_cap)_?\d+$} [$inst getName]]} continue
-  if {[::reaches_block [[$inst findITerm A] getNet]]} {
+  if {[::reaches_block [[$inst findITerm A] getNet]] || [::at_port $inst]} {
     incr kept
     continue
   }
@@ -62,4 +72,4 @@ if {[llength $names] == 0} {
 }
 set count [llength [[ord::get_db_block] getInsts]]
 remove_buffers {*}[lmap name $names { get_cells $name }]
-puts "repair_refresh: [expr {$count - [llength [[ord::get_db_block] getInsts]]}] of [llength $names] repair buffers taken out, $kept kept on nets to or from tiles and banks"
+puts "repair_refresh: [expr {$count - [llength [[ord::get_db_block] getInsts]]}] of [llength $names] repair buffers taken out, $kept kept at ports or on nets to or from tiles and banks"
