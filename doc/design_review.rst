@@ -414,3 +414,45 @@ was reviewed before the ECO was written.
        replaced.
      - ``make eco-clock-insertion``; sign-off's clocks check;
        ``make handoff`` with its model check.
+   * - G1
+     - With revision 1 in the RTL, ID bit 12 is driven by the pair's
+       ``u_high``, while the placement hook and the route step's closure
+       took every ``u_low`` for the used cell; the route step would stop.
+     - high
+     - Both scripts take the cell of each pair that drives the bit's load
+       (``revision_pairs.tcl``); the closure also keeps an unused cell off
+       another pair's cells, which run B3a met.
+     - Run B1 took the engine to GDS before any other change; every later
+       run and release run R7.
+   * - G2
+     - Two of the three skew levers cannot move the skew: the tiles lie
+       inside the range, and each later bank costs second delay cells.
+     - medium
+     - The tile stays as T05. The bank floor was priced in runs cts_a2 and
+       B2s before being dropped, and the engine's own spread was narrowed
+       by the tree bound.
+     - ``runs/engine_skew.rst``; ``make clock-insertion`` in R7.
+   * - G3
+     - The ECO stage has no ECO to run on the new base.
+     - medium
+     - Only the reject cases run on release 1.3's engine; the branch and
+       frozen cases wait for the next real ECO and are listed as not run;
+       hand-off, flat timing and clock insertion use the base engine.
+     - ``make engine-eco-reject`` in ``make signoff``; the README.
+   * - G4
+     - The record check would fail a release run on a new base, whose
+       figures move by more than 2%.
+     - medium
+     - A whole workspace run with ``--record`` was committed first, and the
+       release run started from a clean checkout of that commit.
+     - The record item of run R7.
+   * - G5
+     - Release 1.2's overflow had no place on record, and a per-tile select
+       within each half would still cross 384 bits.
+     - medium
+     - The overflow was split by region first; each half now sends only
+       the row that the other half needs (192 bits), broadcast words get
+       their buffers at the spine's edge, and the write registers are held
+       by half.
+     - ``make engine-overflow``; the busiest and middle spine cuts in
+       ``runs/engine_overflow.rst``.

@@ -154,6 +154,16 @@ tracks on 87 edges (69 on 62 in run H7), with free tracks on every edge.
 The map shows the global route of C5 after its repairs. Red marks gcells at
 or near the router's reduced capacity, and white ones over it.
 
+Release 1.3 took the overflow apart by region (``make engine-overflow``,
+``runs/engine_overflow.rst``). Three changes remove nearly all of it: words
+sent to several tiles get their per-tile buffers at the spine's edge (see
+the tiles section), the read select sends only 192 bits across the spine's
+middle (``doc/spec.rst``, Read select), and the network's write registers
+are held by half during global placement (see the host strip and bands
+section). The route step's first global route then ends 8 tracks over the
+reduced capacity and its last reroute 14 (run W2), the busiest spine cut is
+at 88.5% and the middle cut at 60.8%.
+
 ``make engine-grt`` writes the figures to ``route_figures.tsv`` and the
 congestion map to ``pictures/congestion.png`` in the build folder. The map
 shows for each gcell the busiest layer's share of its tracks, and the
@@ -183,7 +193,13 @@ alone (``tile_nets_hold.tcl``), and after placement repair and again after
 the repair that follows the clock tree ``tile_cells.tcl`` moves the buffer
 that drives a tile input alone, or that a tile output drives alone, next
 to its pin. A buffer left at its driver's height anchored the net's
-vertical run in the tile channel. The router judges the wires
+vertical run in the tile channel. A word that goes to several tiles gets one
+buffer for each tile, which stands at the spine's edge on that tile's side
+at the height of its pins, so that the run to the pins crosses the bank
+column and nothing climbs the channel. Beside the pins, the buffers of
+tile0 and tile3 shared the west channel and the net between them ran its
+length (``cfg_data`` and the tile command words). The clock's buffers stay
+beside the pins, since the tree replaces them. The router judges the wires
 that cross a tile's edge only by the antenna areas of the tile's abstract,
 which leave out the wire inside the tile. Before global routing an
 ``sg13g2_antennanp`` diode is therefore put beside every tile input and beside
@@ -196,7 +212,13 @@ The host strip is the 293.88 um between tile0 and tile3 on the west edge. It
 holds the stream ports, ``core_clk`` and ``core_rst_n``. The bands above and
 below the bank block are about 300 um tall. Global placement puts the APB
 slave, the exchange unit and the run control in the north band and in the
-spine by their connections. Only the pair registers have a placement region.
+spine by their connections. Two kinds of register have a placement region
+during global placement: each pair's bank registers in its pair channel,
+and the network's write registers of each high index on their banks' side
+of the spine's middle, 100 to 500 um above it for the north indices and
+below it for the south ones (``regions.tcl``). The exchange unit held in
+the bands, or the host registers in the host strip, overflowed the spine
+far more (``runs/engine_overflow.rst``).
 
 Pins
 ----
@@ -239,7 +261,9 @@ top registers, 124 clock gates with their own registers behind them, the 32
 clock pins of the banks (``A_CLK`` and ``B_CLK``) and the clock pins of the
 four tiles, behind each of which the tile has its own tree. One tree serves
 them all, with leaf clusters of 8 sinks at most (IHP's fanout limit), skew
-bounded at 0.15 ns and at most 0.18 ns of slew at a register pin.
+bounded at 0.08 ns and at most 0.18 ns of slew at a register pin. At a bound
+of 0.15 ns the tree builder held the whole bound back for routing and left
+198 ps in its own tree; at 0.08 ns it leaves 83 ps (``runs/engine_skew.rst``).
 
 - Each tile's clock pin is reached earlier than the top's registers by the
   tile's own insertion, which its timing view gives, so that the tiles'
@@ -289,6 +313,13 @@ which made the tree about 0.2 ns longer. Since run H11, 1,271 of the
 two (``runs/engine_bank_search.rst``). The earliest bank now comes within 0.04 ns
 of the floor at the tree step, and the skew over all sinks is 0.662 ns of the 0.7 ns
 allowed.
+
+Release 1.3 (run W2, ``runs/engine_skew.rst``) measures 0.667 ns at the
+slow corner and 0.351 ns at the fast one, with banks at 1.755 to 1.950 ns
+and registers at 2.156 to 2.422 ns (slow). Each bank leads its own earliest
+channel register by 0.34 to 0.49 ns, which one delay cell a pin allows,
+so the skew follows that lead and the spread of the channel registers
+between banks.
 
 ``apb_clk`` enters on the north edge and clocks only the APB slave in the
 north band, so its tree stays local. In shift mode both clocks run at 25 MHz.

@@ -94,7 +94,7 @@ ID:
 bits   name        content
 =====  ==========  ===========================================================
 31:16  CODE        0x4D43
-15:12  REVISION    0 in release 1.2, 1 in revision 1; set by the metal and via layers
+15:12  REVISION    register map revision: 0 in release 1.2, 1 in releases 1.2.1 and 1.3
 11:0   LANES       site lanes per tile (4 or 8)
 =====  ==========  ===========================================================
 
@@ -103,6 +103,13 @@ With REVISION 0, ID reads 0x4D430000 + LANES, and with REVISION 1
 RUN_DONE only there. Each REVISION bit comes from a
 tie cell of its own, so it reads the same in every cycle and through every
 reset.
+
+The field gives the register map's revision, not the release. Release 1.3
+has revision 1's registers and reads REVISION 1, as release 1.2.1 does, so
+ID does not tell the two apart. Release 1.2.1 set the field by a metal-only
+change of release 1.2, and release 1.3 has the same value in its RTL. Both
+tie cells of each bit stay in place, so a later metal-only change can still
+move the field.
 
 Write-only registers (J, H, LANE_SEED) read as 0. The host must write PERM
 as a permutation of 0 to 15; otherwise the results are undefined.

@@ -175,6 +175,31 @@ register holds what it would hold if it took A_DOUT at every edge, and
 wire to the tile take the whole next cycle. The tile's latency from its
 input register to its output register is exactly six cycles.
 
+Read select
+~~~~~~~~~~~
+
+The read select lies in the spine and takes the cycle after R+1 with no
+register of its own. Even high indices (banks 0 to 3 and 8 to 11) are the
+north half of the bank block and odd ones the south half, and tiles 0 and 1
+are the north tiles. For each port, the low index is common to every tile,
+so the select first takes one bank of each high index. Tile ``k`` then reads
+high index ``k + c`` modulo 4, with ``c`` the port's base (the array
+command's high index plus 1, 0, or 3 on a priming step of port 2). The two
+tiles of a half therefore read one row of their own half and one of the
+other, and each half selects, for each port, the single row that the other
+half's tiles need. Only those rows cross the middle of the spine, 96 bits
+each way, in place of every row (384 bits in release 1.2.1). Each tile's
+word is then a one-hot select among the two rows of its own half and the
+row that crossed. The selects are registered at R+1 from the array stage's
+command, one copy for every row of 32 multiplexers.
+
+==========  =========================================  ====================
+half        row sent across, port base ``c``           read by
+==========  =========================================  ====================
+south       the odd one of ``c`` and ``c+1``           tile 0 or tile 1
+north       the even one of ``c+2`` and ``c+3``        tile 2 or tile 3
+==========  =========================================  ====================
+
 A read and a write of the same bank address are never issued in one cycle,
 because the macro has no conflict handling. ``mce_bank`` asserts this in
 simulation, and ``mce_engine`` asserts that every bank write lands 11 or 12

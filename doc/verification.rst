@@ -114,6 +114,23 @@ gate behind ``apb_prdata`` and must end not equivalent, which it does with
 the changed gate named. A gate changed inside the product's logic ended
 without an answer after 6 minutes, which the target counts as a failure.
 
+Release 1.3 changes the read select of ``mce_net`` (:doc:`spec`, Read
+select). ``make net-eqcheck`` proves the whole engine RTL equal to release
+1.2.1's (``rtl/`` of commit 320f350, release 1.2's with
+``eco/run_done/rtl.patch``) at every output and register, with the tiles
+and banks compared at their pins. The 4,384 register bits of both sides
+pair by name. The read select registers do not: release 1.2.1's
+``select_high_q`` (48 bits) and release 1.3's ``select_cross_q`` (12) and
+``select_tile_q`` (36) are left free, and hints give each new bit as a
+function of the old ones, with the old ones one-hot for each port and each
+tile's select that of tile 0 turned by the tile's index. The tool checks
+the hints itself. The proof runs from one tick of each clock after power-up,
+by which time the selects have loaded, and first proves the RTL's
+generic-gate form equal to the RTL register by register. All 6,295 compare
+points are proved, none open (EQUIVALENT, exit 0). ``make net-eqcheck-bad``
+sends the wrong south row across on port 1 and must end not equivalent,
+which it does at ``u_tile1.rd1_data[31]``.
+
 Tile mutants
 ------------
 
@@ -323,14 +340,11 @@ Known weaknesses
 Revision 1
 ----------
 
-Revision 1 is verified on copies: ``eco/run_done/rtl.patch`` and
-``eco/run_done/tb.patch`` are applied to copies of ``rtl/`` and ``tb/`` in
-``build/engine_eco/src``, and ``build/engine_eco/design.json`` names them for
-the sign-off command, which runs the patched bench on the patched RTL, on
-its synthesized netlist and on the ECO's routed netlist, with coverage,
-mutants and power on its workload. CI runs the patched bench at RTL
-(``make eco-bench``). The bench's twelve runs stay; the new checks join
-them:
+Revision 1's RUN_DONE and ID revision 1 were released in 1.2.1 as patches
+to copies of ``rtl/`` and ``tb/``. From release 1.3 on they are in ``rtl/``
+and ``tb/`` themselves, and the bench in ``tb/`` is release 1.2.1's patched
+bench, so CI runs it at RTL (``make bench``). The bench's twelve runs carry
+the RUN_DONE checks:
 
 - RUN_DONE set after runs of RUN_SWEEPS sweeps (workload, swaps, edge,
   stall, core_reset, apb_reset, errors) and after a STOP (restart).
@@ -350,21 +364,20 @@ them:
   CTRL write.
 - ID reads 0x4D431000 + LANES in every run.
 
-``make eco-bench-bad`` runs the patched bench on the released RTL, where
-every run fails at the ID read, and on the 13 RTL cases in
-``tests/cases/eco/run_done_*.patch``, each of which breaks one rule above
+``make bench-run-done-bad`` runs the bench on release 1.2's RTL (``rtl/``
+with ``eco/run_done/rtl.patch`` taken back), where every run fails at the
+ID read, and on the 13 RTL cases in ``tests/cases/eco/run_done_*.patch``
+applied to ``rtl/``, each of which breaks one rule above
 (the clearing write winning over the run end, a write of 0 clearing, a
 dump, a load or a read touching the bit, STOP-ended or sweep-ended runs
 not setting it, another STATUS bit clearing it or being cleared by it, the
 APB reset clearing it, the core reset not clearing it, revision 0); each
 fails at least one run. Not checked: that STATUS bit 6 reads 0 in revision
-0 (the patched bench stops at the ID read there), a run end or a clearing
+0 (the bench stops at the ID read there), a run end or a clearing
 write in the cycle of a core reset, and an APB reset during a clearing
 write, whose outcome is free.
 
-The RUN_DONE register joins scan chain 2. ``make eco-scan-chains`` traces
-the chains in the ECO's netlist, ``make eco-scan-sim`` shifts through them
-with those lengths, and ``make eco-scan-sim-bad`` must fail with release
-1.2's lengths, on chain 2. ``make eco-eqcheck`` proves the ECO's routed
-netlist against the patched RTL, and ``make eco-fourstate`` runs the
-four-state runs on the patched RTL and bench.
+The RUN_DONE register is a scan flop of the RTL like any other, and the
+scan chains are balanced with it (1,607 and 1,605 flops). ``make
+engine-scan-sim`` shifts through the chains traced in the netlist, and
+``make engine-scan-sim-bad`` must fail with wrong lengths.

@@ -109,3 +109,114 @@ sit. The last edges over the reduced capacity were left to the detailed
 router, which ended with no markers. A spine 50 um wider, or moving part of
 the read network into the bands, would give room for a route with no
 overflow at all.
+
+Release 1.3
+-----------
+
+Release 1.2's route step ended 259 tracks over the global router's reduced
+capacity on 226 gcell edges, 160 at its first global route, and no record
+said where. We split both congestion reports by region with
+``make engine-overflow`` (``scripts/overflow_split.py``), on release 1.2's
+database and on every run below. A marker is one gcell and direction with
+its layers summed, so there are fewer markers than edges; the tracks match
+the router's totals.
+
+===================  =============  =============  ===================================
+region               release 1.2,   release 1.2,   cause (end of the step)
+                     first          end
+===================  =============  =============  ===================================
+spine, north inner   45             81             north rows read south, north
+                                                   tiles' port words climbing back,
+                                                   exchange logic
+tile channel west    92             138            ``cfg_data`` and tile command
+                                                   words to tile0 and tile3, repair
+                                                   buffer strings, beta words
+tile channel east    20             33             the same words to tile1 and tile2
+other                3              7              spine south, one bank edge
+total                160            259
+===================  =============  =============  ===================================
+
+The busiest spine cut was at y = 1238 um: 1,120 wires on about 1,105
+tracks after the reduction (101%), 405 of them read data, 295 exchange
+logic and 159 write data. The middle cut carried 393 read nets, close to
+the 384 bits that the read select lets cross.
+
+Run B1, revision 1 rolled into the RTL and nothing else changed, placed
+the same logic differently and ended at 747 and 571 tracks: 411 and 157
+first in the west and east channels, 148 in the spine's north inner band.
+Nearly all the engine's logic stands in the spine in both releases (8,653
+of 10,406 synthesized gates in B1); the bands and the host strip hold
+little beyond the APB slave.
+
+Causes and changes
+~~~~~~~~~~~~~~~~~~
+
+- Tile channels. A word sent to several tiles gets one buffer a tile beside
+  that tile's pins. Tile0 and tile3 share the west channel, so the net
+  between their buffers ran its whole length (``cfg_data`` 32 nets, the
+  tile command words 8). The per-tile buffers of such words now stand at
+  the spine's edge at their pins' height, and the wire to the pins runs
+  across the bank column on Metal5. The clock's buffers stay beside the
+  pins, since the tree takes their place. Run OV1 on B1's netlist: the
+  channels fell from 411 and 157 tracks to 0 and 0, and stayed at 0 or 2
+  in every later run.
+- Read network. For each port the two tiles of a half read one row of each
+  half, so each half now sends across only the row that the other half's
+  tiles need (``doc/spec.rst``, Read select): 192 bits in place of 384.
+  Run B2: 207 read nets across the middle cut against 378 in B1. The
+  spine still overflowed (323 first, 684 at the end), in a band at y =
+  1150 to 1250 um.
+- Write registers. The band held the network's write registers of all
+  four high indices, with their words to the banks of both halves (274
+  mentions in the markers of the band in run B3a). The registers of the
+  north indices are now held above the spine's middle and those of the
+  south ones below it during global placement (``regions.tcl``). Run W1:
+  4 tracks first, 15 at the end; the busiest cut fell to 88%.
+
+Changes that were tried and dropped, each judged at global route:
+
+=======  =============================================  ==============  =========
+run      change                                         first / end     verdict
+=======  =============================================  ==============  =========
+OV2      exchange unit's registers held in the bands    5,498 / -       dropped
+B3a      the whole design routed again at the step's    353 / 805       dropped
+         end, in place of the incremental routes
+B3b      host registers held in the host strip          1,029 / 889     dropped
+O4       read selects held by half in the spine         1,721 / -       dropped
+=======  =============================================  ==============  =========
+
+With the exchange unit in the bands, its two halves and the network met
+only through the spine, and the spine's middle overflowed by thousands of
+tracks; timing repair also rebuilt 1,019 cones. A whole global route of
+B2's finished database outside the flow gave 160 tracks, but inside the
+step, after the antenna repair, it gave 805, more than the incremental
+routes left.
+
+Result
+~~~~~~
+
+Release 1.3's layout (run W3: W2's placement and clock tree of
+``engine_skew.rst``, with the ports' own buffers kept in the route step)
+ends the route step's first global route at 7 tracks on 7 edges and the
+step at 9 on 8, none over the real capacity; detailed routing ends with no
+marker. W2 had ended at 8 and 14.
+
+=====================================  ==============  ==============
+figure                                 release 1.2     release 1.3
+=====================================  ==============  ==============
+overflow, first global route           160 on 143      7 on 7
+overflow, end of the route step        259 on 226      9 on 8
+of which in the tile channels (end)    171             4
+busiest spine cut                      y 1238, 101%    y 1166, 88.3%
+middle cut                             81.0%           61.2%
+read nets across the middle            393             206
+=====================================  ==============  ==============
+
+Open
+~~~~
+
+The last 9 tracks lie at the bottom of the north rows' column selects
+(y = 1123 to 1159 um, 5) and beside tile0's pins in the west channel at
+y = 1231 um (4). The row stays in
+``signoff/pending`` with these figures; holding the read selects by half
+(O4) made it far worse, and no further change was tried.

@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_sweep_cycles,4146
 engine,bench_sweeps_end_ns,185180
 engine,bench_sweeps_start_ns,29120
-engine,cell_area_um2,536077
+engine,cell_area_um2,539392
 engine,core_area_um2,6.09314e+06
 engine,die_area_um2,6.2011e+06
-engine,excepted_endpoints,4020
+engine,excepted_endpoints,4022
 engine,exceptions,16
-engine,hold_slack_ns,0.035904
+engine,hold_slack_ns,0.069416
 engine,max_delays_ns,27.5
 engine,period_ns,7.518
-engine,power_mw,117.542
-engine,setup_slack_ns,1.12677
-engine,synth_cells,17433
-engine,timed_endpoints,26044
-engine,wire_length_um,3.90761e+06
+engine,power_mw,117.854
+engine,setup_slack_ns,1.07461
+engine,synth_cells,17244
+engine,timed_endpoints,26050
+engine,wire_length_um,4.40029e+06
 engine-eco,bench_sweep_cycles,4146
 engine-eco,bench_sweeps_end_ns,185180
 engine-eco,bench_sweeps_start_ns,29120
