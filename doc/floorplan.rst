@@ -314,9 +314,9 @@ two (``runs/engine_bank_search.rst``). The earliest bank now comes within 0.04 n
 of the floor at the tree step, and the skew over all sinks is 0.662 ns of the 0.7 ns
 allowed.
 
-Release 1.3 (run W2, ``runs/engine_skew.rst``) measures 0.667 ns at the
-slow corner and 0.351 ns at the fast one, with banks at 1.755 to 1.950 ns
-and registers at 2.156 to 2.422 ns (slow). Each bank leads its own earliest
+Release 1.3 (run F10 on W3, ``runs/engine_skew.rst``) measures 0.653 ns at the
+slow corner and 0.349 ns at the fast one, with banks at 1.737 to 1.951 ns
+and registers at 2.136 to 2.390 ns (slow). Each bank leads its own earliest
 channel register by 0.34 to 0.49 ns, which one delay cell a pin allows,
 so the skew follows that lead and the spread of the channel registers
 between banks.

@@ -68,28 +68,32 @@ cells than W1, but the slow skew stayed where the banks' lead sets it.
 Result
 ------
 
-Sign-off's extraction of W1 and W2, with the tile of T05::
+Sign-off's extraction of W1, W2 and the release layout W3 (W2 with the
+ports' own buffers kept in the route step; run F10, sign-off run SP10),
+with the tile of T05::
 
   W1  FLAT clock slow_1p08V_125C: skew 0.665 ns; engine 2.352-2.628, tiles 2.354-2.595, banks 1.963-2.136
       FLAT clock fast_1p32V_m40C: skew 0.366 ns
   W2  FLAT clock slow_1p08V_125C: skew 0.667 ns; engine 2.234-2.422, tiles 2.156-2.351, banks 1.755-1.950
       FLAT clock fast_1p32V_m40C: skew 0.351 ns
+  W3  FLAT clock slow_1p08V_125C: skew 0.653 ns; engine 2.210-2.390, tiles 2.136-2.323, banks 1.737-1.951
+      FLAT clock fast_1p32V_m40C: skew 0.349 ns
 
 ==============================  ===============  ===============
-figure                          release 1.2.1    release 1.3 (W2)
+figure                          release 1.2.1    release 1.3 (W3)
 ==============================  ===============  ===============
-skew, slow                      0.688 ns         0.667 ns
-skew, fast                      0.360 ns         0.351 ns
-late insertion, slow            2.356 ns         2.543 ns
-stream group, slow              2.055-2.179 ns   2.307-2.392 ns
-engine registers' spread, slow  0.204 ns         0.188 ns
-banks, slow                     1.556-1.720 ns   1.755-1.950 ns
+skew, slow                      0.688 ns         0.653 ns
+skew, fast                      0.360 ns         0.349 ns
+late insertion, slow            2.356 ns         2.510 ns
+stream group, slow              2.055-2.179 ns   2.277-2.361 ns
+engine registers' spread, slow  0.204 ns         0.181 ns
+banks, slow                     1.556-1.720 ns   1.737-1.951 ns
 ==============================  ===============  ===============
 
 Open
 ----
 
-The slow skew misses 0.600 ns by 67 ps, with 33 ps left to the 0.7 ns
+The slow skew misses 0.600 ns by 53 ps, with 47 ps left to the 0.7 ns
 limit. The next step would give the worst inputs of the earliest banks a
 second delay cell each, so that those banks alone can come later, which
 the bank clock script does not do today.
