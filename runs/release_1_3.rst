@@ -16,6 +16,6 @@ e00728d with no HOME. It did not pass: 23 steps passed and 5 failed.
   the workspace's layout.
 - handoff and interface-lef: not reached, since they need a signed-off run.
 
-The causes of the tile's LVS failure in the clean clone were not examined.
+The tile's LVS ended as an error, not a mismatch: the extractor (magic) exited with signal 11 (``build/signoff/tile/lvs/extract.log`` of the clone). It was not run again.
 CI passed 9 of 9 steps in a fresh clone of e00728d. Release 1.3 is not
 signed off.
