@@ -1,5 +1,11 @@
 # Mojarra-MCE engine: RTL, tests, layout of both levels and sign-off.
 PYTHON ?= python3
+# Sign-off's layout extractor stops with signal 11 when HOME is unset, so an
+# unset HOME becomes an empty folder in the build.
+ifeq ($(origin HOME),undefined)
+  export HOME := $(CURDIR)/build/home
+  $(shell mkdir -p $(HOME))
+endif
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
