@@ -38,6 +38,14 @@ VIEWS_CORNERS := slow fast
 VIEWS_NAME_slow := slow_1p08V_125C
 VIEWS_NAME_fast := fast_1p32V_m40C
 VIEWS_MODEL_TOLERANCE := 0.010
+# Checks where the model may be more pessimistic than flat timing, as
+# CORNER:PORT:SIDE:LIMIT in ns. laypnr, which writes the models, times
+# _22862_ (sg13g2_a221oi_1, A1 rising to Y falling, on the min path from
+# s_axis_tvalid to u_host.load_beat_q[0]) at 0.138 ns where openroad and sta
+# give 0.188 ns from the same arc, slew, load and parasitics, so the model's
+# hold arc of s_axis_tvalid is 50.7 ps (slow) and 20.3 ps (fast) more
+# pessimistic than flat timing. The limits leave 5 ps over those figures.
+VIEWS_MODEL_PESSIMISTIC := slow:s_axis_tvalid:hold:0.055 fast:s_axis_tvalid:hold:0.025
 
 # Recipes set corner in the shell, and these read it.
 VIEWS_CORNER_LIBS = libs="$(HANDOFF_LIBS_slow)"; [ $$corner = fast ] && libs="$(HANDOFF_LIBS_fast)"; \
@@ -265,7 +273,7 @@ define views-models
 	    $(VIEWS_STA) scripts/views_models.tcl > $(2)/model_$$corner.log 2>&1 \
 	    || { grep '^VIEWS' $(2)/model_$$corner.log; tail -3 $(2)/model_$$corner.log; exit 1; }; \
 	  $(PYTHON) scripts/views_models.py $(2)/flat_$$corner.tsv $(2)/model_$$corner.tsv --label $$corner \
-	    --tolerance $(VIEWS_MODEL_TOLERANCE) || status=1; \
+	    --tolerance $(VIEWS_MODEL_TOLERANCE) $(addprefix --pessimistic ,$(VIEWS_MODEL_PESSIMISTIC)) || status=1; \
 	done; exit $$status
 endef
 
@@ -286,6 +294,14 @@ handoff-check-models-bad:
 	$(call views-must-fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-models-run \
 	  VIEWS_MODELS_LIBS=$(VIEWS_WORK)/bad/shifted VIEWS_MODELS_WORK=$(VIEWS_WORK)/bad/models,\
 	  $(VIEWS_WORK)/bad/models.log,MODEL FAIL slow: s_axis_tvalid setup,a model with one arc 50 ps late)
+	mkdir -p $(VIEWS_WORK)/bad/held $(VIEWS_WORK)/bad/held_models
+	$(PYTHON) scripts/views_liberty.py shift $(VIEWS_DIR)/mce_engine_slow.lib s_axis_tvalid hold_rising 0.01 \
+	  $(VIEWS_WORK)/bad/held/mce_engine_slow.lib
+	cp $(VIEWS_DIR)/mce_engine_fast.lib $(VIEWS_WORK)/bad/held/mce_engine_fast.lib
+	cp $(VIEWS_WORK)/models/flat_*.tsv $(VIEWS_WORK)/bad/held_models/
+	$(call views-must-fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-models-run \
+	  VIEWS_MODELS_LIBS=$(VIEWS_WORK)/bad/held VIEWS_MODELS_WORK=$(VIEWS_WORK)/bad/held_models,\
+	  $(VIEWS_WORK)/bad/held_models.log,MODEL FAIL slow: s_axis_tvalid hold,a listed hold arc 10 ps past its limit)
 
 .PHONY: views-models-run
 views-models-run:
