@@ -145,12 +145,18 @@ $(INTERFACE_DEF):
 engine-interface: $(INTERFACE_DEF) build/engine/results/ihp-sg13g2/engine/base/6_final.def
 	signoff run signoff/engine_interface.toml --only frozen --out build/signoff/engine_interface -v
 
+# The abstract of release 1.2's DEF against the hand-off one: equal but for
+# the pins' antenna figures, which follow the wiring inside.
 interface-lef: $(INTERFACE_DEF)
 	mkdir -p $(INTERFACE_LEF_DIR)
 	$(MAKE) --no-print-directory handoff-lef-only HANDOFF_LEF_DEF=$(INTERFACE_DEF) VIEWS_DIR=$(INTERFACE_LEF_DIR) \
 	  VIEWS_WORK=$(INTERFACE_LEF_DIR)/work
-	diff $(INTERFACE_LEF_DIR)/mce_engine.lef build/handoff/mce_engine.lef
-	@echo "the hand-off LEF equals release 1.2's"
+	$(PYTHON) scripts/lef_compare.py $(INTERFACE_LEF_DIR)/mce_engine.lef build/handoff/mce_engine.lef
+	awk '!done && $$1 == "RECT" {$$2 = $$2 + 1; done = 1} {print}' build/handoff/mce_engine.lef \
+	  > $(INTERFACE_LEF_DIR)/moved.lef
+	if $(PYTHON) scripts/lef_compare.py $(INTERFACE_LEF_DIR)/mce_engine.lef $(INTERFACE_LEF_DIR)/moved.lef; then \
+	  echo "the comparison passed a LEF with one shape moved"; exit 1; fi
+	@echo "the hand-off LEF equals release 1.2's but for the pins' antenna figures, and one moved shape fails"
 
 # POWER, CELLS AND BANK HOLD BY KIND
 # From the sign-off command's outputs of one run of both levels: the power at
