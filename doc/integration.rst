@@ -9,12 +9,12 @@ on its north edge.
 Views
 -----
 
-``make handoff`` writes the views of revision 1 into ``build/handoff`` and
+``make handoff`` writes the views of release 1.3 into ``build/handoff`` and
 then runs their checks. It takes what the sign-off command wrote for each
-level (``build/signoff/tile`` and ``build/signoff/engine_eco``: the DEF and
-netlist of the layout and the SPEF of each corner), the GDS of the ECO
-stage and the flat clock report of the ECO's engine, and builds nothing. A missing
-file stops it with the file's name.
+level (``build/signoff/tile`` and ``build/signoff/engine``: the DEF and
+netlist of the layout and the SPEF of each corner), the engine's GDS from
+the layout flow and the flat clock report (``make clock-insertion``), and
+builds nothing. A missing file stops it with the file's name.
 
 The inputs must come from one run. The netlist and SPEF of a level must not
 be older than its DEF, the GDS must not be older than the flow's database,
@@ -69,13 +69,15 @@ stand above them in the source.
 ========  ========  =====================  =====================
 clock     register  slow, late / early     fast, late / early
 ========  ========  =====================  =====================
-core_clk  (a)       2.287 / 2.069 ns       1.020 / 0.923 ns
-apb_clk   APB       0.765 / 0.692 ns       0.322 / 0.291 ns
+core_clk  (a)       2.448 / 2.215 ns       1.105 / 1.000 ns
+apb_clk   (b)       0.583 / 0.527 ns       0.257 / 0.233 ns
 ========  ========  =====================  =====================
 
 (a) The reference register that the mode constraints name:
-``u_exchange.g_beta[3].beta_q[4]`` at the slow corner and
-``g_bank[1].u_bank.write_mask_q[9]`` at the fast one (engine H11).
+``u_exchange.select_low_beta_q[9]`` at the slow corner and
+``g_bank[11].u_bank.write_mask_q[24]`` at the fast one. (b)
+``u_apb.prdata_q[7]`` at the slow corner and ``u_apb.request_address_q[4]``
+at the fast one. Release 1.3's layout (run W3, signed off in SP10).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -115,7 +117,9 @@ handoff-check-top      a chip top on the LEF and Liberty alone      Liberty with
                                                                     ``s_axis_tvalid``, LEF without
                                                                     ``m_axis_tuser``
 handoff-check-models   the models' port arcs against flat timing    the slow setup arc of
-                       of the same ports                            ``s_axis_tvalid`` 50 ps later
+                       of the same ports                            ``s_axis_tvalid`` 50 ps later;
+                                                                    its slow hold arc 10 ps past
+                                                                    the listed limit
 handoff-check-gds      every tile and bank placed, with its shapes
 =====================  ===========================================  ===============================
 
@@ -133,7 +137,17 @@ The model check times each port from or to its own clock edge, once flat
 of its own, with the same clocks, loads and derates. The tolerance is
 10 ps. The model takes the worst path of each arc and interpolates its
 tables, whose load points lie at 4 and 23 fF around the 20 fF load, and
-10 ps covers that with twice the largest error we saw. The ports under
+10 ps covers that with twice the largest error we saw. One check is
+listed as allowed to be more pessimistic than that: the hold arc of
+``s_axis_tvalid``, up to 55 ps at the slow corner and 25 ps at the fast one.
+The router's timer, which writes the models, times one cell on that port's
+shortest path (``_22862_``, ``sg13g2_a221oi_1``, A1 rising to Y falling) at
+0.138 ns, where the sign-off timer and the flat timer give 0.188 ns from the
+same arc, slew, load and parasitics. The model therefore asks the chip top
+for 50.7 ps (slow) and 20.3 ps (fast) more hold margin at that port than the
+engine needs; the chip top's hold at the streams stays positive with it
+(below). A listed check fails if it is not needed, and the model check's bad
+input also fails on that arc made 10 ps more pessimistic. The ports under
 exceptions in the layout's constraints are left out: ``core_rst_n`` and
 ``apb_rst_n`` (bounded by ``set_max_delay``, hold false), ``scan_en``
 (bounded, hold false) and ``test_mode`` (false).
@@ -141,14 +155,14 @@ exceptions in the layout's constraints are left out: ``core_rst_n`` and
 Results
 ~~~~~~~
 
-From ``make handoff`` on the signed-off layouts of both levels (tile T04,
-engine H11):
+From ``make handoff`` on the signed-off layouts of both levels (tile T05,
+engine W3, workspace sign-off SP10):
 
 =================  ================================================
 check              result
 =================  ================================================
-netlist, engine    31,069 of 180,678 components (149,609 fill), equal
-netlist, tile      19,703 of 35,399 components (15,696 fill), equal
+netlist, engine    31,368 of 180,353 components (148,985 fill), equal
+netlist, tile      20,101 of 35,517 components (15,416 fill), equal
 abstract           2838.24 x 2184.84 um, 240 signal pins for 240
                    ports, 239 supply shapes on TopMetal1
 GDS                4 tiles and 16 banks placed, each with its shapes
@@ -161,10 +175,10 @@ and the 1.5 ns ``set_max_transition``, and every port slack within 1 ps:
 =====  ======  ==========  =========
 mode   corner  setup (ns)  hold (ns)
 =====  ======  ==========  =========
-func   slow    +1.104      +0.110
-func   fast    +3.130      +0.057
-shift  slow    +6.397      +0.110
-shift  fast    +7.062      +0.057
+func   slow    +1.075      +0.109
+func   fast    +2.998      +0.069
+shift  slow    +6.360      +0.109
+shift  fast    +7.067      +0.069
 =====  ======  ==========  =========
 
 Worst slack at the chip top against the budgets, in ns:
@@ -172,14 +186,15 @@ Worst slack at the chip top against the budgets, in ns:
 =========  ==========  =========  ==========  =========
 ports      slow setup  slow hold  fast setup  fast hold
 =========  ==========  =========  ==========  =========
-streams    +1.383      +0.478     +3.130      +0.120
-APB        +7.425      +0.407     +9.303      +0.125
-scan       +1.656      +0.837     +3.297      +0.265
+streams    +1.078      +0.573     +3.000      +0.149
+APB        +7.268      +0.417     +9.238      +0.146
+scan       +1.968      +0.772     +3.223      +0.245
 =========  ==========  =========  ==========  =========
 
-The models differ from flat timing by at most 5.2 ps at the slow corner
-(``scan_out[0]`` setup) and 2.1 ps at the fast one, over 464 port
-checks a corner.
+Apart from the listed hold arc of ``s_axis_tvalid`` (50.7 ps slow, 20.3 ps
+fast, both pessimistic), the models differ from flat timing by at most
+3.4 ps at the slow corner (``apb_penable`` hold) and 1.5 ps at the fast one
+(``m_axis_tuser`` setup), over 464 port checks a corner.
 
 ``make handoff-picture`` draws the routed engine from the sign-off DEF into
 ``doc/pictures/engine_routed.png``.
@@ -213,36 +228,40 @@ Clocks
 
 ``core_clk`` enters on the west edge and reaches every register of the
 engine, the clock pins of the 16 banks and the tiles' own trees. The flat
-clock report (``clock_insertion.rpt``) gives, for revision 1 (run F09,
+clock report (``clock_insertion.rpt``) gives, for release 1.3 (run F10,
 ``runs/flat_timing.rst``), the insertion range and skew in ns:
 
 =================================  ======================  ======================
 sinks                              slow: insertion, skew   fast: insertion, skew
 =================================  ======================  ======================
-engine registers (4,348)           2.040 to 2.244, 0.204   0.885 to 1.017, 0.133
-tile registers (4 x 2,125)         1.977 to 2.087, 0.110   0.857 to 0.933, 0.076
-bank clock pins (32)               1.556 to 1.720, 0.164   0.657 to 0.764, 0.107
-all sinks (12,880)                 1.556 to 2.244, 0.688   0.657 to 1.017, 0.360
-stream port registers (200)        2.055 to 2.179, 0.124   0.895 to 0.980, 0.085
+engine registers (4,348)           2.210 to 2.390, 0.181   0.987 to 1.099, 0.112
+tile registers (4 x 2,125)         2.136 to 2.323, 0.187   0.942 to 1.048, 0.106
+bank clock pins (32)               1.737 to 1.951, 0.214   0.751 to 0.855, 0.104
+all sinks (12,880)                 1.737 to 2.390, 0.653   0.751 to 1.099, 0.349
+stream port registers (200)        2.277 to 2.361, 0.084   1.009 to 1.074, 0.064
 =================================  ======================  ======================
 
 Insertion is the mean of a sink's early and late arrival. The largest late
-arrival, with the constraints' derates, is 2.356 ns at the slow corner and
-1.068 ns at the fast one. The stream port registers are the 200 that
+arrival, with the constraints' derates, is 2.510 ns at the slow corner and
+1.154 ns at the fast one. The stream port registers are the 200 that
 capture an ``s_axis_*`` or ``m_axis_*`` input or drive such an output, with
-a mean of 2.125 ns (slow) and 0.936 ns (fast); revision 1's RUN_DONE
-register is one of them, at 2.096 ns and 0.916 ns. The banks are clocked ahead
+a mean of 2.321 ns (slow) and 1.053 ns (fast). The banks are clocked ahead
 of the registers that drive them on purpose (``doc/floorplan.rst``,
 Clocking).
 
 Insertion is at most 5.1 ns and skew at most 0.7 ns over all sinks at both
-corners. The host interface block balances its own stream registers to the
-stream registers' insertion in the report, which it reads as the engine's
-clock latency at the stream ports. The port budgets below count from the
-same arrival.
+corners. The skew target of release 1.3, 0.600 ns at the slow corner, is
+missed by 53 ps (``runs/engine_skew.rst``). The host interface block
+balances its own stream registers to the stream registers' insertion in the
+report, which it reads as the engine's clock latency at the stream ports.
+That insertion is later than release 1.2.1's (2.055 to 2.179 ns slow, 0.895
+to 0.980 ns fast, mean 2.125 and 0.936 ns), by 0.196 ns at the slow corner
+and 0.117 ns at the fast one on the mean, so the host block must be
+balanced again to this report. The port budgets below count from the same
+arrival.
 
 - ``apb_clk`` enters on the north edge and clocks only the APB slave and its
-  synchronizers (84 registers, 0.720 to 0.726 ns at the slow corner, 0.286 to 0.296 ns at
+  synchronizers (84 registers, 0.552 to 0.577 ns at the slow corner, 0.225 to 0.248 ns at
   the fast one). It is asynchronous to ``core_clk``.
 - In shift mode both clocks run at 25 MHz. Chains 0 to 7 shift on
   ``core_clk`` and chain 8 on ``apb_clk``.
@@ -296,17 +315,18 @@ the supply at those pins.
 ==================================  ==========  ==========
 figure                              VDD         VSS
 ==================================  ==========  ==========
-drop in the engine (limit 2.0%)     0.121%      0.078%
-drop in the tile (limit 1.0%)       0.332%      0.152%
-sum of the levels (limit 3.0%)      0.453%      0.230%
-supply current at the workload      100 mA      100 mA
+drop in the engine (limit 2.0%)     0.101%      0.097%
+drop in the tile (limit 1.0%)       0.172%      0.176%
+sum of the levels (limit 3.0%)      0.273%      0.273%
+supply current at the workload      98 mA       98 mA
 ==================================  ==========  ==========
 
-The workload draws 119.7 mW, of which the four tiles and sixteen banks take
-91.0 mW, so each rail carries about 100 mA at 1.2 V.
+The workload draws 117.9 mW, of which the four tiles and sixteen banks take
+89.1 mW, so each rail carries about 98 mA at 1.2 V.
 
 Power is that of the workload run at 133 MHz at the typical corner, from the
-sign-off command's power check of both levels (runs T04 and H11).
+sign-off command's power check of both levels (tile T05 and engine W3, run
+SP10).
 
 Test
 ----
@@ -318,25 +338,26 @@ controlled from their pins. Both are plain inputs, held at 0 in function.
 =======  ========  ============  ================  =================
 chain    clock     length        input             output
 =======  ========  ============  ================  =================
-0        core_clk  1,606         ``scan_in[0]``    ``scan_out[0]``
-1        core_clk  1,606         ``scan_in[1]``    ``scan_out[1]``
+0        core_clk  1,607         ``scan_in[0]``    ``scan_out[0]``
+1        core_clk  1,605         ``scan_in[1]``    ``scan_out[1]``
 2        core_clk  1,607         ``scan_in[2]``    ``scan_out[2]``
-3        core_clk  1,606         ``scan_in[3]``    ``scan_out[3]``
-4        core_clk  1,606         ``scan_in[4]``    ``scan_out[4]``
+3        core_clk  1,605         ``scan_in[3]``    ``scan_out[3]``
+4        core_clk  1,607         ``scan_in[4]``    ``scan_out[4]``
 5        core_clk  1,605         ``scan_in[5]``    ``scan_out[5]``
 6        core_clk  1,607         ``scan_in[6]``    ``scan_out[6]``
 7        core_clk  1,605         ``scan_in[7]``    ``scan_out[7]``
 8        apb_clk   84            ``scan_in[8]``    ``scan_out[8]``
 =======  ========  ============  ================  =================
 
-The lengths are revision 1's, from the chains traced in its netlist
-(``make eco-scan-chains``). In release 1.2 chain 2 has 1,606 flops; revision
-1 stitches the RUN_DONE register into it between
-``u_exchange.perm_q[2][3]`` and ``u_exchange.perm_q[3][3]``.
-Chains 0 to 7 each pass through two of the four chains of one tile. The
-chains shift at 25 MHz, with 10 ns for the tester on either side of each
-chain port. ``make engine-scan-sim`` shifts a pattern through every chain of
-the final netlist.
+The lengths are release 1.3's, from the chains stitched in its layout
+(``build/engine/reports/.../scan_chains.rpt``). RUN_DONE is in the RTL, so
+the chains were balanced again with it: each of chains 0 to 7 passes
+through two of the four chains of one tile (531 and 532 flops, or 531 and
+531) and 544 or 543 of the engine's own flops. In release 1.2.1 chain 2 had
+1,607 flops and the others 1,605 to 1,607. The chains shift at 25 MHz,
+with 10 ns for the tester on either side of each chain port. ``make
+engine-scan-sim`` shifts a pattern through every chain of the final
+netlist.
 
 Spare cells and metal-only ECOs
 -------------------------------
@@ -350,7 +371,7 @@ start with ``spare_`` and end with the cell kind:
 level   clusters                                         cells       reach
 ======  ===============================================  ==========  =========
 tile    17 full, 42 small, spread over the whole tile    372         150 / 75
-engine  22 full, 50 small: spine, pair channels, stream  442         350 / 150
+engine  21 full, 51 small: spine, pair channels, stream  435         350 / 150
         and APB logic by the west and north edges,
         exchange unit and scheduler
 ======  ===============================================  ==========  =========
@@ -377,9 +398,8 @@ within a few microns of the cells, and the four pairs stand together.
 
 An ECO lives in a folder of ``eco/``: a file of ``net NAME``, ``break
 INSTANCE PIN`` and ``make INSTANCE PIN NET`` lines against one release's
-routed engine, and the RTL and bench changes as patches that make applies to
-copies of ``rtl/`` and ``tb/``. ``make engine-eco`` applies the edits to the
-release's final DEF and routes only the nets they touch on the allowed
+routed engine, and the RTL and bench changes as patches. ``make engine-eco
+ECO_FILE=...`` applies the edits to the release's final DEF and routes only the nets they touch on the allowed
 layers (``ECO_LAYERS``, Metal1 to Metal3 by default) while every other net is
 held as it was. A net that keeps its pins and gains some keeps its wiring,
 and only a branch from a via of that wiring to the new pins is routed. The
@@ -387,16 +407,39 @@ stage then splices the new wiring into the base DEF and runs the flow's
 final report and GDS merge on the result. It refuses an undeclared net, a
 declared net without a driver or a load, a name in use, a net driven past
 the fanout limit of 8 and a cell left without a connection
-(``make engine-eco-reject``). ``make engine-eco-netlist`` synthesizes the
-patched copy. The sign-off command judges the result with
+(``make engine-eco-reject``, whose 16 cases run on release 1.3's routed
+engine in ``make signoff``). The sign-off command judges the result with
 ``signoff/engine_eco.toml``, which has the engine's limits and a
 ``[frozen]`` table whose start is the release's final DEF: cells, fill,
 pins, pin order, outline, ports and the clock tree unchanged, and every
 layer from Via3 up unchanged, so that the masks of Metal1 to Metal3 and
 Via1 and Via2 alone are new.
 
-Revision 1
-~~~~~~~~~~
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is revision 1's function, rolled into the RTL and laid out anew
+on every layer (the read network and the floorplan's placement changed,
+``doc/spec.rst`` and ``doc/floorplan.rst``). ID keeps revision 1 in bits
+15:12, since the field gives the register map's revision and release 1.3
+has revision 1's register map: firmware cannot tell release 1.3 from 1.2.1
+by ID, and needs not, since they behave alike at every port. The two
+releases differ only in timing, power and layout.
+
+For release 1.3 the chip top replaces the engine's GDS, netlist, Liberty at
+both corners, SPEF, SDC and clock insertion report, all from ``make
+handoff``. Every mask changes. It keeps the LEF and the floorplan: ports,
+pin shapes, pin order and outline equal release 1.2's, shown by the frozen
+check against release 1.2's final engine DEF rebuilt from its commit (``make
+engine-interface``), and the LEF written from that DEF equals release 1.3's
+line for line but for the pins' antenna figures (``make interface-lef``).
+Those figures follow the wiring inside the engine, which is new, and differ
+on 236 of the 242 pins: the chip top's antenna check must read release
+1.3's LEF, while its floorplan and pin placement stay. The chains are 1,607 and 1,605 flops long (Test,
+above). The stream port registers' insertion is later than in 1.2.1
+(Clocks, above), so the host interface block is balanced again to the new
+clock report. The eco/run_done folder stays as the record of release 1.2.1
+and is not applied.
 
 Revision 1 (release 1.2.1) adds STATUS.RUN_DONE (:doc:`interface`) as a
 metal-only ECO on release 1.2 (``eco/run_done``, run EC2 in

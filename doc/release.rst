@@ -1,6 +1,102 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is revision 1's function laid out anew on every layer. The
+RUN_DONE register and ID revision 1 of release 1.2.1 are in ``rtl/``, the
+read network sends fewer bits across the spine, the floorplan's placement
+holds some registers by half, and the engine's ports, pin shapes, pin
+order and outline are release 1.2's. The tile's RTL is unchanged and it
+rebuilds hash-equal to T05. Release 1.2.1 is commit 53535cc (run R6
+started at 7e11351, which differs from 53535cc only in records and
+documents; no build input differs). Release 1.3 was signed off in the
+workspace by run SP10 (``--record``, both levels SIGNOFF PASS); its release
+run from a clean checkout is recorded in ``runs/release_1_3.rst``.
+
+Changes
+~~~~~~~
+
+- Roll-in: ``eco/run_done/rtl.patch`` and ``tb.patch`` are applied to
+  ``rtl/`` and ``tb/``; CI runs the bench on ``rtl/``. ``eco/run_done``
+  stays as the record of release 1.2.1 and make no longer applies it. The
+  revision pair's scripts take the cell of each pair that drives the bit's
+  load (bit 0 is driven by its high cell in revision 1), and keep a spare
+  tie cell off another pair's cells.
+- Read network (``doc/spec.rst``, Read select): each half selects, for
+  each port, the row that the other half's tiles need, and sends only that
+  across the spine's middle, 192 bits in place of 384. ``make
+  net-eqcheck`` proves the RTL equal to release 1.2.1's (320f350) at every
+  output and register: 6,295 points, registers matched by name and the
+  split select registers related by hints. Its bad input fails.
+- Floorplan (``doc/floorplan.rst``): the per-tile buffers of words sent to
+  several tiles stand at the spine's edge; the network's write registers
+  are held by half during global placement; the clock tree is built with a
+  0.08 ns bound. Repair keeps the ports' own buffers.
+- The ECO stage's 16 reject cases run on release 1.3's routed engine in
+  ``make signoff``; its branch and frozen cases need a real ECO's routed
+  database and were not run in 1.3.
+- Interface: ``make engine-interface`` rebuilds release 1.2 (2892739) and
+  compares its final DEF with sign-off's frozen check; ``make
+  interface-lef`` compares the LEF written from it with the hand-off LEF,
+  equal but for the pins' antenna figures.
+- Hand-off: the model check lists the hold arc of ``s_axis_tvalid`` as
+  pessimistic up to 55 ps (slow) and 25 ps (fast) (:doc:`integration`,
+  Timing models).
+
+Figures
+~~~~~~~
+
+=====================================  ========================  ========================
+figure                                 release 1.2.1 (R6)        release 1.3 (SP10, F10)
+=====================================  ========================  ========================
+overflow, first global route           160 tracks on 143 edges   7 on 7
+overflow, end of the route step        259 on 226                9 on 8
+busiest spine cut                      101%, y 1238 um           88.3%, y 1166 um
+flat core_clk skew, slow / fast        0.688 / 0.360 ns          0.653 / 0.349 ns
+flat late insertion, slow / fast       2.356 / 1.068 ns          2.510 / 1.154 ns
+stream port registers, slow            2.055 to 2.179 ns         2.277 to 2.361 ns
+stream port registers, fast            0.895 to 0.980 ns         1.009 to 1.074 ns
+setup, slow: tile / engine / flat      +0.560 / +1.127 / +0.645  +0.560 / +1.075 / +0.645
+hold: tile / engine / flat             +0.088 / +0.036 / +0.036  +0.088 / +0.069 / +0.069
+power, engine (workload)               117.55 mW                 117.85 mW (+0.3%)
+placed cells, engine                   31,275                    31,348 (+0.2%)
+cell area, engine                      536,077 um2               539,390 um2 (+0.6%)
+hold cells, engine                     501, 1,270 bank delay     507, 1,256 bank delay
+synthesized cells, engine              17,433                    17,244
+spares, engine                         442 (9 used)              435 (none used)
+scan chains 0 to 7                     1,605 to 1,607            1,607 and 1,605
+=====================================  ========================  ========================
+
+Power, placed cells and cell area stay within 2% of revision 1's. The
+skew work kept only the tree bound of 0.08 ns, which placed 782 fewer cells
+than the same layout without it (W1) and brought the fast skew under
+release 1.2's; the bank floor that moved the slow skew cost 787 placed
+cells, past the 2% budget, and was not kept (``runs/engine_skew.rst``).
+
+For the chip top
+~~~~~~~~~~~~~~~~
+
+Release 1.3 replaces the engine's GDS, netlist, Liberty at both corners,
+SPEF, SDC and clock insertion report. It keeps the floorplan and the LEF's
+geometry; the LEF's antenna figures are new. The stream port registers'
+insertion is 0.196 ns later at the slow corner and 0.117 ns at the fast one
+(mean), so the host interface block is balanced again to the new report.
+ID reads revision 1 as in release 1.2.1 (:doc:`integration`, Release 1.3).
+
+Open
+~~~~
+
+- Flat slow skew 0.653 ns, against 0.600 ns aimed at (``runs/engine_skew.rst``).
+- The route step ends 9 tracks over the router's reduced capacity (7 at
+  its first global route), none over the real capacity; the row stays in
+  ``signoff/pending`` (``runs/engine_overflow.rst``).
+- The ECO stage's branch and frozen cases were not run.
+- The bench does not check STATUS bit 6 in revision 0, nor a run end or a
+  clearing write in the cycle of a core reset.
+- Release 1.2.1's other open items stay.
+
 Release 1.2.1
 -------------
 

@@ -487,3 +487,42 @@ unchanged (reads at least +1.363 ns, writes at least +1.550 ns), and the
 RUN_DONE register adds one sink inside the stream group, so the skew stays
 0.688 ns, 12 ps within its limit. The paths through the ECO's new nets are
 in ``engine_eco.rst`` (EC2).
+
+F10: release 1.3
+----------------
+
+F10 timed release 1.3's engine (layout W3, signed off in SP10) with the
+tile of T05 on the sign-off command's parasitics of both (``make
+flat-timing``, ``make clock-insertion``; the same figures came out of the
+clean checkout of R7)::
+
+  FLAT func slow_1p08V_125C setup 0.645 ns (total 0.000) hold 0.110 ns (total 0.000)
+  FLAT func fast_1p32V_m40C setup 3.044 ns (total 0.000) hold 0.069 ns (total 0.000)
+  FLAT shift slow_1p08V_125C setup 6.360 ns (total 0.000) hold 0.110 ns (total 0.000)
+  FLAT shift fast_1p32V_m40C setup 7.067 ns (total 0.000) hold 0.069 ns (total 0.000)
+  FLAT clock slow_1p08V_125C: core_clk 12880 sinks, insertion 1.737 to 2.390 ns, late 2.510 ns, skew 0.653 ns
+  FLAT clock fast_1p32V_m40C: core_clk 12880 sinks, insertion 0.751 to 1.099 ns, late 1.154 ns, skew 0.349 ns
+
+The hand-off path report (``build/flat/handoff_paths.rpt``), worst of each
+tile and direction:
+
+=======  ============  ===========  ===========  ==============  ============
+tile     direction     slow setup   routed um    fast hold (ns)  routed um
+=======  ============  ===========  ===========  ==============  ============
+u_tile0  bank to tile  +1.403       3,229.5      +0.798          2,061.0
+u_tile0  tile to bank  +1.263       3,584.1      +0.334          1,479.5
+u_tile1  bank to tile  +1.519       4,479.7      +0.766          1,870.8
+u_tile1  tile to bank  +1.455       3,411.2      +0.512          1,604.2
+u_tile2  bank to tile  +1.618       3,130.1      +0.810          1,557.6
+u_tile2  tile to bank  +1.628       3,438.4      +0.531          2,081.8
+u_tile3  bank to tile  +1.480       3,132.8      +0.775          1,178.5
+u_tile3  tile to bank  +1.830       2,793.9      +0.374          1,737.3
+=======  ============  ===========  ===========  ==============  ============
+
+Reads keep at least +1.403 ns and writes at least +1.263 ns at the slow
+corner (F09: +1.363 and +1.550). The write paths from tile 0 lost 0.29 ns
+because the network's write registers are now held by half, so tile 0's
+slot word runs to a register beside the spine's middle (3,584 um). Flat
+setup stays +0.645 ns, set inside the engine, and flat hold rises from
++0.036 to +0.069 ns. The skew and insertion are discussed in
+``engine_skew.rst``.

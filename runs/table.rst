@@ -134,6 +134,33 @@ F09     both   flat on sign-off's  +0.645   0      +0.036  -         -      -   
                extraction, EC2
 R6      both   clean checkout,     +1.127   0      +0.036  259 (a)   0      536,077      ``release_1_2_1.rst``
                release 1.2.1
+B1      engine revision 1 rolled   -        -      -       571 (a)   -      -            ``engine_overflow.rst``
+               into the RTL, routed
+OV1     engine broadcast buffers   -        -      -       444 (a)   -      -            ``engine_overflow.rst``
+               at the spine's edge
+OV2     engine exchange registers  -        -      -       5,498     -      -            ``engine_overflow.rst``
+               held in the bands       (first)
+B2      engine read select by      +1.03    0      -       684 (a)   -      -            ``engine_overflow.rst``
+               half (RTL)
+B3a     engine whole global route  -        -      -       805 (a)   -      -            ``engine_overflow.rst``
+               at the step's end
+B3b     engine host registers in   -        -      -       1,029     -      -            ``engine_overflow.rst``
+               the host strip                              (first)
+O4      engine read selects held   -        -      -       1,721     -      -            ``engine_overflow.rst``
+               by half                                     (first)
+B2s     engine bank floor 0.54 ns  -        -      -       350 (a)   -      -            ``engine_skew.rst``
+W1      engine write registers     +1.17    0      -       15 (a)    0      -            ``engine_overflow.rst``,
+               held by half                                                              ``engine_skew.rst``
+W2      engine W1, tree bound      +1.06    0      -       14 (a)    0      -            ``engine_skew.rst``
+               0.08 ns
+W3      engine W2, ports' own      +1.075   0      +0.069  9 (a)     0      539,390      ``engine_overflow.rst``,
+               buffers kept, signed                                                      ``runs/signoff.csv``
+               off (SP10)
+F10     both   flat on sign-off's  +0.645   0      +0.069  -         -      -            ``flat_timing.rst``
+               extraction, W3
+R7      both   clean checkout,     +1.075   0      +0.069  9 (a)     0      539,390      ``release_1_3.rst``
+               release 1.3, failed
+               5 of 28 steps
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
@@ -144,4 +171,7 @@ check alone. H1, H2 and H4 give the flow's own final slack, H3 and H5 to
 H11 sign-off's; H5, H6 and H8 to H11 were timed by sign-off's slack check
 alone. SP runs give sign-off's figures unless marked as the flow's. SP6's
 sign-off failed its electrical check on a slew and was stopped; SP7 passed
-sign-off whole, and its flat clock check failed on the skew.
+sign-off whole, and its flat clock check failed on the skew. OV2, B3b and
+O4 give the first global route's overflow, as they were stopped there; B1
+to W3 the overflow at the end of the route step. B2, W1 and W2 give the
+flow's own slack.
