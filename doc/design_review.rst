@@ -423,7 +423,7 @@ was reviewed before the ECO was written.
        (``revision_pairs.tcl``); the closure also keeps an unused cell off
        another pair's cells, which run B3a met.
      - Run B1 took the engine to GDS before any other change; every later
-       run and release run R7.
+       run and release runs R7 and R7c.
    * - G2
      - Two of the three skew levers cannot move the skew: the tiles lie
        inside the range, and each later bank costs second delay cells.
@@ -431,7 +431,7 @@ was reviewed before the ECO was written.
      - The tile stays as T05. The bank floor was priced in runs cts_a2 and
        B2s before being dropped, and the engine's own spread was narrowed
        by the tree bound.
-     - ``runs/engine_skew.rst``; ``make clock-insertion`` in R7.
+     - ``runs/engine_skew.rst``; ``make clock-insertion`` in R7 and R7c.
    * - G3
      - The ECO stage has no ECO to run on the new base.
      - medium
@@ -445,7 +445,7 @@ was reviewed before the ECO was written.
      - medium
      - A whole workspace run with ``--record`` was committed first, and the
        release run started from a clean checkout of that commit.
-     - The record item of run R7.
+     - The record item of runs R7 and R7c (18 of 18 within 2% of SP10).
    * - G5
      - Release 1.2's overflow had no place on record, and a per-tile select
        within each half would still cross 384 bits.

@@ -11,9 +11,12 @@ holds some registers by half, and the engine's ports, pin shapes, pin
 order and outline are release 1.2's. The tile's RTL is unchanged and it
 rebuilds hash-equal to T05. Release 1.2.1 is commit 53535cc (run R6
 started at 7e11351, which differs from 53535cc only in records and
-documents; no build input differs). Release 1.3 was signed off in the
-workspace by run SP10 (``--record``, both levels SIGNOFF PASS); its release
-run from a clean checkout is recorded in ``runs/release_1_3.rst``.
+documents; no build input differs). Release 1.3 is commit 15532c3. It was
+signed off in the workspace by run SP10 (``--record``, both levels SIGNOFF
+PASS), and run R7c built and signed it off from a clean checkout of that
+commit with the release bars, SIGNOFF PASS at the tile (29 checks) and the
+engine (31), and passed every project check after them, 28 steps of 28
+(``runs/release_1_3.rst``).
 
 Changes
 ~~~~~~~

@@ -161,6 +161,9 @@ F10     both   flat on sign-off's  +0.645   0      +0.069  -         -      -   
 R7      both   clean checkout,     +1.075   0      +0.069  9 (a)     0      539,390      ``release_1_3.rst``
                release 1.3, failed
                5 of 28 steps
+R7c     both   clean checkout,     +1.075   0      +0.069  9 (a)     0      539,390      ``release_1_3.rst``
+               release 1.3, 28 of
+               28 steps passed
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
