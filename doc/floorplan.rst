@@ -495,14 +495,79 @@ flow's own solver, at its default activity (160 mW) and at 1.08 V, reads
 22.4 mV on VDD and 23.5 mV on VSS. Sign-off's figure is the one judged, and
 the TopMetal1 pitch stays at 75.6 um.
 
-Inside the tile, Metal1 rails carry the cells and a Metal5 strap 1.2 um
-wide lies over every rail. Both run horizontally, so the Metal5 straps alone
-would leave each supply in 121 separate pieces inside the tile, which
-sign-off's grid check refuses for the tile on its own. Upright Metal4 straps,
-1.0 um wide every 90 um, therefore join the Metal5 straps of each net. They
-take about 1% of the tile's Metal4 tracks, and the tile's signals stay on
-Metal1 to Metal4. This departs from a tile grid on Metal5 alone
-(``runs/tile_route.rst``).
+Tile grid
+~~~~~~~~~
+
+Inside the tile, Metal1 rails carry the cells and a Metal5 strap 1.2 um wide
+lies over every rail, 245 straps in all (VSS on the 123 rails from 7.56 um up
+in steps of 7.56 um, VDD on the 122 between them). Each rail meets its strap
+in single-cut stacks every 20 um, which leave Metal2 to Metal4 free between
+them. Both layers run horizontally, so the straps of one net are joined by an
+upright Metal5 spine, and the two nets' spines stand at opposite ends of the
+tile. Each net is then one comb on Metal5, and the two combs interleave. The
+tile has no supply wire on Metal2 to Metal4. Every Metal5 supply shape is a
+pin, and the engine's TopMetal1 straps land on each strap they cross.
+
+The spines and the strap ends are placed against the engine's TopMetal1
+straps, which are 2.2 um wide with one every 37.8 um (VDD and VSS in turn,
+each at a pitch of 75.6 um), centred 13.6 um from the engine's core. Tiles 0
+and 3 stand at the core's west edge (R0), tiles 1 and 2 at its east edge
+mirrored (MY), so the straps fall at different places over the tile's ends.
+In the tile's own coordinates (core 4.32 to 467.04 um, die 471.07 um wide):
+
+==========  ========================  ========================
+tile end    R0 (tiles 0, 3)           MY (tiles 1, 2)
+==========  ========================  ========================
+west        VDD at 12.50 to 14.70 um  VDD at 6.18 to 8.38 um
+east        VDD at 466.10 to 468.30   VDD at 459.78 to 461.98
+==========  ========================  ========================
+
+Both orientations leave the die margins west of 6.18 um and east of 468.30
+um clear of TopMetal1, so the spines and every strap end lie there:
+
+=========================  ==================  =================================
+shape                      x in the tile (um)  from
+=========================  ==================  =================================
+VSS spine                  2.88 to 4.08        0.24 um short of the VDD straps
+VDD strap                  4.32 to 469.98      core edge to the VDD spine
+VSS strap                  2.88 to 468.54      ends 0.24 um east of TopMetal1
+VDD spine                  468.78 to 469.98    0.24 um past the VSS strap ends
+=========================  ==================  =================================
+
+- VSS takes the west spine because its straps are the outer rows (7.56 and
+  929.88 um), so its spine spans the whole grid (6.96 to 930.48 um) and every
+  VDD strap end faces it. The VDD spine runs from 10.74 to 926.70 um at the
+  east end, the pin edge.
+- The gap between a strap end and the other net's spine is 0.24 um, rule
+  Mn.e of the kit (Metal5 wider than 0.39 um with a parallel run above
+  1.0 um; the strap end gives a run of 1.2 um). The technology LEF's
+  spacing table gives the same 0.24 um.
+- The spines are 1.2 um wide, as the straps. No via lands on them: no rail
+  runs under the die margin, since the rows end at the core, and no
+  TopMetal1 strap lies above them in either orientation. They also stay
+  under the 1.4 um from which the kit asks for two cuts in a via to Metal5
+  (MINIMUMCUT 2 WIDTH 1.4 on Metal5, for Via4 from below as for TopVia1 from
+  above). Every Via4 of the tile is a single cut on a 1.2 um strap.
+- In tiles 0 and 3 the east TopMetal1 strap now crosses the whole width of
+  each VDD strap, which runs on to its spine, where release 1.3's straps
+  ended under it at the core edge and left 0.94 um, too little for a
+  TopVia1 (0.42 um with 0.42 um of TopMetal1 enclosure on each side).
+- The spines take no signal track, because the tile routes its signals on
+  Metal2 to Metal4 and Metal5 holds only the grid. They and the drawn-out
+  strap ends add about 3,100 um2 of Metal5 in the margins to the straps'
+  136,000 um2, which takes Metal5 from 30.9% to 31.6% of the die.
+- The spines carry almost no current. Every strap is a pin and is fed in
+  its own right (by each TopMetal1 strap of its net in the engine, and by
+  sign-off at every pin for the tile alone), so a spine joins the straps
+  for the grid check and carries only the difference between neighbours.
+
+We predict the tile's static drop alone from the rail stacks. Each rail
+meets its own net's grid every 20 um through four single cuts (80 ohm),
+where release 1.3 joined it only at its net's Metal4 straps, every 90 um,
+through stacks of two and four cuts (35 ohm). That doubles the conductance
+from each rail to the pins, so the worst drop should fall from release
+1.3's 2.11 mV (0.176%) to about 1.0 to 1.2 mV (0.09%), against the tile's
+1.0% share below. ``runs/tile_grid.rst`` gives the figure measured.
 
 The specification allows 3% of static drop per rail in all. We split it
 between the levels, since a tile's drop adds to the engine's at the tile's

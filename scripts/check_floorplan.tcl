@@ -173,6 +173,49 @@ foreach net [$block getNets] {
   }
 }
 
+# SUPPLY PIECES
+# The shapes of each supply on the named layer must form one piece, joined on
+# that layer alone, so that a strap cut from its spine is found even where the
+# rails below still tie it to the rest.
+if {[dict exists $targets grid_pieces]} {
+  set piece_layer [dict get $targets grid_pieces]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set boxes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $piece_layer} continue
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set count [llength $boxes]
+    if {!$count} {
+      fault "supply net [$net getName] has no shape on $piece_layer"
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} { set parent($i) $i }
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $boxes $i] x1 y1 x2 y2
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $boxes $j] u1 v1 u2 v2
+        if {$x1 > $u2 || $u1 > $x2 || $y1 > $v2 || $v1 > $y2} continue
+        set a $i
+        while {$parent($a) != $a} { set a $parent($a) }
+        set b $j
+        while {$parent($b) != $b} { set b $parent($b) }
+        if {$a != $b} { set parent($b) $a }
+      }
+    }
+    set pieces 0
+    for {set i 0} {$i < $count} {incr i} {
+      if {$parent($i) == $i} { incr pieces }
+    }
+    array unset parent
+    note "supply net [$net getName]: $count shapes on $piece_layer in $pieces piece[expr {$pieces == 1 ? "" : "s"}]"
+    if {$pieces > 1} { fault "supply net [$net getName] is in $pieces pieces on $piece_layer" }
+  }
+}
+
 # SCAN CHAINS
 # A flop has a clock and a Q pin; a scan flop has SCD and SCE besides. Buffers,
 # inverter pairs and delay cells may lie on a chain and between scan_en and the

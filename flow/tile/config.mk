@@ -20,6 +20,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/tile/floorplan.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/tile/fastroute.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/tile/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/tile/pdn_spines.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
@@ -40,8 +41,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # FINAL REPORT
-# Each Metal5 strap is a pin of its own and the engine joins them, so the grid
-# is no single piece inside the tile. Drop is left to sign-off, which feeds
-# every pin.
+# Every Metal5 strap and spine is a pin, fed in the engine by its own
+# TopMetal1 crossings. Drop is left to sign-off, which feeds every pin.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
