@@ -58,7 +58,8 @@ $(eval $(call tile-step,2_1_floorplan.odb,$(TILE_RESULTS)/1_synth.odb $(TILE_CON
   flow/tile/floorplan.tcl flow/tile/pins.tcl flow/common/scan_swap.tcl flow/common/tracks.tcl flow/tile/fastroute.tcl))
 $(eval $(call tile-step,2_2_floorplan_macro.odb,$(TILE_RESULTS)/2_1_floorplan.odb))
 $(eval $(call tile-step,2_3_floorplan_tapcell.odb,$(TILE_RESULTS)/2_2_floorplan_macro.odb))
-$(eval $(call tile-step,2_4_floorplan_pdn.odb,$(TILE_RESULTS)/2_3_floorplan_tapcell.odb flow/tile/pdn.tcl))
+$(eval $(call tile-step,2_4_floorplan_pdn.odb,$(TILE_RESULTS)/2_3_floorplan_tapcell.odb flow/tile/pdn.tcl \
+  flow/tile/pdn_spines.tcl))
 $(eval $(call tile-step,2_floorplan.odb,$(TILE_RESULTS)/2_4_floorplan_pdn.odb))
 $(eval $(call tile-step,2_floorplan.sdc,$(TILE_RESULTS)/2_1_floorplan.odb))
 $(eval $(call tile-step,3_1_place_gp_skip_io.odb,$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc))
@@ -225,7 +226,7 @@ tile-early: $(TILE_RESULTS)/3_place.def
 
 # FLOORPLAN AND SCAN TARGETS
 TILE_TARGETS := utilization 58 max_utilization 75 aspect 2.0 pin_edges east pin_layers {Metal3 Metal4} \
-  grid_layers {Metal1 Metal4 Metal5} top_layer Metal4 macro_orients {} halo 0 chains 4 first_stage *meta_q*
+  grid_layers {Metal1 Metal5} grid_pieces Metal5 top_layer Metal4 macro_orients {} halo 0 chains 4 first_stage *meta_q*
 
 tile-check-floorplan: $(TILE_RESULTS)/3_place.def
 	CHECK_LEFS="$(TILE_LEFS)" CHECK_DEF=$< CHECK_CONFIG=flow/tile/config.mk CHECK_TARGETS="$(TILE_TARGETS)" \
