@@ -104,7 +104,7 @@ signoff-function:
 # the whole sign-off command at both levels, then the project's own checks.
 # Each step runs even when an earlier sign-off is open, and the target fails
 # if any of them failed.
-SIGNOFF_STEPS := tile-final tile-views engine-final signoff-tile signoff-engine \
+SIGNOFF_STEPS := tile-final tile-views tile-abstract engine-final signoff-tile signoff-engine \
   tile-scan-sim tile-scan-sim-bad engine-scan-sim engine-scan-sim-bad engine-eqcheck engine-eqcheck-bad \
   mutant-proof fourstate flat-timing flat-timing-bad clock-insertion clock-insertion-bad tile-check-floorplan \
   tile-spares tile-spares-bad engine-spares bench-run-done-bad net-eqcheck net-eqcheck-bad engine-eco-reject \
@@ -157,6 +157,52 @@ interface-lef: $(INTERFACE_DEF)
 	if $(PYTHON) scripts/lef_compare.py $(INTERFACE_LEF_DIR)/mce_engine.lef $(INTERFACE_LEF_DIR)/moved.lef; then \
 	  echo "the comparison passed a LEF with one shape moved"; exit 1; fi
 	@echo "the hand-off LEF equals release 1.2's but for the pins' antenna figures, and one moved shape fails"
+
+# TILE ABSTRACT AGAINST RELEASE 1.3
+# Release 1.3 (commit 15532c3, tile T05) is rebuilt from its commit in a
+# folder of its own. The new tile's abstract must keep T05's outline, signal
+# pins, pin order and blockages, while its supply pins must differ from T05's
+# and lie on Metal5 alone.
+ABSTRACT_RELEASE := 15532c3
+ABSTRACT_SOURCE := build/release_1_3
+ABSTRACT_OLD := $(ABSTRACT_SOURCE)/build/tile/views/mce_tile.lef
+ABSTRACT_NEW := build/tile/views/mce_tile.lef
+ABSTRACT_DIR := build/tile_abstract
+ABSTRACT_COMPARE = $(PYTHON) scripts/lef_compare.py --supplies changed --supply-layers Metal5
+
+.PHONY: tile-abstract
+
+# Variables set on the command line are not passed to the rebuild, so that
+# its layout runs at the release's own tile thread count and comes out
+# hash-equal.
+$(ABSTRACT_OLD): MAKEOVERRIDES :=
+$(ABSTRACT_OLD):
+	rm -rf $(ABSTRACT_SOURCE)
+	mkdir -p $(ABSTRACT_SOURCE)
+	git archive $(ABSTRACT_RELEASE) | tar -x -C $(ABSTRACT_SOURCE)
+	$(MAKE) -C $(ABSTRACT_SOURCE) tile-final tile-views > $(ABSTRACT_SOURCE).log 2>&1 || { tail -20 $(ABSTRACT_SOURCE).log; false; }
+
+# Bad inputs from the new abstract: the first signal pin shape moved, the
+# first blockage shape shrunk, and T05's own abstract, whose supplies are
+# not new. Each must fail with its own message.
+tile-abstract: $(ABSTRACT_OLD)
+	test -s $(ABSTRACT_NEW) || { echo "no abstract at $(ABSTRACT_NEW)"; exit 1; }
+	mkdir -p $(ABSTRACT_DIR)
+	$(ABSTRACT_COMPARE) $(ABSTRACT_OLD) $(ABSTRACT_NEW)
+	awk '$$1 == "PIN" || $$1 == "OBS" {signal = 0} $$1 == "USE" {signal = $$2 == "SIGNAL"} \
+	  !done && signal && $$1 == "RECT" {$$2 = $$2 + 1; done = 1} {print}' $(ABSTRACT_NEW) > $(ABSTRACT_DIR)/pin_moved.lef
+	awk '$$1 == "OBS" {blockage = 1} !done && blockage && $$1 == "RECT" {$$4 = $$4 - 1; done = 1} {print}' \
+	  $(ABSTRACT_NEW) > $(ABSTRACT_DIR)/obs_changed.lef
+	cp $(ABSTRACT_OLD) $(ABSTRACT_DIR)/release_1_3.lef
+	for case in pin_moved:'signal pin' obs_changed:'blockages differ' release_1_3:'supply pin .* unchanged'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  ! cmp -s $(ABSTRACT_NEW) $(ABSTRACT_DIR)/$$name.lef || { echo "$$name.lef is the new abstract unchanged"; exit 1; }; \
+	  if $(ABSTRACT_COMPARE) $(ABSTRACT_OLD) $(ABSTRACT_DIR)/$$name.lef > $(ABSTRACT_DIR)/$$name.log 2>&1; then \
+	    echo "the comparison passed $$name.lef"; exit 1; fi; \
+	  grep -E "^LEF FAIL: .*$$message" $(ABSTRACT_DIR)/$$name.log || { echo "$$name.lef failed without the message '$$message'"; \
+	    cat $(ABSTRACT_DIR)/$$name.log; exit 1; }; \
+	done
+	@echo "the new abstract keeps T05's outline, signal pins and blockages, its supplies are new and on Metal5, and each bad input fails"
 
 # POWER, CELLS AND BANK HOLD BY KIND
 # From the sign-off command's outputs of one run of both levels: the power at
