@@ -433,3 +433,45 @@ The stricter antenna deck of the closing notes, and the kit's density
 check. The router's 93 markers on the branch nets' base wiring are counted
 apart and not examined one by one; the sign-off command's DRC and LVS of
 the result pass.
+
+Cases chosen from the base
+--------------------------
+
+A new layout repairs and buffers afresh, so nets are renamed and their
+loads move. In R7 ``reject_fanout.eco`` was accepted because its net,
+net18432, had 8 loads in an older layout and 3 in W3
+(``runs/release_1_3.rst``). The reject cases in ``tests/cases/eco`` are
+therefore templates, and ``scripts/eco_reject_cases.py`` fills the names
+in braces from the base DEF into ``build/engine_eco/cases``, where
+``make engine-eco-reject`` runs them. Each name is the first object by
+sorted name that has the property its case needs. Loads and drivers are
+counted by the stage's own reading of the DEF and LEFs, so the fanout net
+has exactly ``ECO_MAX_FANOUT`` loads as the stage counts them and its
+expected message is filled from the same limit. A property that finds no
+object fails the target, and the script prints what it chose for each
+case. The empty file and the unknown instance name no layout object and
+are copied unchanged.
+
+On W3's base (sha256 ``64ae0689de1d``) the script picks:
+
+=========================  =============================================  ==============================
+property                   cases                                          W3
+=========================  =============================================  ==============================
+a cell input on a net      connected, fields, keyword, net, pin, twice    ``ANTENNA_1`` A
+a driver with loads        driver, undriven                               ``_14169_`` Y on ``_01490_``
+a net besides the pin's    connected, keyword                             ``_00001_``
+a driven net, not its own  driver                                         ``_00001_``
+a spare with a tied input  declared_driver, declared_loads, fanout,       ``spare_f00_a22oi_1`` A1 and Y
+and an open output         name_in_use, undeclared
+a net with 8 loads         fanout                                         ``_01927_``
+a net name in use          name_in_use                                    ``_00001_``
+a tie cell alone on a net  tie_dropped                                    ``u_low`` of revision bit 0
+=========================  =============================================  ==============================
+
+All 16 cases are refused for their own reasons. A scratch copy of the
+script that picks a net with 7 loads gave ``_03295_``, the fanout case was
+accepted and the target failed (``reject_fanout.eco: accepted``). With
+``ECO_MAX_FANOUT=1000`` the script stops with ``no net in the base has
+exactly 1000 loads and one driver``, and with ``ECO_SPARE_PREFIX=nospare_``
+it stops on the first spare case. The cases have been run on W3's base
+alone, not yet on a new layout.

@@ -1,4 +1,5 @@
 # expect: declared net eco_floating has no driver
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
 net eco_floating
-break spare_f01_nor2_2 A
-make spare_f01_nor2_2 A eco_floating
+break {spare_cell} {spare_input}
+make {spare_cell} {spare_input} eco_floating

@@ -1,3 +1,4 @@
 # expect: declared net eco_unread has no load
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
 net eco_unread
-make spare_f01_nor2_2 Y eco_unread
+make {spare_cell} {spare_output} eco_unread

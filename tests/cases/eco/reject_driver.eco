@@ -1,3 +1,4 @@
 # expect: is already driven by
-break g_bank\[0\].u_bank.u_sram A_DOUT[0]
-make g_bank\[0\].u_bank.u_sram A_DOUT[0] core_rst_n
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
+break {driver_cell} {driver_pin}
+make {driver_cell} {driver_pin} {driven_net}

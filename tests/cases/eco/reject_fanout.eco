@@ -1,3 +1,4 @@
-# expect: would drive 9 loads, above the fanout limit of 8
-break spare_f01_nor2_2 A
-make spare_f01_nor2_2 A _01927_
+# expect: would drive {loads_above_limit} loads, above the fanout limit of {fanout_limit}
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
+break {spare_cell} {spare_input}
+make {spare_cell} {spare_input} {net_at_fanout_limit}

@@ -1,2 +1,3 @@
 # expect: cannot parse
-make g_bank\[0\].u_bank.u_sram A_CLK
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
+make {connected_cell} {connected_pin}

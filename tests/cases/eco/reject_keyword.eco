@@ -1,2 +1,3 @@
 # expect: cannot parse
-connect g_bank\[0\].u_bank.u_sram A_CLK core_rst_n
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
+connect {connected_cell} {connected_pin} {other_net}

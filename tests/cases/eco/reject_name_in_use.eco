@@ -1,3 +1,4 @@
-# expect: the name _13990_ is already in use
-net _13990_
-make spare_f01_nor2_2 Y _13990_
+# expect: the name {net_in_use} is already in use
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
+net {net_in_use}
+make {spare_cell} {spare_output} {net_in_use}

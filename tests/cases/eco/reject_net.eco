@@ -1,3 +1,4 @@
 # expect: no net named
-break g_bank\[0\].u_bank.u_sram A_CLK
-make g_bank\[0\].u_bank.u_sram A_CLK no_such_net
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
+break {connected_cell} {connected_pin}
+make {connected_cell} {connected_pin} no_such_net

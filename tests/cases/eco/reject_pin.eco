@@ -1,2 +1,3 @@
 # expect: has no pin
-break g_bank\[0\].u_bank.u_sram NO_SUCH_PIN
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
+break {connected_cell} NO_SUCH_PIN

@@ -1,2 +1,3 @@
-# expect: u_host.u_revision.g_bit\[0\].u_low is left without a connection
-break u_host.u_revision.g_bit[0].u_low L_LO
+# expect: {tie_cell} is left without a connection
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
+break {tie_cell} {tie_output}

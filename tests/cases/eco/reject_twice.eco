@@ -1,3 +1,4 @@
 # expect: is not connected
-break g_bank\[0\].u_bank.u_sram A_CLK
-break g_bank\[0\].u_bank.u_sram A_CLK
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
+break {connected_cell} {connected_pin}
+break {connected_cell} {connected_pin}

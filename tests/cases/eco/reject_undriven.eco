@@ -1,2 +1,3 @@
 # expect: left with loads and no driver
-break clkbuf_bank_g_bank_0_u_bank_u_sram X
+# Template: scripts/eco_reject_cases.py fills the names in braces from the base DEF.
+break {driver_cell} {driver_pin}
