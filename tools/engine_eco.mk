@@ -174,11 +174,19 @@ engine-eco-branch-bad: $(ECO_WORK)/routed.def $(ECO_WORK)/branches.txt
 	@echo "the splice refused a branch without its wiring: $$(tail -1 $(ECO_BUILD)/branch_bad/splice.log)"
 
 # ECO FILES, BAD INPUT
-# Each case names what its rejection must say on its first line.
-engine-eco-reject: $(ECO_INPUTS)/base.def $(ECO_INPUTS)/mce_tile.lef $(ECO_CASES) flow/engine/eco_def.py
+# Each case names what its rejection must say on its first line. The cases'
+# nets and cells are picked from the base by the property that each case
+# needs, because a new layout renames nets and moves loads.
+ECO_REJECT_SCRIPT ?= scripts/eco_reject_cases.py
+ECO_REJECT_CASES := $(ECO_BUILD)/cases
+
+engine-eco-reject: $(ECO_INPUTS)/base.def $(ECO_INPUTS)/mce_tile.lef $(ECO_CASES) $(ECO_REJECT_SCRIPT) flow/engine/eco_def.py
 	@test -n "$(ECO_CASES)" || { echo "no case in tests/cases/eco"; exit 1; }
+	rm -rf $(ECO_BUILD)/reject $(ECO_REJECT_CASES)
 	mkdir -p $(ECO_BUILD)/reject
-	@for case in $(ECO_CASES); do \
+	$(PYTHON) $(ECO_REJECT_SCRIPT) --base $(ECO_INPUTS)/base.def --lef $(ECO_LEFS) --prefix $(ECO_SPARE_PREFIX) \
+	  --max-fanout $(ECO_MAX_FANOUT) --out $(ECO_REJECT_CASES) $(ECO_CASES)
+	@for case in $(addprefix $(ECO_REJECT_CASES)/,$(notdir $(ECO_CASES))); do \
 	  name=$$(basename $$case .eco); expected=$$(sed -n '1s/^# expect: //p' $$case); \
 	  if [ -z "$$expected" ]; then echo "$$case: no expected message"; exit 1; fi; \
 	  if $(ECO_DEF_TOOL) patch --base $(ECO_INPUTS)/base.def --eco $$case --lef $(ECO_LEFS) --layers $(ECO_LAYERS) \
