@@ -15,7 +15,7 @@ set end_gap 0.24
 # 466.10 to 468.30 um, so the VSS straps run on under it and end past it.
 set vss_east_end 468.54
 
-proc dbu {microns} { expr {round($microns * $::micron)} }
+proc dbu {microns} { expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])} }
 
 set core_left [expr {double([$core xMin]) / $micron}]
 set vss_spine_left [expr {$core_left - $end_gap - $spine_width}]
