@@ -147,6 +147,7 @@ foreach bterm [$block getBTerms] {
 
 # ROUTING LAYERS
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
@@ -163,10 +164,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set shapes [$wire getShapes]
-  foreach shape $shapes {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       fault "net [$net getName] is routed above $top_layer"
       break
     }

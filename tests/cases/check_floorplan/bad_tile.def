@@ -42,6 +42,16 @@ PINS 13 ;
     - wr_valid + NET wr_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER Metal5 ( -600 -800 ) ( 600 800 ) + PLACED ( 59880 60480 ) N ;
 END PINS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED Metal5 1200 + SHAPE STRIPE ( 4320 11340 ) ( 57360 11340 )
+      NEW Metal5 1200 + SHAPE STRIPE ( 56760 10740 ) ( 56760 11940 )
+      NEW Metal4 1000 + SHAPE STRIPE ( 30240 7560 ) ( 30240 18900 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED Metal5 1200 + SHAPE STRIPE ( 2880 7560 ) ( 55920 7560 )
+      NEW Metal5 1200 + SHAPE STRIPE ( 2880 15120 ) ( 55920 15120 )
+      NEW Metal5 1200 + SHAPE STRIPE ( 3480 6960 ) ( 3480 15720 ) ;
+END SPECIALNETS
 NETS 12 ;
     - core_clk ( PIN core_clk ) ( f0 CLK ) ( f1 CLK ) ( f2 CLK ) ( f3 CLK ) ( u_sync.meta_q CLK ) ;
     - scan_en ( PIN scan_en ) ( f0 SCE ) ( f1 SCE ) ( u_sync.meta_q SCE ) ;
@@ -54,6 +64,7 @@ NETS 12 ;
     - scan_in[2] ( PIN scan_in[2] ) ;
     - rd_valid ( PIN rd_valid ) ( f1 D ) ;
     - wr_valid ( PIN wr_valid ) ( f3 Q ) ;
-    - f2_q ( f2 Q ) ( f2 D ) ;
+    - f2_q ( f2 Q ) ( f2 D )
+      + ROUTED Metal5 ( 8160 13020 ) ( 12000 13020 ) ;
 END NETS
 END DESIGN
