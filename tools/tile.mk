@@ -27,7 +27,8 @@ TILE_RTL := rtl/mce_pkg.sv rtl/mce_clock_gate.sv rtl/mce_reset_sync.sv rtl/mce_s
 TILE_SDC := constraints/tile_flow.sdc constraints/tile_ports.sdc
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-report tile-ci-flow tile-views tile-eqcheck tile-early \
-  tile-ci-flow-bad tile-check-floorplan tile-check-floorplan-bad tile-pictures tile-ci
+  tile-ci-flow-bad tile-check-floorplan tile-check-floorplan-bad tile-check-floorplan-final \
+  tile-check-floorplan-pieces-bad tile-pictures tile-ci
 
 # SYNTHESIS
 tile-synth: $(TILE_SYNTH)/mce_tile.v
@@ -228,17 +229,35 @@ tile-early: $(TILE_RESULTS)/3_place.def
 TILE_TARGETS := utilization 58 max_utilization 75 aspect 2.0 pin_edges east pin_layers {Metal3 Metal4} \
   grid_layers {Metal1 Metal5} grid_pieces Metal5 top_layer Metal4 macro_orients {} halo 0 chains 4 first_stage *meta_q*
 
+TILE_CHECK_FLOORPLAN = CHECK_LEFS="$(TILE_LEFS)" CHECK_TARGETS="$(TILE_TARGETS)" \
+  openroad -threads $(TILE_THREADS) -exit -no_init scripts/check_floorplan.tcl
+
 tile-check-floorplan: $(TILE_RESULTS)/3_place.def
-	CHECK_LEFS="$(TILE_LEFS)" CHECK_DEF=$< CHECK_CONFIG=flow/tile/config.mk CHECK_TARGETS="$(TILE_TARGETS)" \
-	  openroad -threads $(TILE_THREADS) -exit -no_init scripts/check_floorplan.tcl > $(TILE_LOGS)/check_floorplan.log 2>&1; \
+	CHECK_DEF=$< CHECK_CONFIG=flow/tile/config.mk $(TILE_CHECK_FLOORPLAN) > $(TILE_LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(NOTE|FAULT|FLOORPLAN)' $(TILE_LOGS)/check_floorplan.log; exit $$status
+
+# The same check on the final DEF, whose grid must still be one piece a net.
+tile-check-floorplan-final: $(TILE_RESULTS)/6_final.def
+	CHECK_DEF=$< CHECK_CONFIG=flow/tile/config.mk $(TILE_CHECK_FLOORPLAN) > $(TILE_LOGS)/check_floorplan_final.log 2>&1; \
+	  status=$$?; grep -E '^(NOTE|FAULT|FLOORPLAN)' $(TILE_LOGS)/check_floorplan_final.log; exit $$status
+
+# The placed tile with one VDD strap cut back from its spine must fail on
+# that alone.
+tile-check-floorplan-pieces-bad: $(TILE_RESULTS)/3_place.def scripts/grid_detach.py
+	$(PYTHON) scripts/grid_detach.py $< $(TILE_BUILD)/detached.def --net VDD
+	CHECK_DEF=$(TILE_BUILD)/detached.def CHECK_CONFIG=flow/tile/config.mk $(TILE_CHECK_FLOORPLAN) \
+	  > $(TILE_BUILD)/check_floorplan_pieces_bad.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "the check passed a strap cut from its spine"; exit 1; fi
+	grep '^FAULT' $(TILE_BUILD)/check_floorplan_pieces_bad.log
+	test "$$(grep -c '^FAULT' $(TILE_BUILD)/check_floorplan_pieces_bad.log)" -eq 1
+	grep -qF 'FAULT supply net VDD is in 2 pieces on Metal5' $(TILE_BUILD)/check_floorplan_pieces_bad.log
+	echo "the check failed on the detached strap alone, as expected"
 
 # The check must fail on a tile with faults of every kind, and name each.
 TILE_BAD_CASE := tests/cases/check_floorplan
 tile-check-floorplan-bad:
 	mkdir -p $(TILE_BUILD)
-	CHECK_LEFS="$(TILE_LEFS)" CHECK_DEF=$(TILE_BAD_CASE)/bad_tile.def CHECK_CONFIG=$(TILE_BAD_CASE)/config.mk \
-	  CHECK_TARGETS="$(TILE_TARGETS)" openroad -threads $(TILE_THREADS) -exit -no_init scripts/check_floorplan.tcl \
+	CHECK_DEF=$(TILE_BAD_CASE)/bad_tile.def CHECK_CONFIG=$(TILE_BAD_CASE)/config.mk $(TILE_CHECK_FLOORPLAN) \
 	  > $(TILE_BUILD)/check_floorplan_bad.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "the check passed a bad tile"; exit 1; fi
 	while read -r line; do \
@@ -279,4 +298,5 @@ tile-scan-sim-bad: $(TILE_RESULTS)/6_final.v $(TILE_SCAN)/cells.v scripts/scan_s
 
 # CONTINUOUS INTEGRATION
 tile-ci: tile-ci-flow tile-ci-flow-bad tile-eqcheck tile-early tile-check-floorplan tile-check-floorplan-bad \
+  tile-check-floorplan-pieces-bad \
   tile-scan-sim tile-scan-sim-bad
