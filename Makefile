@@ -19,7 +19,7 @@ BENCH_RUNS := workload load_dump swaps edge restart stall core_reset apb_reset r
 all: check
 
 # CONTINUOUS INTEGRATION
-CI_TARGETS := model-check bench bench-lanes8 bench-gate-bad mutant-replay signoff-function tile-ci tile-views engine-early
+CI_TARGETS := model-check bench bench-lanes8 bench-gate-bad bench-reset-cases bench-reset-cases-bad mutant-replay signoff-function tile-ci tile-views engine-early
 
 check:
 	scripts/ci_steps.sh $(CI_TARGETS)
@@ -82,6 +82,71 @@ bench-case:
 	$(call BENCH_BUILD,4,$(CASE_DIR),$(addprefix $(CASE_DIR)/,$(RTL)))
 	! scripts/run_bench.sh $(CASE_DIR)
 
+# RUN_DONE AGAINST THE CORE RESET, AND BIT 6 IN REVISION 0
+# tb/mce_reset_cases_tb.sv checks a run end and a clearing write in the cycle
+# of a core reset on rtl/ (+cases=ab), and STATUS bit 6 after runs on release
+# 1.2's RTL, revision 0 (rtl/ with eco/run_done/rtl.patch taken back,
+# +cases=c). A failing case with a row bench:reset_cases:CASE in
+# signoff/pending prints LISTED and passes. The bad target applies each
+# tests/cases/reset_cases/CASE-WHAT.patch to a copy of rtl/, reads no pending
+# list, and must see CASE FAIL; case c must also fail on rtl/ (revision 1).
+RESET_CASES := build/reset_cases
+RESET_CASES_BENCH := tb/mce_reset_cases_tb.sv
+RESET_CASES_BAD := $(wildcard tests/cases/reset_cases/*.patch)
+RESET_CASES_BUILD = mkdir -p $(1) && verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module mce_reset_cases_tb +define+FUNCTIONAL +define+MCE_LANES=4 -Mdir $(1) -o Vmce_reset_cases_tb \
+  $(2) $(SRAM_MODELS) $(CELL_MODELS) $(RESET_CASES_BENCH) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; false; }
+# $(1) build, $(2) ab or c, $(3) more plusargs; the log is $(1)/$(2).log
+RESET_CASES_RUN = timeout 120 $(1)/Vmce_reset_cases_tb +cases=$(2) $(3) > $(1)/$(2).log 2>&1
+.PHONY: bench-reset-cases bench-reset-cases-bad
+
+$(RESET_CASES)/rtl/Vmce_reset_cases_tb: $(RTL) $(RESET_CASES_BENCH) $(CELL_MODELS)
+	$(call RESET_CASES_BUILD,$(@D),$(RTL))
+
+$(RESET_CASES)/rev0/Vmce_reset_cases_tb: $(RTL) $(RESET_CASES_BENCH) $(CELL_MODELS) eco/run_done/rtl.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -R -d $(@D) -p1 < eco/run_done/rtl.patch
+	$(call RESET_CASES_BUILD,$(@D),$(addprefix $(@D)/,$(RTL)))
+
+bench-reset-cases: $(RESET_CASES)/rtl/Vmce_reset_cases_tb $(RESET_CASES)/rev0/Vmce_reset_cases_tb
+	@status=0; \
+	for run in rtl:ab:run_end_in_core_reset,clear_write_in_core_reset rev0:c:run_done_reads_zero_rev0; do \
+	  dir=$(RESET_CASES)/$${run%%:*}; rest=$${run#*:}; cases=$${rest%%:*}; names=$$(echo $${rest#*:} | tr , ' '); \
+	  $(call RESET_CASES_RUN,$$dir,$$cases,+pending=signoff/pending); \
+	  echo "$$dir +cases=$$cases:"; grep -E '^(ALIGN|CASE|BENCH)' $$dir/$$cases.log; \
+	  [ "$$(grep -E '^BENCH (PASS|FAIL)' $$dir/$$cases.log | tail -n 1)" = "BENCH PASS" ] \
+	    || { echo "FAIL $$dir +cases=$$cases (see $$dir/$$cases.log)"; status=1; }; \
+	  for name in $$names; do \
+	    grep -Eq "^CASE $$name (PASS|LISTED)" $$dir/$$cases.log || { echo "FAIL case $$name not passed"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+bench-reset-cases-bad: $(RESET_CASES)/rtl/Vmce_reset_cases_tb $(RESET_CASES_BAD)
+	@test -n "$(RESET_CASES_BAD)" || { echo "no RTL case in tests/cases/reset_cases"; exit 1; }
+	rm -rf $(RESET_CASES)/bad
+	@for patchfile in $(RESET_CASES_BAD); do \
+	  name=$$(basename $$patchfile .patch); target=$${name%%-*}; dir=$(RESET_CASES)/bad/$$name; \
+	  case $$target in run_done_reads_zero_rev0) cases=c;; *) cases=ab;; esac; \
+	  mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  patch -d $$dir -p1 < $$patchfile > $$dir/patch.log || { cat $$dir/patch.log; exit 1; }; \
+	  $(call RESET_CASES_BUILD,$$dir,$(addprefix $$dir/,$(RTL))) || exit 1; \
+	  $(call RESET_CASES_RUN,$$dir,$$cases,); \
+	  [ "$$(grep -E '^BENCH (PASS|FAIL)' $$dir/$$cases.log | tail -n 1)" = "BENCH FAIL" ] \
+	    || { echo "$$name: the bench did not fail"; exit 1; }; \
+	  echo "$$name: $$(grep -m 1 "^CASE $$target FAIL" $$dir/$$cases.log)"; \
+	  grep -q "^CASE $$target FAIL" $$dir/$$cases.log || { echo "$$name: CASE $$target did not fail"; exit 1; }; \
+	done
+	@dir=$(RESET_CASES)/bad/rtl_revision_1; mkdir -p $$dir; \
+	  timeout 120 $(RESET_CASES)/rtl/Vmce_reset_cases_tb +cases=c > $$dir/c.log 2>&1; \
+	  [ "$$(grep -E '^BENCH (PASS|FAIL)' $$dir/c.log | tail -n 1)" = "BENCH FAIL" ] \
+	    || { echo "rtl_revision_1: the bench did not fail"; exit 1; }; \
+	  echo "rtl_revision_1: $$(grep -m 1 '^CASE run_done_reads_zero_rev0 FAIL' $$dir/c.log)"; \
+	  grep -q '^CASE run_done_reads_zero_rev0 FAIL' $$dir/c.log || { echo "rtl_revision_1: CASE run_done_reads_zero_rev0 did not fail"; exit 1; }
+	@echo "bench-reset-cases-bad: the bench fails on every bad input"
+
 # MUTANT ANSWERS
 # The tile's survivors of the sign-off draw: the runs that now catch some of
 # them, and the proofs that no input reaches others.
@@ -107,7 +172,8 @@ signoff-function:
 SIGNOFF_STEPS := tile-final tile-views tile-abstract engine-final signoff-tile signoff-engine \
   tile-scan-sim tile-scan-sim-bad engine-scan-sim engine-scan-sim-bad engine-eqcheck engine-eqcheck-bad \
   mutant-proof fourstate flat-timing flat-timing-bad clock-insertion clock-insertion-bad tile-check-floorplan \
-  tile-spares tile-spares-bad engine-spares bench-run-done-bad net-eqcheck net-eqcheck-bad engine-eco-reject \
+  tile-check-floorplan-bad tile-check-floorplan-final tile-check-floorplan-pieces-bad \
+  tile-spares tile-spares-bad engine-spares bench-run-done-bad bench-reset-cases bench-reset-cases-bad net-eqcheck net-eqcheck-bad engine-eco-reject \
   engine-interface handoff interface-lef
 
 .PHONY: signoff signoff-tile signoff-engine
