@@ -35,6 +35,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/tile/cts.tcl
 export TILE_FLOW_SDC = $(PROJECT_DIR)/constraints/tile_flow.sdc
 export HOLD_SLACK_MARGIN = 0.1
+# Repair after the tree aims past the +0.5 ns setup target, because the
+# flow's estimate read 0.03 ns more slack than sign-off on run T06.
+export TILE_SETUP_MARGIN = 0.6
 
 # ROUTING AND FILL
 # Decap cells break the kit's rule M1.b, so the rows get plain fill.

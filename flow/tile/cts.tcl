@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+repair_timing -setup_margin $::env(TILE_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
