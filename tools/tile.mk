@@ -13,8 +13,14 @@ TILE_THREADS := 8
 
 # laypnr's tree builder spends up to a tenth of the period on skew unless
 # -max_skew bounds it. CTS_ARGS replaces the flow's own options, so the
-# cluster size of the fanout limit is given again.
-TILE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+# cluster size of the fanout limit is given again. Left to itself on run T06
+# the builder kept to buffers alone (CTS-0934), for 0.11 ns more latency and
+# 0.4 mW more clock power than T05's tree of buffers and inverters, so both
+# families are named.
+TILE_CTS_BUFFERS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
+  sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1
+TILE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15 \
+  -buf_list {$(TILE_CTS_BUFFERS)}
 
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
   WORK_HOME=$(abspath $(TILE_BUILD)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TILE_THREADS) \
