@@ -146,11 +146,14 @@ the sign-off command itself.
 mutant  change                                             answer                                   kind
 ======  =================================================  =======================================  ==========================
 1       lane 0, Booth digit 0: bit 0 of the doubled        unreachable (the product moves by one    reasoning, with an
-        magnitude stuck at 1                               only where no acceptance can change)     exhaustive check
+        magnitude stuck at 1                               only where no acceptance can change)     exhaustive check of a
+                                                                                                    transcription (the RTL's
+                                                                                                    check is undecided)
 24      Booth digit 1 takes bits 3:1 = ``100`` as 0        caught by ``test=table_reset``           test
         instead of -2
-94      beta input register not clocked during reset       unreachable (stale beta never reaches    reasoning
-                                                           a valid write-back)
+94      beta input register not clocked during reset       unreachable (stale beta never reaches    formal proof up to the
+                                                           a valid write-back)                      Booth digits, reasoning
+                                                                                                    after them
 95      write enable of table entry 15 (``J[3][3]``)       caught by ``test=table_reset``           test
         inverted
 97      ``accept_valid_q`` without reset                   unreachable (cleared by the first edge   reasoning, with a formal
@@ -220,6 +223,29 @@ check fails on its first betas (beta 0x0002, energy change 24576: product 0
 against 1), which shows that it can see a change. Bit 1 of digit 0 is also
 masked, for the same reasons of parity.
 
+The check of the RTL itself does not decide. ``scripts/mutant_proof.sh OUT
+1`` synthesizes the tile and its copy with ``tests/cases/mutants/1.sed``
+(the forced bit, in lane 0 only) each on its own. In both, the Booth digit
+registers of the delta stage and lane 0's product registers become wires
+(``tests/cases/mutants/transparent_dff.v``), every other register becomes
+an input for its output and an output for its input, and only the inputs of
+lane 0's accept registers are kept. That leaves the acceptance of one
+command as a function of ``in_beta_data_q``, ``energy_slot_q`` and lane 0's
+delta stage (energy change, old and new species, uniform and so the ROM's
+threshold), 93 free bits and about 2,700 AND gates a copy. abc's ``cec``
+compares the two. ``tests/cases/mutants/digit7.sed`` forces the same bit of
+digit 7, and ``cec`` finds a pattern where lane 0 decides differently in
+under a second, so the check can fail. For mutant 1 it gave no answer in
+600 s, and ``&splitprove`` (case splitting, 20 s a case) solved no case in
+60 s. What stops it is the arithmetic: the two decisions agree only because
+a product with an odd beta ends in ``0x0000`` only for ``d = 0`` (and with
+twice an odd beta only for ``d = 0`` or ``-32768``), a fact about
+multiplication modulo 2^16 that a SAT solver finds only by going through the
+betas. The check is kept but not in the default list, and an undecided
+answer fails it. Mutant 1 therefore still rests on the reasoning above and
+on ``scripts/booth_mutant_check.py``, whose product stage is a transcription
+of the RTL and not the RTL.
+
 Mutants 94 and 99
 ~~~~~~~~~~~~~~~~~
 
@@ -241,6 +267,34 @@ while ``wr_valid`` is low, where :doc:`interface` defines no value and the
 network and exchange unit take nothing. The bench checks the engine's ports
 only, so no test can see either mutant.
 
+The first step of 94 is proved. ``tests/cases/mutants/beta_miter.sv`` holds
+the tile and its copy with ``94.sed`` as the tile miter does, and compares
+the Booth digit registers of the delta stage (``delta_beta_negate_q``,
+``delta_beta_one_q``, ``delta_beta_two_q``), the first registers that read
+``in_beta_data_q``, whenever ``delta_valid_q`` is high. The proof script
+joins the miter's compared wires to those registers, and everything behind
+them falls away (362 latches). ``dprove`` finds the output constant in
+about 2 s. ``beta_never.sed``, whose beta register never loads outside
+reset, fails it at once. The rest of 94, from the digit registers to the
+write-back, is the step from stage to stage above and rests on reasoning:
+the product, accept and output stages each load only with their own valid
+bit or in reset, as for 99, whose whole-tile miter the prover decides.
+
+The whole tile does not decide for 94 (times below). Its miter keeps 6,756
+latches; ``dprove`` reduces them to 2,665 and then stops undecided at its
+default limits (266 s). With induction up to 8 frames (446 s for that step
+alone) and 1,200 s of property directed reachability it had no answer when
+stopped after 20 minutes, and ``pdr`` alone had none after 1,290 s.
+Cutting every lane's delta stage registers into inputs that both copies
+share, which is sound because the mutant does not reach them, leaves 1,663
+latches, and ``dprove`` is still undecided while ``pdr`` stalled for more
+than 20 minutes in one SAT call. The difference may sit in
+``in_beta_data_q`` for any number of cycles while the valid chain is empty,
+so the proof needs invariants of the form "the copies may differ here only
+while this stage's valid bit is low". Signal correspondence, which
+``dprove`` uses, only finds equal signals, and reachability stalls on the
+two copies' Booth multipliers behind the digit registers.
+
 Mutants 97 and 101
 ~~~~~~~~~~~~~~~~~~
 
@@ -255,8 +309,8 @@ which the reset has already opened. From that edge on both designs hold the
 same state. ``accept_valid_q`` (97) is the same case one stage later, with
 ``product_valid_q``, ``out_wr_valid_q`` and the output gate.
 
-``scripts/mutant_proof.sh`` checks 97, 99 and 101 formally, and 94 when
-it is named. The miter
+``scripts/mutant_proof.sh`` checks 97, 99 and 101 formally, 94 up to the
+Booth digits (above), and 1 when it is named. The miter
 ``tests/cases/mutants/tile_miter.sv`` holds the tile and its mutated copy,
 fed by the same inputs and compared whenever ``wr_valid`` is high, with scan
 off and ``test_mode`` low. Both copies start from zeros and any input
@@ -264,18 +318,31 @@ sequence follows, resets included. The clock gates keep their latches, so
 the clocks become data on one global step. The sequential equivalence
 prover of abc (``dprove``) must then find the miter's output constant.
 
-======  ===============================  ============
-mutant  prover's result                  time
-======  ===============================  ============
-97      equivalent                       55 s
-99      equivalent                       167 s
-101     equivalent                       46 s
-94      undecided at its default limits  248 s
-24      not equivalent (bad input)       190 s
-======  ===============================  ============
+==========  ===================================================  ============
+mutant      prover's result                                      time
+==========  ===================================================  ============
+97          equivalent                                           55 s
+99          equivalent                                           200 s
+101         equivalent                                           49 s
+24          not equivalent (bad input)                           201 s
+94          equivalent at the Booth digits (``beta_miter.sv``)   2 s
+beta_never  not equivalent at the Booth digits (bad input)       0.02 s
+94          whole tile: undecided at its default limits          266 s
+94          whole tile, lanes' delta stage cut: undecided        73 s
+1           combinational ``cec``: undecided (not in the list)   600 s
+digit7      combinational ``cec``: not equivalent (bad input)    1 s
+==========  ===================================================  ============
+
+The default list is 97, 99, 101, 24, 94 (at the Booth digits),
+``beta_never``, ``e9`` and ``bank_early``; ``make mutant-proof`` runs it in
+about 10 minutes. The times are the prover's alone; each run also spends
+5 to 10 s in synthesis. ``MUTANT_PROOF_LIMIT`` sets the time limit of one
+prover run (1,200 s by default), and a run that ends undecided fails.
 
 For mutant 24 the prover finds the miter's output asserted in step 39, so
-the check can fail. Mutant 94 rests on the reasoning alone. The prover
+the check can fail. Mutant 94 rests on reasoning from the Booth digit
+registers to the write-back, and mutant 1 on reasoning and the check of a
+transcription. The prover
 starts both copies from zeros. The tile's registers without reset are loaded
 from its inputs before their values are used, so we take that start to
 stand for the state after any reset, but this step is an argument and not
@@ -372,12 +439,63 @@ applied to ``rtl/``, each of which breaks one rule above
 dump, a load or a read touching the bit, STOP-ended or sweep-ended runs
 not setting it, another STATUS bit clearing it or being cleared by it, the
 APB reset clearing it, the core reset not clearing it, revision 0); each
-fails at least one run. Not checked: that STATUS bit 6 reads 0 in revision
-0 (the bench stops at the ID read there), a run end or a clearing
-write in the cycle of a core reset, and an APB reset during a clearing
-write, whose outcome is free.
+fails at least one run. The core reset's meeting points and revision 0's
+bit 6 are checked by a bench of their own, below.
 
 The RUN_DONE register is a scan flop of the RTL like any other, and the
 scan chains are balanced with it (1,607 and 1,605 flops). ``make
 engine-scan-sim`` shifts through the chains traced in the netlist, and
 ``make engine-scan-sim-bad`` must fail with wrong lengths.
+
+Core reset and revision 0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/mce_reset_cases_tb.sv`` is a directed bench that takes each outcome
+from ``doc/interface.rst`` and prints one ``CASE`` line per case, its
+``ALIGN`` lines and ``BENCH PASS`` or ``BENCH FAIL``. It runs core_clk at
+7.5 ns and apb_clk at 20 ns, so that an access set up at every third APB
+edge meets the core clock at one phase. ``make bench-reset-cases`` runs it
+on ``rtl/`` for the first two cases and on release 1.2's RTL (``rtl/`` with
+``eco/run_done/rtl.patch`` taken back) for the third:
+
+- ``run_end_in_core_reset``: the run's last record beat is held with
+  ``m_axis_tready`` low and taken at a chosen core edge E, where RUNNING
+  falls and RUN_DONE is set; ``core_rst_n`` falls half a cycle before E (the
+  reset in effect at E; ``m_axis_tvalid`` must fall with it, so the beat is
+  not taken), at E itself (which the core takes first is free), and half a
+  cycle after E. In all three STATUS reads RUN_DONE, RUNNING, DUMPING,
+  LOADING, LATTICE_VALID and STOP_PENDING 0 after the reset (LOAD_ERROR has
+  no reset value in the document and is not read).
+- ``clear_write_in_core_reset``: the core edge W at which a STATUS write
+  takes effect is measured twice at the same phase, by START (where
+  ``s_axis_tready`` falls) and by the write of 1 to bit 6 itself against run
+  ends one cycle before, at and after W (cleared, set, set); the two must
+  agree, or the case fails as not aligned. With RUN_DONE set, the write is
+  set up at that phase and ``core_rst_n`` falls half a cycle before W, at W
+  and half a cycle after W. Checked: the access ends, PSLVERR only with
+  PREADY; RUN_DONE reads 0 after the reset; a run after the reset sets it
+  and it holds on a later read. Free and only printed: PSLVERR or OKAY
+  (rtl/ gives PSLVERR in all three), and whether the write was performed
+  before the reset.
+- ``run_done_reads_zero_rev0``: ID reads 0x4D430000 + LANES, and bit 6 reads
+  0 after reset, after a run of RUN_SWEEPS sweeps, after a run ended by STOP
+  (each seen ended by RUNNING 0 and SWEEP_COUNT) and after a write of 1 to
+  it.
+
+A failing case whose key ``bench:reset_cases:CASE`` stands in
+``signoff/pending`` prints ``LISTED`` and does not fail the bench; none is
+listed. ``make bench-reset-cases-bad`` must see the named case fail on each
+RTL case in ``tests/cases/reset_cases/CASE-WHAT.patch`` applied to ``rtl/``
+(a run end in the cycle before the reset kept through it, the record's
+valid kept through the reset, a clearing write held through the reset that
+clears the next run's bit, revision 0 with bit 6 reading RUN_DONE), and
+``run_done_reads_zero_rev0`` fail on ``rtl/`` itself, whose ID reads
+revision 1. No bad input tells the alignment before W of the second case:
+there a write that the reset abandons would have to act on a later set bit
+to be seen.
+
+Not checked: an APB reset during a clearing write, whose outcome is free;
+a clearing write that ends with PSLVERR and is still performed after the
+core leaves reset, which the bit, 0 after the reset anyway, cannot show;
+and the core reset's meeting points at LANES 8 and in four-state
+simulation (the bench runs in Verilator at LANES 4).

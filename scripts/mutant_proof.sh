@@ -10,27 +10,45 @@
 # an AIGER file and the sequential equivalence prover of abc must report it
 # equivalent. Tile mutant 24 and bank_early, which the bench catches, must
 # not be.
+#
+# Mutant 94 goes into tests/cases/mutants/beta_miter.sv instead: the same two
+# tiles, compared at the Booth digit registers of the delta stage whenever
+# delta_valid_q is high (the first registers that read in_beta_data_q).
+# beta_never, whose beta register never loads outside reset, must fail it.
+#
+# Mutant 1 (lane 0) is a combinational check of one product and acceptance:
+# each copy of the tile is synthesized on its own, its Booth digit and
+# lane 0 product registers made wires (tests/cases/mutants/transparent_dff.v)
+# and every other register cut into an input (its Q) and an output (its D);
+# then only the D of lane 0's accept registers are kept, and abc's cec
+# compares the two copies over all in_beta_data_q, energy_slot_q and lane 0
+# delta stage values. digit7 forces the same bit of Booth digit 7 and must
+# end not equivalent.
 set -u
 out=${1:-build/mutant_proof}
 shift 2>/dev/null
-numbers=${*:-"97 99 101 24 e9 bank_early"}
+numbers=${*:-"97 99 101 24 94 beta_never e9 bank_early"}
 mkdir -p "$out"
 
 # MUTANTS
-# 94 can be named, but the prover leaves it undecided at its default limits.
+# 1 can be named, but abc's cec leaves it undecided (see doc/verification.rst).
 unit_of() {
   case $1 in
-    94|97|99|101|24) echo tile ;;
+    97|99|101|24) echo tile ;;
+    94|beta_never) echo beta ;;
+    1|digit7) echo accept ;;
     e9|bank_early) echo bank ;;
     *) echo "" ;;
   esac
 }
 expected_of() {
   case $1 in
-    24|bank_early) echo different ;;
+    24|bank_early|beta_never|digit7) echo different ;;
     *) echo equivalent ;;
   esac
 }
+# Time limit of one prover run, in seconds
+limit=${MUTANT_PROOF_LIMIT:-1200}
 
 # UNITS
 tile_files=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/tile.json"))["files"] if not f.endswith("_pkg.sv")))')
@@ -54,6 +72,28 @@ select_unit() {
       reader_options="--ignore-assertions"
       # Both macros return the same free word at a read
       join="cd bank_miter; connect -set u_mutant_bank.u_sram.read_value u_gold_bank.u_sram.read_value; cd .."
+      ;;
+    beta)
+      files=$tile_files
+      target=mce_tile.sv
+      models="tb/cells/sg13g2_slgcp_1.v"
+      reader_options=""
+      # The miter's compared wires join the copies' registers; the outputs
+      # that kept the copies whole are then dropped with their logic
+      join="cd beta_miter; connect -set gold_valid u_gold.delta_valid_q"
+      for copy in gold mutant; do
+        join="$join; connect -set ${copy}_digits[24:17] u_${copy}.delta_beta_negate_q"
+        join="$join; connect -set ${copy}_digits[16:8] u_${copy}.delta_beta_one_q"
+        join="$join; connect -set ${copy}_digits[7:0] u_${copy}.delta_beta_two_q"
+      done
+      join="$join; delete -output kept; cd ..; opt_clean"
+      ;;
+    accept)
+      files=$tile_files
+      target=mce_tile_lane.sv
+      models="tb/cells/sg13g2_slgcp_1.v"
+      reader_options=""
+      join=""
       ;;
   esac
   modules=$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $files)
@@ -83,6 +123,11 @@ prove() {
       sed "$rename" "$file" > "$folder/rtl/$name"
     fi
   done
+
+  if [ "$unit" = accept ]; then
+    prove_accept
+    return
+  fi
 
   # MITER TO AIGER
   # The clock gates' latches stay as they are, so every clock becomes data
@@ -115,7 +160,7 @@ EOF
 
   # SEQUENTIAL EQUIVALENCE
   # The prover writes what it could not solve into its working folder
-  (cd "$folder" && timeout 1200 yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > abc.log 2>&1)
+  (cd "$folder" && timeout "$limit" yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > abc.log 2>&1)
   if grep -q "Networks are equivalent" "$folder/abc.log"; then
     result=equivalent
   elif grep -qi "NOT EQUIVALENT\|asserted in frame\|was asserted" "$folder/abc.log"; then
@@ -124,6 +169,55 @@ EOF
     result=undecided
   fi
   echo "mutant $number: $result ($(grep -o 'Time = *[0-9.]* sec' "$folder/abc.log" | tail -n 1))"
+  [ "$result" = "$(expected_of "$number")" ]
+}
+
+# ACCEPT CHECK
+# Both copies are read without renaming, each in its own run of yosys.
+prove_accept() {
+  for copy in gold mutant; do
+    if [ "$copy" = gold ]; then
+      sources=$files
+    else
+      sources=$(for file in $files; do
+        if [ "$(basename "$file")" = "$target" ]; then printf '%s ' "$folder/edited.sv"; else printf '%s ' "$file"; fi
+      done)
+    fi
+    cat > "$folder/$copy.ys" <<EOF
+read_slang --top mce_tile --single-unit -DFUNCTIONAL rtl/mce_pkg.sv $models $sources
+prep -top mce_tile
+flatten
+opt_clean
+techmap -map tests/cases/mutants/transparent_dff.v c:\$driver\$delta_beta_negate_q c:\$driver\$delta_beta_one_q c:\$driver\$delta_beta_two_q c:\$driver\$g_lane?0?.u_lane.product_*
+expose -evert-dff t:\$dff
+delete -output o:* w:g_lane?0?.u_lane.accept_*_q.d %d
+opt_clean -purge
+memory_map
+opt_clean -purge
+select -assert-none t:\$dff t:\$aldff t:\$adff t:\$dlatch t:\$mem_v2 t:\$ff
+select -assert-count 3 o:*
+techmap
+opt -fast
+abc -g AND
+opt_clean
+write_blif $folder/$copy.blif
+EOF
+    if ! yosys -q -l "$folder/$copy.log" -s "$folder/$copy.ys" > /dev/null 2>&1; then
+      echo "mutant $number: ERROR, see $folder/$copy.log"
+      return 1
+    fi
+  done
+  start=$(date +%s)
+  (cd "$folder" && timeout "$limit" yosys-abc -c "cec -v -T $limit gold.blif mutant.blif" > abc.log 2>&1)
+  seconds=$(( $(date +%s) - start ))
+  if grep -q "Networks are equivalent" "$folder/abc.log"; then
+    result=equivalent
+  elif grep -q "Networks are NOT EQUIVALENT" "$folder/abc.log"; then
+    result=different
+  else
+    result=undecided
+  fi
+  echo "mutant $number: $result (Time = $seconds sec)"
   [ "$result" = "$(expected_of "$number")" ]
 }
 

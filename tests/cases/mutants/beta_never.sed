@@ -1,0 +1,1 @@
+/u_beta_gate (/,/);/s/\.enable      (rd_valid)/.enable      (1'b0)/
