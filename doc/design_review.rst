@@ -456,3 +456,77 @@ was reviewed before the ECO was written.
        by half.
      - ``make engine-overflow``; the busiest and middle spine cuts in
        ``runs/engine_overflow.rst``.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 draws the tile's grid on the Metal1 rails and Metal5 alone and
+lays out both levels again. The plan was reviewed before the first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A grid check of its own in ``make signoff`` would repeat the
+       floorplan check, which still allowed Metal4 in CI, and release 1.3's
+       tile breaks the layer rule and the piece rule at once, so one bad
+       input cannot show both.
+     - medium
+     - The floorplan check names Metal1 and Metal5 for the tile, and its
+       bad tile gains a Metal4 supply strap with its fault. A piece count
+       of each supply on Metal5 runs beside it on the placed and the final
+       DEF, with a bad input of its own: the placed tile with one VDD strap
+       cut back from its spine, which must fail on that fault alone.
+     - ``make tile-check-floorplan``, ``tile-check-floorplan-bad`` and
+       ``tile-check-floorplan-pieces-bad`` in CI; ``tile-check-floorplan-final``
+       in ``make signoff``.
+   * - H2
+     - The tile's abstract blocks every layer over the whole tile, so its
+       blockages do not change, while its antenna figures do; the engine
+       is routed again too, and its LEF kept as it was would leave the chip
+       top on stale antenna figures.
+     - medium
+     - The tile's abstract is compared with T05's, rebuilt from release
+       1.3's commit, by outline, signal pins and blockages, with the
+       supplies required to be new and on Metal5 and the changed antenna
+       pins listed. The engine's LEF geometry is compared with release
+       1.2's, and the LEF is listed as replaced.
+     - ``make tile-abstract`` and ``make interface-lef`` in ``make
+       signoff``; ``doc/integration.rst``.
+   * - H3
+     - The ECO fanout case names a net with eight loads in one layout; a
+       new layout buffers afresh (run R7 failed so).
+     - medium
+     - The reject cases are templates whose nets and cells a script picks
+       from the base DEF by the property each case needs; a property that
+       finds nothing fails.
+     - ``make engine-eco-reject`` on the new base before the record run,
+       and in the record and release runs.
+   * - H4
+     - The engine's TopMetal1 straps fall on the tile's ends at different
+       places in the two orientations, and a spine or strap end partly
+       under one leaves a sliver for TopVia1, which on a Metal5 shape of
+       1.4 um or more needs two cuts.
+     - medium
+     - Spines and strap ends lie in the die margins, clear of TopMetal1 in
+       both orientations, and are 1.2 um wide. The engine's floorplan and
+       grid steps ran on the new abstract before the tile's final run,
+       with TopVia1 cuts counted per tile and net and the kit's DRC run on
+       that grid.
+     - ``runs/tile_grid.rst`` (engine grid on the new abstract); the
+       engine's DRC in sign-off.
+   * - H5
+     - A directed case that the locked RTL fails would turn CI and the
+       release run red, since a pending row excuses no step.
+     - medium
+     - The directed bench reports each case by name, prints a case listed
+       under ``bench:reset_cases:NAME`` in ``signoff/pending`` as listed,
+       and its bad inputs read no list and must fail.
+     - ``make bench-reset-cases`` and ``bench-reset-cases-bad`` in CI and
+       ``make signoff``; no case is listed, since the RTL passes all three.
