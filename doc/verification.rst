@@ -145,10 +145,10 @@ the sign-off command itself.
 ======  =================================================  =======================================  ==========================
 mutant  change                                             answer                                   kind
 ======  =================================================  =======================================  ==========================
-1       lane 0, Booth digit 0: bit 0 of the doubled        unreachable (the product moves by one    reasoning, with an
-        magnitude stuck at 1                               only where no acceptance can change)     exhaustive check of a
-                                                                                                    transcription (the RTL's
-                                                                                                    check is undecided)
+1       lane 0, Booth digit 0: bit 0 of the doubled        unreachable (the product moves by one    exhaustive check of the
+        magnitude stuck at 1                               only where no acceptance can change)     RTL's product and
+                                                                                                    acceptance, reasoning for
+                                                                                                    the rest of the tile
 24      Booth digit 1 takes bits 3:1 = ``100`` as 0        caught by ``test=table_reset``           test
         instead of -2
 94      beta input register not clocked during reset       unreachable (stale beta never reaches    formal proof up to the
@@ -213,38 +213,92 @@ In the remaining cases ``p`` goes from 0 to -1, or from ``-b/2`` to
 least 0, so the move is accepted in both designs. ``product_scaled_q`` feeds
 only the acceptance, so no output changes.
 
-``scripts/booth_mutant_check.py`` checks this over all 2^32 pairs of beta and
-energy change. It transcribes the product stage bit for bit, confirms that
-the transcription gives ``(b*d) >> 16`` for every pair, and then compares the
-acceptance with and without the forced bit for any threshold from 0 to 4095.
-With bit 0 forced, no pair decides differently (the full run takes about 15
-minutes). With ``--digit 7`` the same bit of digit 7 is forced, and the
-check fails on its first betas (beta 0x0002, energy change 24576: product 0
-against 1), which shows that it can see a change. Bit 1 of digit 0 is also
-masked, for the same reasons of parity.
+``scripts/mutant_proof.sh OUT 1`` checks this on the RTL's own logic by
+evaluation, not by proof. abc's ``cec`` on the acceptance cone gave no
+answer in 600 s, because the decisions agree only through a fact about
+multiplication modulo 2^16 that a SAT solver finds only by going through
+the betas. The tile and its copy with ``tests/cases/mutants/1.sed`` (the forced bit, in
+lane 0 only) are synthesized each on its own. In both, the Booth digit
+registers of the delta stage become wires
+(``tests/cases/mutants/transparent_dff.v``), and every other register
+becomes an input for its output and an output for its input. Two cones are
+kept and written as AIGER files:
 
-The check of the RTL itself does not decide. ``scripts/mutant_proof.sh OUT
-1`` synthesizes the tile and its copy with ``tests/cases/mutants/1.sed``
-(the forced bit, in lane 0 only) each on its own. In both, the Booth digit
-registers of the delta stage and lane 0's product registers become wires
-(``tests/cases/mutants/transparent_dff.v``), every other register becomes
-an input for its output and an output for its input, and only the inputs of
-lane 0's accept registers are kept. That leaves the acceptance of one
-command as a function of ``in_beta_data_q``, ``energy_slot_q`` and lane 0's
-delta stage (energy change, old and new species, uniform and so the ROM's
-threshold), 93 free bits and about 2,700 AND gates a copy. abc's ``cec``
-compares the two. ``tests/cases/mutants/digit7.sed`` forces the same bit of
-digit 7, and ``cec`` finds a pattern where lane 0 decides differently in
-under a second, so the check can fail. For mutant 1 it gave no answer in
-600 s, and ``&splitprove`` (case splitting, 20 s a case) solved no case in
-60 s. What stops it is the arithmetic: the two decisions agree only because
-a product with an odd beta ends in ``0x0000`` only for ``d = 0`` (and with
-twice an odd beta only for ``d = 0`` or ``-32768``), a fact about
-multiplication modulo 2^16 that a SAT solver finds only by going through the
-betas. The check is kept but not in the default list, and an undecided
-answer fails it. Mutant 1 therefore still rests on the reasoning above and
-on ``scripts/booth_mutant_check.py``, whose product stage is a transcription
-of the RTL and not the RTL.
+- the input of lane 0's ``product_scaled_q``, a function of
+  ``in_beta_data_q``, ``energy_slot_q`` and lane 0's ``delta_value_q``
+  (82 bits, 2,557 AND gates in the real tile and 2,537 in the copy)
+- the input of lane 0's ``accept_move_q``, a function of
+  ``product_scaled_q``, ``product_uniform_q``, ``product_new_q`` and
+  ``product_old_q`` (27 bits, 811 AND gates)
+
+``scripts/booth_exhaustive.c`` reads both files and evaluates them 64
+patterns to a machine word. The script compiles it into its output folder
+with plain ``-O2`` and runs it on 8 threads (``MUTANT_PROOF_THREADS``, at
+most 8). It first evaluates the accept cone of each copy over all 2^27
+inputs. The threshold of each uniform is taken as the largest product it
+accepts, and the cone must then equal ``(new != old) && signed(product) <=
+T[u]`` for every input, with every ``T[u]`` from 0 to 4095 and the same in
+both copies. The ROM gives 128 distinct thresholds, from 2 to 2839.
+
+The product cones are then evaluated for every beta, every energy change
+and every slot, 2^34 patterns. The beta is placed in the selected field of
+``in_beta_data_q`` and its complement in the other three. The real product
+must equal ``(b*d) >> 16`` for every pattern. Where the two products
+differ, a threshold separates them if it is at least the lower and below
+the higher, and no threshold from 0 to 4095 may do that. The count for the
+ROM's own thresholds is printed as well. A missing or extra input bit, a
+cone that depends on any other input, an unparsed file, a wrong real
+product or a rule that does not hold ends the run with an error, which
+fails the check.
+
+Before the cut, the script checks the fan-out of lane 0's
+``product_scaled_q`` in both copies. It reaches no register other than lane
+0's ``accept_species_q``, ``accept_move_q`` and ``accept_delta_q``, and with
+the ``accept`` wire unset it reaches no register and no output port. The
+product therefore acts only through ``accept``, and equal decisions give
+equal accept registers.
+
+============================================  ================  ================
+result                                        mutant 1          ``digit7``
+============================================  ================  ================
+patterns (beta, energy change, slot)          17,179,869,184    17,179,869,184
+real product against ``(b*d) >> 16``          0 faults          0 faults
+products differ                               196,608           3,221,225,472
+separated by a threshold from 0 to 4095       0                 634,213,204
+separated by a ROM threshold                  0                 33,684,712
+time on 8 threads                             109 s             113 s
+============================================  ================  ================
+
+The 196,608 differing patterns are 49,152 for each slot, the count that the
+cases above give (16,384 betas twice an odd number with two energy changes
+each, and 16,384 odd betas with ``d = 0``). ``tests/cases/mutants/digit7.sed``
+forces the same bit of digit 7, and the first pattern that a threshold from
+0 to 4095 separates is slot 0, beta 0x0002, energy change 24576 (product 0
+against 1). Two more bad
+inputs were run once and are not kept as cases. With ``accept_delta_q``
+loading ``product_scaled_q`` on a rejected move, the fan-out check stops
+synthesis. With an unsigned compare in the acceptance, the rule check ends
+the run with an error.
+
+What is exhaustive is lane 0's product for every beta, energy change and
+slot, and the acceptance of both copies over all of its inputs. The other
+three fields of ``in_beta_data_q`` only take the complement of the beta.
+The rest is reasoning:
+
+- The copies differ only in lane 0's product logic. ``1.sed`` changes one
+  line under ``LANE == 0``, and both copies are read from the same sources
+  otherwise, so ``delta_value_q`` and every other register before the
+  product stage load the same values at the same edges in both.
+- The digit registers load on the same ``delta_clk`` edges as
+  ``delta_value_q``, and their gate is open in reset. Once loaded, they hold
+  the recoding of a beta, together with the energy change of the same edge,
+  which is a pair the check covers.
+- Lane 0's ``product_scaled_q`` loads on ``product_clk`` with the product
+  input of the edge, the same in both copies.
+
+``scripts/booth_mutant_check.py`` runs the same comparison on a Python
+transcription of the product stage in about 15 minutes. Bit 1 of digit 0 is
+also masked, for the same reasons of parity.
 
 Mutants 94 and 99
 ~~~~~~~~~~~~~~~~~
@@ -329,20 +383,23 @@ mutant      prover's result                                      time
 beta_never  not equivalent at the Booth digits (bad input)       0.02 s
 94          whole tile: undecided at its default limits          266 s
 94          whole tile, lanes' delta stage cut: undecided        73 s
-1           combinational ``cec``: undecided (not in the list)   600 s
-digit7      combinational ``cec``: not equivalent (bad input)    1 s
+1           exhaustive: no separating pair                       109 s
+digit7      exhaustive: separating pairs (bad input)             113 s
 ==========  ===================================================  ============
 
 The default list is 97, 99, 101, 24, 94 (at the Booth digits),
-``beta_never``, ``e9`` and ``bank_early``; ``make mutant-proof`` runs it in
-about 10 minutes. The times are the prover's alone; each run also spends
-5 to 10 s in synthesis. ``MUTANT_PROOF_LIMIT`` sets the time limit of one
-prover run (1,200 s by default), and a run that ends undecided fails.
+``beta_never``, 1, ``digit7``, ``e9`` and ``bank_early``. ``make
+mutant-proof`` runs it in 15 minutes, of which 1 and ``digit7`` take about
+4 minutes (the exhaustive runs took 110 s and 128 s there). The times are the prover's or the exhaustive
+run's alone; each run also spends 5 to 10 s in synthesis, and 1 and
+``digit7`` about 3 s. ``MUTANT_PROOF_LIMIT`` sets the time limit of one
+prover or exhaustive run (1,200 s by default), and a run that ends
+undecided fails.
 
 For mutant 24 the prover finds the miter's output asserted in step 39, so
 the check can fail. Mutant 94 rests on reasoning from the Booth digit
-registers to the write-back, and mutant 1 on reasoning and the check of a
-transcription. The prover
+registers to the write-back, and mutant 1 on reasoning outside lane 0's
+product and acceptance. The prover
 starts both copies from zeros. The tile's registers without reset are loaded
 from its inputs before their values are used, so we take that start to
 stand for the state after any reset, but this step is an argument and not

@@ -16,22 +16,21 @@
 # delta_valid_q is high (the first registers that read in_beta_data_q).
 # beta_never, whose beta register never loads outside reset, must fail it.
 #
-# Mutant 1 (lane 0) is a combinational check of one product and acceptance:
-# each copy of the tile is synthesized on its own, its Booth digit and
-# lane 0 product registers made wires (tests/cases/mutants/transparent_dff.v)
-# and every other register cut into an input (its Q) and an output (its D);
-# then only the D of lane 0's accept registers are kept, and abc's cec
-# compares the two copies over all in_beta_data_q, energy_slot_q and lane 0
-# delta stage values. digit7 forces the same bit of Booth digit 7 and must
-# end not equivalent.
+# Mutant 1 (lane 0) is an exhaustive check of one product and acceptance:
+# each copy of the tile is synthesized on its own, its Booth digit registers
+# made wires (tests/cases/mutants/transparent_dff.v) and every other register
+# cut into an input (its Q) and an output (its D). Lane 0's product_scaled_q
+# D and accept_move_q D are kept and written as AIGER, and
+# scripts/booth_exhaustive.c evaluates both copies over every beta, energy
+# change and slot. No pair may have products that a threshold separates.
+# digit7 forces the same bit of Booth digit 7 and must end with such pairs.
 set -u
 out=${1:-build/mutant_proof}
 shift 2>/dev/null
-numbers=${*:-"97 99 101 24 94 beta_never e9 bank_early"}
+numbers=${*:-"97 99 101 24 94 beta_never 1 digit7 e9 bank_early"}
 mkdir -p "$out"
 
 # MUTANTS
-# 1 can be named, but abc's cec leaves it undecided (see doc/verification.rst).
 unit_of() {
   case $1 in
     97|99|101|24) echo tile ;;
@@ -174,6 +173,9 @@ EOF
 
 # ACCEPT CHECK
 # Both copies are read without renaming, each in its own run of yosys.
+# Lane 0's product_scaled_q must reach no register other than lane 0's
+# accept registers, and with its accept wire unset it must reach no register
+# and no output, so the product acts only through that one decision.
 prove_accept() {
   for copy in gold mutant; do
     if [ "$copy" = gold ]; then
@@ -188,36 +190,57 @@ read_slang --top mce_tile --single-unit -DFUNCTIONAL rtl/mce_pkg.sv $models $sou
 prep -top mce_tile
 flatten
 opt_clean
-techmap -map tests/cases/mutants/transparent_dff.v c:\$driver\$delta_beta_negate_q c:\$driver\$delta_beta_one_q c:\$driver\$delta_beta_two_q c:\$driver\$g_lane?0?.u_lane.product_*
+
+select -set cone w:g_lane?0?.u_lane.product_scaled_q %coe*
+select -assert-none @cone %co1 @cone %d c:\$driver\$g_lane?0?.u_lane.accept_* %d
+design -save whole
+cd mce_tile
+connect -unset \\g_lane[0].u_lane.accept
+cd ..
+select -set cut w:g_lane?0?.u_lane.product_scaled_q %coe*
+select -assert-none @cut %co1 @cut %d
+select -assert-none @cut o:* %i
+design -load whole
+
+techmap -map tests/cases/mutants/transparent_dff.v c:\$driver\$delta_beta_negate_q c:\$driver\$delta_beta_one_q c:\$driver\$delta_beta_two_q
 expose -evert-dff t:\$dff
-delete -output o:* w:g_lane?0?.u_lane.accept_*_q.d %d
+delete -output o:* w:g_lane?0?.u_lane.product_scaled_q.d w:g_lane?0?.u_lane.accept_move_q.d %u %d
 opt_clean -purge
 memory_map
 opt_clean -purge
 select -assert-none t:\$dff t:\$aldff t:\$adff t:\$dlatch t:\$mem_v2 t:\$ff
-select -assert-count 3 o:*
+select -assert-count 2 o:*
 techmap
 opt -fast
-abc -g AND
+aigmap
 opt_clean
-write_blif $folder/$copy.blif
+write_aiger -ascii -symbols $folder/$copy.aag
 EOF
     if ! yosys -q -l "$folder/$copy.log" -s "$folder/$copy.ys" > /dev/null 2>&1; then
       echo "mutant $number: ERROR, see $folder/$copy.log"
       return 1
     fi
   done
-  start=$(date +%s)
-  (cd "$folder" && timeout "$limit" yosys-abc -c "cec -v -T $limit gold.blif mutant.blif" > abc.log 2>&1)
-  seconds=$(( $(date +%s) - start ))
-  if grep -q "Networks are equivalent" "$folder/abc.log"; then
-    result=equivalent
-  elif grep -q "Networks are NOT EQUIVALENT" "$folder/abc.log"; then
-    result=different
-  else
-    result=undecided
+
+  # EXHAUSTIVE PRODUCT CHECK
+  if ! ${CC:-cc} -O2 -pthread -o "$folder/booth_exhaustive" scripts/booth_exhaustive.c > "$folder/compile.log" 2>&1; then
+    echo "mutant $number: ERROR, see $folder/compile.log"
+    return 1
   fi
-  echo "mutant $number: $result (Time = $seconds sec)"
+  timeout "$limit" "$folder/booth_exhaustive" "$folder/gold.aag" "$folder/mutant.aag" "${MUTANT_PROOF_THREADS:-8}" \
+    > "$folder/exhaustive.log" 2>&1
+  case $? in
+    0) result=equivalent ;;
+    1) result=different ;;
+    *) echo "mutant $number: ERROR, see $folder/exhaustive.log"; return 1 ;;
+  esac
+  if ! grep -q "^result: $result\$" "$folder/exhaustive.log"; then
+    echo "mutant $number: ERROR, see $folder/exhaustive.log"
+    return 1
+  fi
+  separating=$(sed -n 's/^pairs separated by a threshold 0 to 4095: //p' "$folder/exhaustive.log")
+  seconds=$(sed -n 's/^time: \([0-9.]*\) s.*/\1/p' "$folder/exhaustive.log")
+  echo "mutant $number: $result ($separating separating pairs, Time = $seconds sec)"
   [ "$result" = "$(expected_of "$number")" ]
 }
 
