@@ -39,13 +39,11 @@ VIEWS_NAME_slow := slow_1p08V_125C
 VIEWS_NAME_fast := fast_1p32V_m40C
 VIEWS_MODEL_TOLERANCE := 0.010
 # Checks where the model may be more pessimistic than flat timing, as
-# CORNER:PORT:SIDE:LIMIT in ns. laypnr, which writes the models, times
-# _22862_ (sg13g2_a221oi_1, A1 rising to Y falling, on the min path from
-# s_axis_tvalid to u_host.load_beat_q[0]) at 0.138 ns where openroad and sta
-# give 0.188 ns from the same arc, slew, load and parasitics, so the model's
-# hold arc of s_axis_tvalid is 50.7 ps (slow) and 20.3 ps (fast) more
-# pessimistic than flat timing. The limits leave 5 ps over those figures.
-VIEWS_MODEL_PESSIMISTIC := slow:s_axis_tvalid:hold:0.055 fast:s_axis_tvalid:hold:0.025
+# CORNER:PORT:SIDE:LIMIT in ns; an entry that is not needed fails. Release 1.3
+# listed the hold arc of s_axis_tvalid (laypnr timed _22862_, an a221oi on its
+# min path, 50 ps short of openroad and sta). On release 1.4's layout that
+# arc differs by 0.3 ps (slow) and 0.0 ps (fast), so the list is empty.
+VIEWS_MODEL_PESSIMISTIC :=
 
 # Recipes set corner in the shell, and these read it.
 VIEWS_CORNER_LIBS = libs="$(HANDOFF_LIBS_slow)"; [ $$corner = fast ] && libs="$(HANDOFF_LIBS_fast)"; \
@@ -295,13 +293,13 @@ handoff-check-models-bad:
 	  VIEWS_MODELS_LIBS=$(VIEWS_WORK)/bad/shifted VIEWS_MODELS_WORK=$(VIEWS_WORK)/bad/models,\
 	  $(VIEWS_WORK)/bad/models.log,MODEL FAIL slow: s_axis_tvalid setup,a model with one arc 50 ps late)
 	mkdir -p $(VIEWS_WORK)/bad/held $(VIEWS_WORK)/bad/held_models
-	$(PYTHON) scripts/views_liberty.py shift $(VIEWS_DIR)/mce_engine_slow.lib s_axis_tvalid hold_rising 0.01 \
+	$(PYTHON) scripts/views_liberty.py shift $(VIEWS_DIR)/mce_engine_slow.lib s_axis_tvalid hold_rising 0.02 \
 	  $(VIEWS_WORK)/bad/held/mce_engine_slow.lib
 	cp $(VIEWS_DIR)/mce_engine_fast.lib $(VIEWS_WORK)/bad/held/mce_engine_fast.lib
 	cp $(VIEWS_WORK)/models/flat_*.tsv $(VIEWS_WORK)/bad/held_models/
 	$(call views-must-fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-models-run \
 	  VIEWS_MODELS_LIBS=$(VIEWS_WORK)/bad/held VIEWS_MODELS_WORK=$(VIEWS_WORK)/bad/held_models,\
-	  $(VIEWS_WORK)/bad/held_models.log,MODEL FAIL slow: s_axis_tvalid hold,a listed hold arc 10 ps past its limit)
+	  $(VIEWS_WORK)/bad/held_models.log,MODEL FAIL slow: s_axis_tvalid hold,a hold arc 20 ps more pessimistic than flat timing)
 
 .PHONY: views-models-run
 views-models-run:
