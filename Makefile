@@ -174,7 +174,7 @@ SIGNOFF_STEPS := tile-final tile-views tile-abstract engine-final signoff-tile s
   mutant-proof fourstate flat-timing flat-timing-bad clock-insertion clock-insertion-bad tile-check-floorplan \
   tile-check-floorplan-bad tile-check-floorplan-final tile-check-floorplan-pieces-bad \
   tile-spares tile-spares-bad engine-spares bench-run-done-bad bench-reset-cases bench-reset-cases-bad net-eqcheck net-eqcheck-bad engine-eco-reject \
-  engine-interface handoff interface-lef
+  engine-interface handoff handoff-checks-bad interface-lef
 
 .PHONY: signoff signoff-tile signoff-engine
 

@@ -164,6 +164,19 @@ R7      both   clean checkout,     +1.075   0      +0.069  9 (a)     0      539,
 R7c     both   clean checkout,     +1.075   0      +0.069  9 (a)     0      539,390      ``release_1_3.rst``
                release 1.3, 28 of
                28 steps passed
+T06     tile   grid on Metal5      +0.366   0      +0.091  0         0      311,268      ``tile_grid.rst``
+               alone, signed off
+               but for the record
+T07     tile   T06, tree of        +0.637   0      +0.071  0         0      310,907      ``tile_grid.rst``
+               buffers and
+               inverters, repair
+               margin 0.6 ns
+X1      engine on T06's views      -        -      -       10 (a)    -      -            ``release_1_4.rst``
+X2      engine on T07's views,     +1.114   0      +0.070  15 (a)    0      542,714      ``release_1_4.rst``
+               signed off
+X3      engine X2, beta            +0.41    0      +0.060  8,240     -      -            ``release_1_4.rst``
+               registers held in
+               the spine (flow)
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
