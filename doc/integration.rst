@@ -9,7 +9,7 @@ on its north edge.
 Views
 -----
 
-``make handoff`` writes the views of release 1.3 into ``build/handoff`` and
+``make handoff`` writes the views of release 1.4 into ``build/handoff`` and
 then runs their checks. It takes what the sign-off command wrote for each
 level (``build/signoff/tile`` and ``build/signoff/engine``: the DEF and
 netlist of the layout and the SPEF of each corner), the engine's GDS from
@@ -69,15 +69,15 @@ stand above them in the source.
 ========  ========  =====================  =====================
 clock     register  slow, late / early     fast, late / early
 ========  ========  =====================  =====================
-core_clk  (a)       2.448 / 2.215 ns       1.105 / 1.000 ns
-apb_clk   (b)       0.583 / 0.527 ns       0.257 / 0.233 ns
+core_clk  (a)       2.295 / 2.076 ns       1.020 / 0.923 ns
+apb_clk   (b)       0.613 / 0.555 ns       0.260 / 0.235 ns
 ========  ========  =====================  =====================
 
 (a) The reference register that the mode constraints name:
-``u_exchange.select_low_beta_q[9]`` at the slow corner and
-``g_bank[11].u_bank.write_mask_q[24]`` at the fast one. (b)
-``u_apb.prdata_q[7]`` at the slow corner and ``u_apb.request_address_q[4]``
-at the fast one. Release 1.3's layout (run W3, signed off in SP10).
+``g_bank[8].u_bank.write_mask_q[6]`` at the slow corner and
+``g_bank[11].u_bank.rd_data_q[12]`` at the fast one. (b)
+``u_apb.request_wdata_q[21]`` at both corners. Release 1.4's layout (run
+X2, signed off in SP11).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -137,17 +137,15 @@ The model check times each port from or to its own clock edge, once flat
 of its own, with the same clocks, loads and derates. The tolerance is
 10 ps. The model takes the worst path of each arc and interpolates its
 tables, whose load points lie at 4 and 23 fF around the 20 fF load, and
-10 ps covers that with twice the largest error we saw. One check is
-listed as allowed to be more pessimistic than that: the hold arc of
-``s_axis_tvalid``, up to 55 ps at the slow corner and 25 ps at the fast one.
-The router's timer, which writes the models, times one cell on that port's
-shortest path (``_22862_``, ``sg13g2_a221oi_1``, A1 rising to Y falling) at
-0.138 ns, where the sign-off timer and the flat timer give 0.188 ns from the
-same arc, slew, load and parasitics. The model therefore asks the chip top
-for 50.7 ps (slow) and 20.3 ps (fast) more hold margin at that port than the
-engine needs; the chip top's hold at the streams stays positive with it
-(below). A listed check fails if it is not needed, and the model check's bad
-input also fails on that arc made 10 ps more pessimistic. The ports under
+10 ps covers that with twice the largest error we saw. A check may be
+listed as allowed to be more pessimistic than that, and a listed check
+fails if it is not needed. Release 1.3 listed the hold arc of
+``s_axis_tvalid``, where the router's timer, which writes the models, timed
+one cell of that port's shortest path 50 ps short of the sign-off timer.
+On release 1.4's layout that arc agrees with flat timing to 0.3 ps, the
+listed entry failed as not needed, and the list is now empty. The model
+check's bad inputs are one setup arc made 50 ps later and the hold arc of
+``s_axis_tvalid`` made 20 ps more pessimistic. The ports under
 exceptions in the layout's constraints are left out: ``core_rst_n`` and
 ``apb_rst_n`` (bounded by ``set_max_delay``, hold false), ``scan_en``
 (bounded, hold false) and ``test_mode`` (false).
@@ -155,14 +153,14 @@ exceptions in the layout's constraints are left out: ``core_rst_n`` and
 Results
 ~~~~~~~
 
-From ``make handoff`` on the signed-off layouts of both levels (tile T05,
-engine W3, workspace sign-off SP10):
+From ``make handoff`` on the signed-off layouts of both levels (tile T07,
+engine X2, workspace sign-off SP11):
 
 =================  ================================================
 check              result
 =================  ================================================
-netlist, engine    31,368 of 180,353 components (148,985 fill), equal
-netlist, tile      20,101 of 35,517 components (15,416 fill), equal
+netlist, engine    31,596 of 180,553 components (148,957 fill), equal
+netlist, tile      20,288 of 35,607 components (15,319 fill), equal
 abstract           2838.24 x 2184.84 um, 240 signal pins for 240
                    ports, 239 supply shapes on TopMetal1
 GDS                4 tiles and 16 banks placed, each with its shapes
@@ -175,10 +173,10 @@ and the 1.5 ns ``set_max_transition``, and every port slack within 1 ps:
 =====  ======  ==========  =========
 mode   corner  setup (ns)  hold (ns)
 =====  ======  ==========  =========
-func   slow    +1.075      +0.109
-func   fast    +2.998      +0.069
-shift  slow    +6.360      +0.109
-shift  fast    +7.067      +0.069
+func   slow    +1.114      +0.074
+func   fast    +3.039      +0.070
+shift  slow    +6.305      +0.074
+shift  fast    +7.047      +0.070
 =====  ======  ==========  =========
 
 Worst slack at the chip top against the budgets, in ns:
@@ -186,15 +184,14 @@ Worst slack at the chip top against the budgets, in ns:
 =========  ==========  =========  ==========  =========
 ports      slow setup  slow hold  fast setup  fast hold
 =========  ==========  =========  ==========  =========
-streams    +1.078      +0.573     +3.000      +0.149
-APB        +7.268      +0.417     +9.238      +0.146
-scan       +1.968      +0.772     +3.223      +0.245
+streams    +1.113      +0.618     +3.040      +0.189
+APB        +6.981      +0.440     +8.907      +0.138
+scan       +1.794      +0.634     +3.322      +0.182
 =========  ==========  =========  ==========  =========
 
-Apart from the listed hold arc of ``s_axis_tvalid`` (50.7 ps slow, 20.3 ps
-fast, both pessimistic), the models differ from flat timing by at most
-3.4 ps at the slow corner (``apb_penable`` hold) and 1.5 ps at the fast one
-(``m_axis_tuser`` setup), over 464 port checks a corner.
+The models differ from flat timing by at most 3.2 ps at the slow corner
+(``s_axis_tready`` setup) and 1.2 ps at the fast one (``scan_out[2]``
+setup), over 464 port checks a corner.
 
 ``make handoff-picture`` draws the routed engine from the sign-off DEF into
 ``doc/pictures/engine_routed.png``.
@@ -228,41 +225,45 @@ Clocks
 
 ``core_clk`` enters on the west edge and reaches every register of the
 engine, the clock pins of the 16 banks and the tiles' own trees. The flat
-clock report (``clock_insertion.rpt``) gives, for release 1.3 (run F10,
-``runs/flat_timing.rst``), the insertion range and skew in ns:
+clock report (``clock_insertion.rpt``) gives, for release 1.4 (run SP11,
+``runs/release_1_4.rst``), the insertion range and skew in ns:
 
 =================================  ======================  ======================
 sinks                              slow: insertion, skew   fast: insertion, skew
 =================================  ======================  ======================
-engine registers (4,348)           2.210 to 2.390, 0.181   0.987 to 1.099, 0.112
-tile registers (4 x 2,125)         2.136 to 2.323, 0.187   0.942 to 1.048, 0.106
-bank clock pins (32)               1.737 to 1.951, 0.214   0.751 to 0.855, 0.104
-all sinks (12,880)                 1.737 to 2.390, 0.653   0.751 to 1.099, 0.349
-stream port registers (200)        2.277 to 2.361, 0.084   1.009 to 1.074, 0.064
+engine registers (4,348)           2.096 to 2.297, 0.201   0.921 to 1.065, 0.145
+tile registers (4 x 2,125)         2.113 to 2.238, 0.125   0.918 to 1.012, 0.094
+bank clock pins (32)               1.648 to 1.862, 0.214   0.698 to 0.871, 0.173
+all sinks (12,880)                 1.648 to 2.297, 0.649   0.698 to 1.065, 0.367
+stream port registers (200)        2.118 to 2.277, 0.159   0.939 to 1.065, 0.126
 =================================  ======================  ======================
 
 Insertion is the mean of a sink's early and late arrival. The largest late
-arrival, with the constraints' derates, is 2.510 ns at the slow corner and
-1.154 ns at the fast one. The stream port registers are the 200 that
+arrival, with the constraints' derates, is 2.412 ns at the slow corner and
+1.119 ns at the fast one. The stream port registers are the 200 that
 capture an ``s_axis_*`` or ``m_axis_*`` input or drive such an output, with
-a mean of 2.321 ns (slow) and 1.053 ns (fast). The banks are clocked ahead
+a mean of 2.227 ns (slow) and 1.013 ns (fast). The banks are clocked ahead
 of the registers that drive them on purpose (``doc/floorplan.rst``,
 Clocking).
 
 Insertion is at most 5.1 ns and skew at most 0.7 ns over all sinks at both
-corners. The skew target of release 1.3, 0.600 ns at the slow corner, is
-missed by 53 ps (``runs/engine_skew.rst``). The host interface block
-balances its own stream registers to the stream registers' insertion in the
-report, which it reads as the engine's clock latency at the stream ports.
-That insertion is later than release 1.2.1's (2.055 to 2.179 ns slow, 0.895
-to 0.980 ns fast, mean 2.125 and 0.936 ns), by 0.196 ns at the slow corner
-and 0.117 ns at the fast one on the mean, so the host block must be
+corners. The slow skew is 0.649 ns, against release 1.3's 0.653 ns and the
+0.600 ns once aimed at (``runs/engine_skew.rst``), and the fast skew is
+0.367 ns, 7 ps past release 1.2's 0.360 ns (release 1.3: 0.349 ns): the engine's own tree,
+built again on the new tile's views, spans the banks' lead and its own
+registers, while the tiles' registers lie inside that range. The host
+interface block balances its own stream registers to the stream registers'
+insertion in the report, which it reads as the engine's clock latency at
+the stream ports. That insertion is earlier than release 1.3's (2.277 to
+2.361 ns slow, 1.009 to 1.074 ns fast, mean 2.321 and 1.053 ns), by 0.094
+ns at the slow corner and 0.040 ns at the fast one on the mean, and it
+spreads wider (0.159 ns against 0.084 ns slow), so the host block must be
 balanced again to this report. The port budgets below count from the same
 arrival.
 
 - ``apb_clk`` enters on the north edge and clocks only the APB slave and its
-  synchronizers (84 registers, 0.552 to 0.577 ns at the slow corner, 0.225 to 0.248 ns at
-  the fast one). It is asynchronous to ``core_clk``.
+  synchronizers (84 registers, 0.570 to 0.591 ns at the slow corner, 0.232
+  to 0.255 ns at the fast one). It is asynchronous to ``core_clk``.
 - In shift mode both clocks run at 25 MHz. Chains 0 to 7 shift on
   ``core_clk`` and chain 8 on ``apb_clk``.
 
@@ -315,18 +316,20 @@ the supply at those pins.
 ==================================  ==========  ==========
 figure                              VDD         VSS
 ==================================  ==========  ==========
-drop in the engine (limit 2.0%)     0.101%      0.097%
-drop in the tile (limit 1.0%)       0.172%      0.176%
-sum of the levels (limit 3.0%)      0.273%      0.273%
+drop in the engine (limit 2.0%)     0.138%      0.087%
+drop in the tile (limit 1.0%)       0.076%      0.078%
+sum of the levels (limit 3.0%)      0.214%      0.165%
 supply current at the workload      98 mA       98 mA
 ==================================  ==========  ==========
 
-The workload draws 117.9 mW, of which the four tiles and sixteen banks take
-89.1 mW, so each rail carries about 98 mA at 1.2 V.
+The workload draws 117.3 mW, of which the four tiles and sixteen banks take
+88.2 mW, so each rail carries about 98 mA at 1.2 V. The tile's drop fell
+from release 1.3's 0.176% to 0.078%, because each rail now meets its
+Metal5 strap every 20 um (``doc/floorplan.rst``, Tile grid).
 
 Power is that of the workload run at 133 MHz at the typical corner, from the
-sign-off command's power check of both levels (tile T05 and engine W3, run
-SP10).
+sign-off command's power check of both levels (tile T07 and engine X2, run
+SP11).
 
 Test
 ----
@@ -349,7 +352,7 @@ chain    clock     length        input             output
 8        apb_clk   84            ``scan_in[8]``    ``scan_out[8]``
 =======  ========  ============  ================  =================
 
-The lengths are release 1.3's, from the chains stitched in its layout
+The lengths are release 1.4's, equal to release 1.3's, from the chains stitched in its layout
 (``build/engine/reports/.../scan_chains.rpt``). RUN_DONE is in the RTL, so
 the chains were balanced again with it: each of chains 0 to 7 passes
 through two of the four chains of one tile (531 and 532 flops, or 531 and
@@ -407,13 +410,38 @@ stage then splices the new wiring into the base DEF and runs the flow's
 final report and GDS merge on the result. It refuses an undeclared net, a
 declared net without a driver or a load, a name in use, a net driven past
 the fanout limit of 8 and a cell left without a connection
-(``make engine-eco-reject``, whose 16 cases run on release 1.3's routed
-engine in ``make signoff``). The sign-off command judges the result with
+(``make engine-eco-reject``, whose 16 cases take their nets and cells from
+the routed engine's DEF by the property each needs, in ``make signoff``). The sign-off command judges the result with
 ``signoff/engine_eco.toml``, which has the engine's limits and a
 ``[frozen]`` table whose start is the release's final DEF: cells, fill,
 pins, pin order, outline, ports and the clock tree unchanged, and every
 layer from Via3 up unchanged, so that the masks of Metal1 to Metal3 and
 Via1 and Via2 alone are new.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 draws the tile's power grid on its Metal1 rails and Metal5
+alone, with each supply one comb of straps and a spine (``doc/floorplan.rst``,
+Tile grid), and lays out the tile and the engine again. The RTL is release
+1.3's, and the function, the register map and ID are unchanged.
+
+For release 1.4 the chip top replaces the engine's GDS, LEF, netlist,
+Liberty at both corners, SPEF, SDC and clock insertion report, all from
+``make handoff``. Every mask of the tile and the engine changes. The SDC's
+port delays count from the new clock arrival (Constraints, above). The LEF
+is replaced for its pins' antenna figures, which follow the new wiring:
+its geometry equals release 1.2's line for line (``make interface-lef``),
+so the chip top keeps its floorplan and pin placement and reads the new
+LEF in its antenna check. Ports, pin shapes, pin order and outline equal
+release 1.2's by the frozen check (``make engine-interface``). The
+engine's TopMetal1 straps land on the tiles as before, and in tiles 0 and
+3 the east strap now lands on the VDD straps too (122 more TopVia1 pairs a
+tile, ``runs/tile_grid.rst``); nothing changes at the engine's own supply
+pins. The stream port registers are clocked 0.094 ns earlier at the slow
+corner on the mean (Clocks, above), so the host interface block is
+balanced again to the new clock report. The scan chains keep their
+lengths.
 
 Release 1.3
 ~~~~~~~~~~~

@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 draws the tile's power grid on the Metal1 rails and Metal5
+alone and lays out the tile and the engine again on it. The RTL is release
+1.3's by the lock, and the engine's ports, pin shapes, pin order, outline
+and LEF geometry are release 1.2's. The tile was laid out as T07 and the
+engine as X2, signed off in the workspace by run SP11 (``--record``) and
+from a clean checkout by the release run (``runs/release_1_4.rst``).
+
+Changes
+~~~~~~~
+
+- Tile grid (``doc/floorplan.rst``, Tile grid): the Metal4 straps and
+  their stacks are gone. Each rail meets its Metal5 strap in single-cut
+  stacks every 20 um, the straps run out into the die margins, and a 1.2 um
+  Metal5 spine joins each net's straps, VSS at the west end and VDD at the
+  east end, both clear of the engine's TopMetal1 straps in either tile
+  orientation. Every Metal5 supply shape is a pin.
+- Floorplan check: the tile's grid layers are Metal1 and Metal5, the check
+  reads routed wires and runs on the final DEF too, and it counts the
+  pieces of each supply on Metal5. Its bad tile has a Metal4 supply strap
+  and a Metal5 signal wire, and the placed tile with one strap cut from its
+  spine must fail on that alone.
+- Tile flow: the tree builder is given buffers and inverters, and the
+  repair after the tree aims at 0.6 ns of setup slack (``runs/tile_grid.rst``).
+- ``make tile-abstract`` compares the tile's abstract with T05's, rebuilt
+  from release 1.3's commit.
+- The ECO reject cases take their nets and cells from the base DEF.
+- Verification: mutant 94 is proved up to the Booth digit registers, mutant
+  1 is checked exhaustively on the RTL's own product and acceptance logic,
+  and a directed bench checks a run end and a clearing write in the cycle
+  of a core reset and STATUS bit 6 in revision 0 (:doc:`verification`).
+- Hand-off: the model check's list of pessimistic arcs is empty.
+
+Figures
+~~~~~~~
+
+=====================================  ========================  ========================
+figure                                 release 1.3 (SP10, F10)   release 1.4 (SP11)
+=====================================  ========================  ========================
+setup, slow: tile / engine / flat      +0.560 / +1.075 / +0.645  +0.637 / +1.114 / +0.698
+hold: tile / engine / flat             +0.088 / +0.069 / +0.069  +0.071 / +0.070 / +0.070
+power, tile / engine (workload)        20.00 / 117.85 mW         19.78 / 117.30 mW
+placed cells, tile / engine            20,101 / 31,348           20,288 / 31,576
+cell area, tile / engine (um2)         310,555 / 539,390         310,907 / 542,714
+static drop, tile / engine             0.176% / 0.101%           0.078% / 0.138%
+overflow, first global route           7 tracks on 7 edges       16 on 12
+overflow, end of the route step        9 on 8                    15 on 10
+flat core_clk skew, slow / fast        0.653 / 0.349 ns          0.649 / 0.367 ns
+flat late insertion, slow / fast       2.510 / 1.154 ns          2.412 / 1.119 ns
+stream port registers, slow            2.277 to 2.361 ns         2.118 to 2.277 ns
+stream port registers, fast            1.009 to 1.074 ns         0.939 to 1.065 ns
+synthesized cells, engine              17,244                    17,153
+spares, tile / engine                  372 / 435                 364 / 443
+=====================================  ========================  ========================
+
+Power, placed cells and cell area of each level stay within 1% of release
+1.3's, except the tile's power, which is 1.1% lower because its clock tree
+draws 0.22 mW less. The overflow and the fast skew are past release 1.3's
+figures; their causes are in ``runs/release_1_4.rst``.
+
 Release 1.3
 -----------
 

@@ -135,11 +135,13 @@ F09     both   flat on sign-off's  +0.645   0      +0.036  -         -      -   
 R6      both   clean checkout,     +1.127   0      +0.036  259 (a)   0      536,077      ``release_1_2_1.rst``
                release 1.2.1
 B1      engine revision 1 rolled   -        -      -       571 (a)   -      -            ``engine_overflow.rst``
-               into the RTL, routed
+               into the RTL,
+               routed
 OV1     engine broadcast buffers   -        -      -       444 (a)   -      -            ``engine_overflow.rst``
-               at the spine's edge
+               at the spine's
+               edge
 OV2     engine exchange registers  -        -      -       5,498     -      -            ``engine_overflow.rst``
-               held in the bands       (first)
+               held in the bands                           (first)
 B2      engine read select by      +1.03    0      -       684 (a)   -      -            ``engine_overflow.rst``
                half (RTL)
 B3a     engine whole global route  -        -      -       805 (a)   -      -            ``engine_overflow.rst``
@@ -154,13 +156,14 @@ W1      engine write registers     +1.17    0      -       15 (a)    0      -   
 W2      engine W1, tree bound      +1.06    0      -       14 (a)    0      -            ``engine_skew.rst``
                0.08 ns
 W3      engine W2, ports' own      +1.075   0      +0.069  9 (a)     0      539,390      ``engine_overflow.rst``,
-               buffers kept, signed                                                      ``runs/signoff.csv``
-               off (SP10)
+               buffers kept,                                                             ``runs/signoff.csv``
+               signed off (SP10)
 F10     both   flat on sign-off's  +0.645   0      +0.069  -         -      -            ``flat_timing.rst``
                extraction, W3
 R7      both   clean checkout,     +1.075   0      +0.069  9 (a)     0      539,390      ``release_1_3.rst``
-               release 1.3, failed
-               5 of 28 steps
+               release 1.3,
+               failed 5 of 28
+               steps
 R7c     both   clean checkout,     +1.075   0      +0.069  9 (a)     0      539,390      ``release_1_3.rst``
                release 1.3, 28 of
                28 steps passed
@@ -177,6 +180,12 @@ X2      engine on T07's views,     +1.114   0      +0.070  15 (a)    0      542,
 X3      engine X2, beta            +0.41    0      +0.060  8,240     -      -            ``release_1_4.rst``
                registers held in
                the spine (flow)
+SP11    both   T07 and X2 signed   +1.114   0      +0.070  15 (a)    0      542,714      ``release_1_4.rst``,
+               off with --record,                                                        ``runs/signoff.csv``
+               33 of 34 steps
+R8      both   clean checkout,     +1.114   0      +0.070  15 (a)    0      542,714      ``release_1_4.rst``
+               release 1.4, 35 of
+               35 steps passed
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
