@@ -7,6 +7,10 @@ asynchronous) clocks only the APB slave. Every register that the host can
 reach lives in the ``core_clk`` domain, and each APB access crosses to it by
 a four-phase request and acknowledge handshake.
 
+Each clock runs at most at its rated frequency, and ``core_clk`` no slower
+than ``apb_clk``. ``apb_clk`` may stop while no access is in progress. Both
+clocks run during a reset.
+
 Ports
 -----
 
@@ -52,7 +56,7 @@ All registers are 32 bits wide at word addresses. Fields not listed read as
 address      name                access  content
 ===========  ==================  ======  =======================================================
 0x000        CTRL                W       bit 0 START, bit 1 STOP, bit 2 DUMP; reads 0
-0x004        STATUS              R/W1C   see below
+0x004        STATUS              R/W1C   see below, reset 0
 0x008        RUN_SWEEPS          RW      15:0 sweeps per run, reset 1
 0x00C        SWEEP_COUNT         RW      31:0 sweeps completed, reset 0
 0x010        XCHG_SEED           RW      31:0 exchange xorshift state, reset 0x2545F491
@@ -80,6 +84,9 @@ bit  name            meaning
                      Reads 0 in revision 0
 ===  ==============  ========================================================
 
+Writes to the other bits are ignored. When a load error and a clearing
+write of LOAD_ERROR fall in one cycle, the bit stays set.
+
 RUN_DONE is set in the cycle in which RUNNING falls, whether the run ended
 after RUN_SWEEPS sweeps or after a STOP, and holds until the host writes 1 to
 bit 6. A write of 0 leaves it, and a load or a dump never sets it. When a run
@@ -94,7 +101,7 @@ ID:
 bits   name        content
 =====  ==========  ===========================================================
 31:16  CODE        0x4D43
-15:12  REVISION    register map revision: 0 in release 1.2, 1 in releases 1.2.1 and 1.3
+15:12  REVISION    register map revision: 0 in release 1.2, 1 from release 1.2.1 on
 11:0   LANES       site lanes per tile (4 or 8)
 =====  ==========  ===========================================================
 
@@ -104,12 +111,11 @@ RUN_DONE only there. Each REVISION bit comes from a
 tie cell of its own, so it reads the same in every cycle and through every
 reset.
 
-The field gives the register map's revision, not the release. Release 1.3
-has revision 1's registers and reads REVISION 1, as release 1.2.1 does, so
-ID does not tell the two apart. Release 1.2.1 set the field by a metal-only
-change of release 1.2, and release 1.3 has the same value in its RTL. Both
-tie cells of each bit stay in place, so a later metal-only change can still
-move the field.
+The field gives the register map's revision, not the release, so ID does
+not tell the releases from 1.2.1 on apart. Release 1.2.1 set the field by a
+metal-only change of release 1.2, and later releases have the same value in
+their RTL. Both tie cells of each bit stay in place, so a later metal-only
+change can still move the field.
 
 Write-only registers (J, H, LANE_SEED) read as 0. The host must write PERM
 as a permutation of 0 to 15; otherwise the results are undefined.
@@ -122,23 +128,26 @@ An access ends with PSLVERR and changes nothing when:
 - the address is not in the map, or a write goes to ID;
 - any register but CTRL.STOP and STATUS is written while RUNNING is 1;
 - a LANE_SEED or XCHG_SEED write carries 0, because a xorshift never leaves 0;
-- CTRL has not exactly one bit set;
+- CTRL bits 2:0 have not exactly one bit set (bits 31:3 are ignored);
 - START is written while RUNNING, DUMPING or LOADING is 1, LATTICE_VALID is 0
   or RUN_SWEEPS is 0;
 - DUMP is written while RUNNING, DUMPING or LOADING is 1, or LATTICE_VALID is 0;
 - the core is in reset, or leaves it during the access (see below).
 
-STOP while stopped, and reads while running, are OKAY. ``apb_pslverr`` is low
+STOP while stopped is OKAY and has no effect. A read while running is OKAY
+and returns the register's value at that time. ``apb_pslverr`` is low
 whenever ``apb_pready`` is low.
 
 Run control
 -----------
 
 START primes the tiles (one cycle per slot), then runs RUN_SWEEPS sweeps.
-Each sweep ends with an exchange round, an observable record and an
-increment of SWEEP_COUNT. A run ends after its last sweep, or after the
-sweep during which STOP was written. RUNNING falls once that sweep's record
-has been accepted in full.
+A sweep updates every site of both colours, then runs an exchange round
+and sends an observable record. It ends when the last beat of its record is
+accepted, and SWEEP_COUNT is incremented then. A run ends after its last
+sweep, or after the sweep during which STOP was written, so a STOP written
+while a record waits ends the run after that sweep. RUNNING falls as the
+run ends.
 
 Lane and exchange xorshift states, energy totals, PERM and SWEEP_COUNT carry
 over from one run to the next, so two runs of N sweeps give the same result
@@ -214,14 +223,18 @@ which also covers 8 ``core_clk`` cycles. That length lets the APB side see
 a core reset and drop its request before the core leaves reset, and lets
 the core drop its acknowledge before the APB side leaves reset.
 
-While ``core_rst_n`` is low, and until its synchronizer releases,
-``s_axis_tready`` and ``m_axis_tvalid`` are low. While ``apb_rst_n`` is low
-``apb_pready`` is low. An access that starts in the first cycle after
-``apb_rst_n`` rises is held with wait states until the APB side leaves
-reset, and then completes normally. With ``test_mode`` high the synchronizers are
-bypassed and the APB side leaves reset as ``apb_rst_n`` rises. Its copy of
-the core reset is synchronized in every mode and reads as reset for two
-more cycles, so such an access ends at once with PSLVERR.
+While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are
+low. ``s_axis_tready`` rises one ``core_clk`` cycle after the synchronizer
+releases, so the first beat can be taken at the fourth ``core_clk`` edge
+after ``core_rst_n`` rises.
+
+While ``apb_rst_n`` is low ``apb_pready`` is low. An access whose PSEL is
+first sampled at the first ``apb_clk`` edge after ``apb_rst_n`` rises, or
+later, is held with wait states until the APB side leaves reset, and then
+completes normally. With ``test_mode`` high the synchronizers are bypassed
+and the APB side leaves reset as ``apb_rst_n`` rises. Its copy of the core
+reset is synchronized in every mode and reads as reset for two more cycles,
+so such an access ends at once with PSLVERR.
 
 APB access against core reset
 -----------------------------
@@ -233,16 +246,15 @@ in flight ends at whichever reaches the APB side first:
 - the acknowledge: OKAY, with the read value taken before the reset (the
   core's read-data register has no reset).
 
-Seen at the ports, with ``a`` the ``apb_clk`` cycle in which the access
-starts (PSEL high) and ``f`` the cycle in which ``core_rst_n`` falls:
+A cycle is named by the ``apb_clk`` edge that ends it: ``a`` is the first
+edge that samples PSEL high, and ``f`` and ``r`` are the first edges after
+``core_rst_n`` falls and after it rises. Seen at the ports:
 
-- ``f`` at least 4 cycles before ``a``, with ``core_rst_n`` still low:
-  PSLVERR.
-- ``f`` after the access has ended: the access is unaffected.
-- otherwise either outcome is allowed.
-
-After ``core_rst_n`` rises, an access that starts within 4 ``apb_clk``
-cycles may end with either outcome; a later one is served normally.
+- an access that has ended before ``f`` is unaffected;
+- ``a >= f + 4`` with ``core_rst_n`` still low at ``a``: PSLVERR;
+- ``a >= r + 5``: served normally;
+- any other access, one in flight at ``f`` or one with ``a <= r + 4``:
+  either outcome.
 
 A write that ends with PSLVERR because of a core reset may still have been
 performed in the core before the reset, and the reset then clears it.

@@ -32,7 +32,8 @@ The model's energy function reads the upper triangle only.
 
 The site colour is ``(x+y+z) mod 2``. A half-sweep of colour ``c`` updates
 every site of that colour once. A sweep is a half-sweep of colour 0, then one
-of colour 1, for all 16 replicas, followed by an exchange round.
+of colour 1, for all 16 replicas, followed by an exchange round and an
+observable record. It ends when the record's last beat is accepted.
 
 Data layout
 -----------
@@ -135,7 +136,7 @@ first of colour 1. At LANES 4, slot 0's last write lands 12 cycles after its
 read, and its first read of the new colour follows 6 + 2 + 8 = 16 cycles
 after that read. At LANES 8 the margin is 3 + 1 + 8 = 12 against 11.
 
-At a sweep's end the next sweep's first read waits for the exchange to
+The next sweep's first read waits for the exchange to
 deliver the new betas to the tiles and for the sweep's observable record to
 be accepted in full at ``m_axis``. The record is read from the exchange
 state, which does not change until the next sweep starts, so no record is
