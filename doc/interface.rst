@@ -204,7 +204,10 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain, which ``test_mode`` bypasses. Each tile
-has its own synchronizer on ``core_rst_n``.
+has its own synchronizer on ``core_rst_n``. On the APB side a second
+synchronizer follows the first, so the slave leaves reset two ``apb_clk``
+cycles after the synchronizers that bring the core's acknowledge and reset
+flag into ``apb_clk``, and each of them has sampled its input by then.
 
 ========================  =================================================
 reset                     effect
@@ -231,10 +234,12 @@ after ``core_rst_n`` rises.
 While ``apb_rst_n`` is low ``apb_pready`` is low. An access whose PSEL is
 first sampled at the first ``apb_clk`` edge after ``apb_rst_n`` rises, or
 later, is held with wait states until the APB side leaves reset, and then
-completes normally. With ``test_mode`` high the synchronizers are bypassed
-and the APB side leaves reset as ``apb_rst_n`` rises. Its copy of the core
-reset is synchronized in every mode and reads as reset for two more cycles,
-so such an access ends at once with PSLVERR.
+completes normally. The slave takes its first access at the fifth
+``apb_clk`` edge after the rise, or the sixth when a first stage takes the
+rise one edge late. With ``test_mode`` high the synchronizers are bypassed
+and the slave leaves reset as ``apb_rst_n`` rises. The core reset flag is
+synchronized in every mode and reads as reset for two more cycles, so such
+an access ends at once with PSLVERR.
 
 APB access against core reset
 -----------------------------

@@ -27,32 +27,42 @@ module mce_apb (
 );
 
   // APB RESET
+  // The port reset is released through two synchronizers in a row. The
+  // first releases the synchronizers that bring core_clk signals into
+  // apb_clk; the second releases the slave two edges later, when each of
+  // them has sampled its input. test_mode bypasses both.
+  logic sync_rst_n;
   logic rst_n;
 
   mce_reset_sync u_reset_sync (
     .clk       (apb_clk),
     .rst_n     (apb_rst_n),
     .test_mode (test_mode),
+    .rst_n_out (sync_rst_n)
+  );
+
+  mce_reset_sync u_slave_reset_sync (
+    .clk       (apb_clk),
+    .rst_n     (sync_rst_n),
+    .test_mode (test_mode),
     .rst_n_out (rst_n)
   );
 
   // SYNCHRONIZERS INTO APB_CLK
-  // The core reset flag is cleared by the port reset itself, so that it is
-  // valid in the same cycle as the slave leaves reset.
   logic core_ack_q;
   logic ack_sync;
   logic core_alive;
 
   mce_sync u_ack_sync (
     .clk   (apb_clk),
-    .rst_n (rst_n),
+    .rst_n (sync_rst_n),
     .d     (core_ack_q),
     .q     (ack_sync)
   );
 
   mce_sync u_core_reset_sync (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n),
+    .rst_n (sync_rst_n),
     .d     (core_rst_n),
     .q     (core_alive)
   );

@@ -110,7 +110,7 @@ reason = "the APB side sees the core reset as a level through its own two-flop s
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through a two-flop synchronizer in each domain and each tile"
+reason = "outside pins, asserted asynchronously and released through a two-flop synchronizer in each domain and each tile, and the APB slave by a second synchronizer after the one on apb_rst_n"
 
 [[crossing]]
 scheme = "other"
