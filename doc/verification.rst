@@ -539,13 +539,46 @@ on ``rtl/`` for the first two cases and on release 1.2's RTL (``rtl/`` with
   (each seen ended by RUNNING 0 and SWEEP_COUNT) and after a write of 1 to
   it.
 
+Two more groups release each reset with one first stage of its
+synchronizers taking the rise one edge late, as a first stage that
+resolves to its old value does. The first stage is forced to its old value
+from 0.5 ns before the first edge after the rise to 0.5 ns after it.
+
+- APB reset (``apb_reset_same_edge``, ``apb_reset_core_flag_late``,
+  ``apb_reset_slave_late``): no first stage late, the core reset flag's
+  first stage late, and the port synchronizer's first stage late. The core
+  is out of reset throughout. Under each, four resets carry a read of ID
+  and a write of RUN_SWEEPS with a new value, each set up for the first and
+  for the second ``apb_clk`` edge after the rise, and the write is read
+  back. Any PSLVERR, wrong data or time-out fails the case. On ``rtl/`` the
+  core flag's first stage is still held in reset by the port synchronizer
+  at that edge, so its hold changes nothing there. The slave takes the
+  access at the fifth edge after the rise (8 and 7 wait states), or the
+  sixth with the port synchronizer late (9 and 8), which is printed and not
+  judged.
+- Core reset (``core_reset_same_edge``, ``core_reset_tile_late``,
+  ``core_reset_tiles_early``): no first stage late, tile 0's first stage
+  late, and the engine's first stage late. Each run loads from the first
+  beat that the stream accepts, writes J, H and the betas, runs 3 sweeps
+  and dumps. Every dump and record beat and 52 registers (STATUS,
+  SWEEP_COUNT, XCHG_SEED, RUN_SWEEPS, BETA, PERM, ETOTAL) must equal those
+  of the run with no first stage late. Each run must give 2048 dump beats,
+  51 record beats with their tlast, SWEEP_COUNT 3, moved sites, accepted
+  moves and non-zero energy totals, so that the comparison cannot pass on
+  nothing. The first load beat lands at the fourth ``core_clk`` edge after
+  the rise, or the fifth with the engine's first stage late.
+
 A failing case whose key ``bench:reset_cases:CASE`` stands in
 ``signoff/pending`` prints ``LISTED`` and does not fail the bench; none is
 listed. ``make bench-reset-cases-bad`` must see the named case fail on each
 RTL case in ``tests/cases/reset_cases/CASE-WHAT.patch`` applied to ``rtl/``
 (a run end in the cycle before the reset kept through it, the record's
 valid kept through the reset, a clearing write held through the reset that
-clears the next run's bit, revision 0 with bit 6 reading RUN_DONE), and
+clears the next run's bit, revision 0 with bit 6 reading RUN_DONE,
+release 1.4's APB slave, whose core reset flag is released by the raw port
+reset beside the slave's synchronizer, and a host that holds a seed write
+to the tiles through its reset and drops it at its first edge out of it,
+which a tile released one edge later misses), and
 ``run_done_reads_zero_rev0`` fail on ``rtl/`` itself, whose ID reads
 revision 1. No bad input tells the alignment before W of the second case:
 there a write that the reset abandons would have to act on a later set bit
@@ -555,4 +588,8 @@ Not checked: an APB reset during a clearing write, whose outcome is free;
 a clearing write that ends with PSLVERR and is still performed after the
 core leaves reset, which the bit, 0 after the reset anyway, cannot show;
 and the core reset's meeting points at LANES 8 and in four-state
-simulation (the bench runs in Verilator at LANES 4).
+simulation (the bench runs in Verilator at LANES 4). The late first stages
+model only a stage that resolves to its old value for one edge. Recovery
+and removal at the second APB synchronizer and the flops it clears are
+left to static timing, the reset cases run with ``test_mode`` low, only
+tile 0 is released late, and no two first stages are late together.

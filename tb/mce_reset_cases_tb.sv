@@ -1,4 +1,4 @@
-// Directed bench of RUN_DONE against the core reset, and of STATUS bit 6 in revision 0.
+// Directed reset bench: RUN_DONE against the core reset, the release order of both resets, and STATUS bit 6 in revision 0.
 module mce_reset_cases_tb;
 
   timeunit 1ns;
@@ -11,10 +11,17 @@ module mce_reset_cases_tb;
   localparam logic [11:0] ADDR_STATUS      = 12'h004;
   localparam logic [11:0] ADDR_RUN_SWEEPS  = 12'h008;
   localparam logic [11:0] ADDR_SWEEP_COUNT = 12'h00C;
+  localparam logic [11:0] ADDR_XCHG_SEED   = 12'h010;
   localparam logic [11:0] ADDR_ID          = 12'h014;
+  localparam logic [11:0] ADDR_J           = 12'h040;
+  localparam logic [11:0] ADDR_H           = 12'h080;
+  localparam logic [11:0] ADDR_BETA        = 12'h0C0;
+  localparam logic [11:0] ADDR_PERM        = 12'h100;
+  localparam logic [11:0] ADDR_ETOTAL      = 12'h140;
 
   localparam logic [31:0] CTRL_START = 32'h1;
   localparam logic [31:0] CTRL_STOP  = 32'h2;
+  localparam logic [31:0] CTRL_DUMP  = 32'h4;
 
   localparam logic [31:0] RUNNING       = 32'h01;
   localparam logic [31:0] DUMPING       = 32'h02;
@@ -239,6 +246,8 @@ module mce_reset_cases_tb;
   // APB MASTER
   // setup_edge < 0: the next APB edge; else the access is set up (PSEL high,
   // PENABLE low) at APB edge setup_edge, at 10 + 20 setup_edge ns.
+  int apb_waits;   // wait states of the last access
+
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             input longint setup_edge, output logic [31:0] rdata, output int resp);
     int waited;
@@ -270,6 +279,7 @@ module mce_reset_cases_tb;
       apb_point();
       waited++;
     end
+    apb_waits = waited;
     apb_point();
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -306,19 +316,25 @@ module mce_reset_cases_tb;
   bit          bg_done;
   logic [31:0] bg_rdata;
   int          bg_resp;
+  int          bg_waits;
 
-  task automatic bg_write(logic [11:0] addr, logic [31:0] data, longint setup_edge);
+  task automatic bg_access(bit write, logic [11:0] addr, logic [31:0] data, longint setup_edge);
     bg_done = 1'b0;
     fork
       begin
         logic [31:0] rdata;
         int resp;
-        apb_access(1'b1, addr, data, setup_edge, rdata, resp);
+        apb_access(write, addr, data, setup_edge, rdata, resp);
         bg_rdata = rdata;
         bg_resp = resp;
+        bg_waits = apb_waits;
         bg_done = 1'b1;
       end
     join_none
+  endtask
+
+  task automatic bg_write(logic [11:0] addr, logic [31:0] data, longint setup_edge);
+    bg_access(1'b1, addr, data, setup_edge);
   endtask
 
   task automatic bg_wait();
@@ -367,12 +383,15 @@ module mce_reset_cases_tb;
     return {b, a};
   endfunction
 
+  realtime load_first_beat;   // core edge that took the last load's first beat
+
   task automatic load_lattice(inout string why);
     int n;
     int cycles;
     bit hs;
     logic [31:0] status;
     n = 0;
+    load_first_beat = 0.0;
     cycles = 0;
     core_point();
     s_axis_tvalid = 1'b1;
@@ -383,6 +402,9 @@ module mce_reset_cases_tb;
       core_point();
       cycles++;
       if (hs) begin
+        if (n == 0) begin
+          load_first_beat = $realtime - MAIN_DRIVE;
+        end
         n++;
         s_axis_tdata = beat_data(n);
         s_axis_tlast = (n == BEATS - 1);
@@ -427,11 +449,15 @@ module mce_reset_cases_tb;
     end
   endtask
 
+  function automatic logic [31:0] id_value(int revision);
+    return 32'h4D43_0000 + 32'(LANES) + (32'(revision) << 12);
+  endfunction
+
   task automatic check_id(int revision, inout string why);
     logic [31:0] id;
     logic [31:0] expected;
     reg_read(ADDR_ID, id, why);
-    expected = 32'h4D43_0000 + 32'(LANES) + (32'(revision) << 12);
+    expected = id_value(revision);
     $display("INFO ID reads %h, revision %0d; revision %0d expects %h", id, id[15:12], revision, expected);
     if (id != expected && why == "") begin
       why = $sformatf("ID reads %h (revision %0d), not revision %0d's %h", id, id[15:12], revision, expected);
@@ -781,6 +807,360 @@ module mce_reset_cases_tb;
     report_case("run_done_reads_zero_rev0", why);
   endtask
 
+  // CASE D: APB RESET RELEASE ORDER
+  // The core stays out of reset. apb_rst_n is held low for RESET_APB_CYCLES
+  // and rises 0.5 ns after an APB edge, ahead of the master's drive point;
+  // E1 is the next edge. The rise is asynchronous, so it can fall in the
+  // recovery window of one first stage and not of another. A first stage
+  // that resolves to its old value takes the new one an edge late, which is
+  // modelled by forcing it to 0 from just before E1 to just after. Held: the
+  // core reset flag's first stage (apb_reset_core_flag_late), the port
+  // reset's (apb_reset_slave_late), or none (apb_reset_same_edge). Fixed by
+  // the document for an access set up for E1 or E2: wait states until the
+  // APB side leaves reset, then a normal end. A read of ID returns ID, and a
+  // write of RUN_SWEEPS ends OKAY and is read back. Note that the core
+  // flag's first stage is cleared by the synchronized port reset, so at E1
+  // it is still in reset and its hold changes nothing. The case fails when
+  // that flop is cleared by the port reset itself, as in release 1.4.
+  localparam int HOLD_NONE        = 0;
+  localparam int HOLD_CORE_FLAG   = 1;   // dut.u_apb.u_core_reset_sync
+  localparam int HOLD_APB_PORT    = 2;   // dut.u_apb.u_reset_sync
+  localparam int HOLD_TILE        = 3;   // dut.u_tile0.u_reset_sync
+  localparam int HOLD_ENGINE      = 4;   // dut.u_core_reset_sync
+  localparam real RISE_AFTER_EDGE = 0.5;
+  localparam real HOLD_MARGIN     = 0.5;
+
+  // Holds the chosen first stage at 0 across the edge at time e.
+  task automatic hold_first_stage(int which, realtime e, inout string why);
+    logic present;
+    wait_until(e - HOLD_MARGIN);
+    case (which)
+      HOLD_CORE_FLAG: present = dut.u_apb.u_core_reset_sync.meta_q;
+      HOLD_APB_PORT:  present = dut.u_apb.u_reset_sync.meta_q;
+      HOLD_TILE:      present = dut.u_tile0.u_reset_sync.meta_q;
+      HOLD_ENGINE:    present = dut.u_core_reset_sync.meta_q;
+      default:        present = 1'b0;
+    endcase
+    if (present !== 1'b0 && why == "") begin
+      why = $sformatf("cannot align: the first stage reads %b before the first edge after the rise", present);
+    end
+    case (which)
+      HOLD_CORE_FLAG: force dut.u_apb.u_core_reset_sync.meta_q = 1'b0;
+      HOLD_APB_PORT:  force dut.u_apb.u_reset_sync.meta_q = 1'b0;
+      HOLD_TILE:      force dut.u_tile0.u_reset_sync.meta_q = 1'b0;
+      HOLD_ENGINE:    force dut.u_core_reset_sync.meta_q = 1'b0;
+      default:        ;
+    endcase
+    wait_until(e + HOLD_MARGIN);
+    case (which)
+      HOLD_CORE_FLAG: release dut.u_apb.u_core_reset_sync.meta_q;
+      HOLD_APB_PORT:  release dut.u_apb.u_reset_sync.meta_q;
+      HOLD_TILE:      release dut.u_tile0.u_reset_sync.meta_q;
+      HOLD_ENGINE:    release dut.u_core_reset_sync.meta_q;
+      default:        ;
+    endcase
+  endtask
+
+  // One APB reset with one access set up for E1 + delay; returns the access.
+  task automatic apb_reset_access(int which, bit write, logic [31:0] wdata, int delay,
+                                  output logic [31:0] rdata, output int resp, output int waits,
+                                  output int taken, inout string why);
+    longint e1;
+    apb_point();
+    apb_rst_n = 1'b0;
+    e1 = apb_edges + RESET_APB_CYCLES;
+    pslverr_alone = 1'b0;
+    bg_access(write, write ? ADDR_RUN_SWEEPS : ADDR_ID, wdata, e1 + delay);
+    repeat (RESET_APB_CYCLES) @(posedge apb_clk);
+    #(RISE_AFTER_EDGE);
+    apb_rst_n = 1'b1;
+    hold_first_stage(which, edge_time(e1), why);
+    $display("INFO after E1 (APB edge %0d, %0.3f ns): first stages of the port reset %b, of the core reset flag %b",
+             e1, edge_time(e1), dut.u_apb.u_reset_sync.meta_q, dut.u_apb.u_core_reset_sync.meta_q);
+    if (which == HOLD_NONE && dut.u_apb.u_reset_sync.meta_q !== 1'b1 && why == "") begin
+      why = "cannot align: the port reset's first stage did not take the rise at E1";
+    end
+    if (which == HOLD_APB_PORT && dut.u_apb.u_reset_sync.meta_q !== 1'b0 && why == "") begin
+      why = "cannot align: the port reset's first stage was not held at E1";
+    end
+    if (which == HOLD_CORE_FLAG && dut.u_apb.u_core_reset_sync.meta_q !== 1'b0 && why == "") begin
+      why = "cannot align: the core reset flag's first stage was not held at E1";
+    end
+
+    // Edge at which the slave takes the request, 0 if never
+    taken = 0;
+    for (int n = 0; n < 20 && !bg_done; n++) begin
+      apb_point();
+      if (dut.u_apb.request_q) begin
+        taken = int'(apb_edges - e1);
+        break;
+      end
+    end
+    bg_wait();
+    rdata = bg_rdata;
+    resp = bg_done ? bg_resp : APB_TIMEOUT;
+    waits = bg_waits;
+    if (pslverr_alone && why == "") begin
+      why = "PSLVERR high with PREADY low";
+    end
+  endtask
+
+  function automatic string taken_name(int taken);
+    return (taken == 0) ? "never taken" : $sformatf("taken at E%0d", taken);
+  endfunction
+
+  task automatic case_apb_reset_order(int which, string name);
+    string why;
+    logic [31:0] rdata;
+    logic [31:0] wdata;
+    logic [31:0] readback;
+    int resp;
+    int waits;
+    int taken;
+    why = "";
+    for (int delay = 0; delay < 2; delay++) begin
+      string edge_name;
+      string w;
+      edge_name = (delay == 0) ? "E1" : "E2";
+
+      w = "";
+      apb_reset_access(which, 1'b0, '0, delay, rdata, resp, waits, taken, w);
+      $display("INFO %s: read of ID set up for %s ended %s with %h after %0d wait states, request %s",
+               name, edge_name, resp_name(resp), rdata, waits, taken_name(taken));
+      if (resp != APB_OKAY && w == "") begin
+        w = $sformatf("read of ID set up for %s ended %s", edge_name, resp_name(resp));
+      end else if (rdata != id_value(1) && w == "") begin
+        w = $sformatf("read of ID set up for %s returned %h, not %h", edge_name, rdata, id_value(1));
+      end
+      add_reason(why, w);
+
+      // Every write carries a value the register has not held, so the read
+      // back tells whether it was performed.
+      w = "";
+      wdata = 32'h0000_0100 + 32'(16 * which + 2 * delay + 1);
+      apb_reset_access(which, 1'b1, wdata, delay, rdata, resp, waits, taken, w);
+      reg_read(ADDR_RUN_SWEEPS, readback, w);
+      $display("INFO %s: write of %h to RUN_SWEEPS set up for %s ended %s after %0d wait states, request %s, read back %h",
+               name, wdata, edge_name, resp_name(resp), waits, taken_name(taken), readback);
+      if (resp != APB_OKAY && w == "") begin
+        w = $sformatf("write of RUN_SWEEPS set up for %s ended %s, read back %h", edge_name, resp_name(resp), readback);
+      end else if (readback != wdata && w == "") begin
+        w = $sformatf("write of %h to RUN_SWEEPS set up for %s, read back %h", wdata, edge_name, readback);
+      end
+      add_reason(why, w);
+    end
+    report_case(name, why);
+  endtask
+
+  // STREAM MONITOR
+  // Beats are taken at the negative edge, where valid, ready and data hold
+  // the values of the next rising edge.
+  logic [64:0] dump_seen [$];     // {tlast, tdata}
+  logic [64:0] record_seen [$];
+
+  always @(negedge core_clk) begin
+    if (m_axis_tvalid && m_axis_tready) begin
+      if (m_axis_tuser) begin
+        record_seen.push_back({m_axis_tlast, m_axis_tdata});
+      end else begin
+        dump_seen.push_back({m_axis_tlast, m_axis_tdata});
+      end
+    end
+  end
+
+  // CASE E: CORE RESET RELEASE ORDER
+  // The APB side stays out of reset. core_rst_n is held low for
+  // RESET_APB_CYCLES and rises 2 ns after a core edge; C1 is the next core
+  // edge. Held for C1: tile 0's first stage (core_reset_tile_late), the
+  // engine's (core_reset_tiles_early), or none (core_reset_same_edge). Then
+  // the lattice is loaded from the first beat the stream accepts, the
+  // tables and betas are written, a run of ORDER_SWEEPS sweeps is made and
+  // the lattice dumped. The records, the dump and the registers must equal
+  // those of the run with no hold. The first beat is taken at C4, or C5
+  // when the engine's own first stage is late.
+  localparam int ORDER_SWEEPS = 3;
+  localparam int RECORD_BEATS = 17;
+  localparam int ORDER_REGISTERS = 4 + 3 * 16;
+
+  logic [64:0] reference_dump [$];
+  logic [64:0] reference_records [$];
+  logic [31:0] reference_registers [ORDER_REGISTERS];
+  bit          reference_done = 1'b0;
+  string       hold_why;        // from the hold, which runs beside the load
+
+  function automatic logic [11:0] order_register(int k);
+    if (k == 0) return ADDR_STATUS;
+    if (k == 1) return ADDR_SWEEP_COUNT;
+    if (k == 2) return ADDR_XCHG_SEED;
+    if (k == 3) return ADDR_RUN_SWEEPS;
+    if (k < 20) return ADDR_BETA + 12'(4 * (k - 4));
+    if (k < 36) return ADDR_PERM + 12'(4 * (k - 20));
+    return ADDR_ETOTAL + 12'(4 * (k - 36));
+  endfunction
+
+  function automatic logic [31:0] coupling_value(int i);
+    return 32'(16'(((i * 7) % 11 - 5) * 120));
+  endfunction
+
+  task automatic wait_dump_end(inout string why);
+    logic [31:0] status;
+    int n;
+    n = 0;
+    status = DUMPING;
+    while ((status & DUMPING) != 0 && n < RUN_LIMIT_CYCLES / 20) begin
+      reg_read(ADDR_STATUS, status, why);
+      n++;
+    end
+    if ((status & DUMPING) != 0 && why == "") begin
+      why = "the dump did not end";
+    end
+  endtask
+
+  task automatic case_core_reset_order(int which, string name);
+    string why;
+    realtime c1;
+    int first_beat;
+    int moved;
+    int accepted;
+    int energies;
+    logic [31:0] status;
+    logic [31:0] registers [ORDER_REGISTERS];
+    why = "";
+
+    // Reset and hold
+    core_point();
+    core_rst_n = 1'b0;
+    repeat (RESET_APB_CYCLES) @(posedge apb_clk);
+    core_point();
+    core_rst_n = 1'b1;
+    c1 = $realtime - MAIN_DRIVE + CORE_PERIOD;
+    dump_seen.delete();
+    record_seen.delete();
+    s_axis_tvalid = 1'b0;
+    hold_why = "";
+    fork
+      begin
+        string w;
+        w = "";
+        hold_first_stage(which, c1, w);
+        $display("INFO %s: after C1 (%0.3f ns) first stages of the engine %b and tiles 0 to 3 %b%b%b%b", name, c1,
+                 dut.u_core_reset_sync.meta_q, dut.u_tile0.u_reset_sync.meta_q, dut.u_tile1.u_reset_sync.meta_q,
+                 dut.u_tile2.u_reset_sync.meta_q, dut.u_tile3.u_reset_sync.meta_q);
+        if (which == HOLD_NONE && !(dut.u_core_reset_sync.meta_q && dut.u_tile0.u_reset_sync.meta_q) && w == "") begin
+          w = "cannot align: a first stage did not take the rise at C1";
+        end
+        if (which == HOLD_TILE && !(dut.u_core_reset_sync.meta_q && !dut.u_tile0.u_reset_sync.meta_q) && w == "") begin
+          w = "cannot align: tile 0's first stage was not held at C1";
+        end
+        if (which == HOLD_ENGINE && !(!dut.u_core_reset_sync.meta_q && dut.u_tile0.u_reset_sync.meta_q) && w == "") begin
+          w = "cannot align: the engine's first stage was not held at C1";
+        end
+        hold_why = w;
+      end
+    join_none
+
+    // Load from the first beat accepted
+    load_lattice(why);
+    add_reason(why, hold_why);
+    first_beat = int'((load_first_beat - c1) / CORE_PERIOD) + 1;
+    $display("INFO %s: the load's first beat taken at core edge C%0d", name, first_beat);
+
+    // Tables, betas, run and dump
+    for (int i = 0; i < 16; i++) begin
+      reg_write(ADDR_J + 12'(4 * i), coupling_value(i), why);
+    end
+    for (int a = 0; a < 4; a++) begin
+      reg_write(ADDR_H + 12'(4 * a), 32'(16'((a - 1) * 90)), why);
+    end
+    for (int t = 0; t < 16; t++) begin
+      reg_write(ADDR_BETA + 12'(4 * t), 32'h0000_0290 + 32'(t * 32'h0F00), why);
+    end
+    reg_write(ADDR_RUN_SWEEPS, ORDER_SWEEPS, why);
+    sink_mode = SINK_ALL;
+    reg_write(ADDR_CTRL, CTRL_START, why);
+    wait_run_end(status, why);
+    reg_write(ADDR_CTRL, CTRL_DUMP, why);
+    wait_dump_end(why);
+    for (int k = 0; k < ORDER_REGISTERS; k++) begin
+      reg_read(order_register(k), registers[k], why);
+    end
+
+    // What a run must show in any order
+    moved = 0;
+    foreach (dump_seen[n]) begin
+      logic [63:0] loaded;
+      loaded = beat_data(n);
+      for (int x = 0; x < 32; x++) begin
+        if (dump_seen[n][2 * x +: 2] != loaded[2 * x +: 2]) moved++;
+      end
+    end
+    accepted = 0;
+    foreach (record_seen[n]) begin
+      if (n % RECORD_BEATS != 0) accepted += int'(record_seen[n][44:32]);
+    end
+    energies = 0;
+    for (int k = 36; k < ORDER_REGISTERS; k++) begin
+      if (registers[k] != 32'd0) energies++;
+    end
+    $display("INFO %s: %0d dump beats, %0d record beats, %0d sites moved, %0d moves accepted, %0d energy totals not 0, SWEEP_COUNT %0d, STATUS %h",
+             name, dump_seen.size(), record_seen.size(), moved, accepted, energies, registers[1], registers[0]);
+    if (dump_seen.size() != BEATS && why == "") begin
+      why = $sformatf("the dump has %0d beats", dump_seen.size());
+    end
+    foreach (dump_seen[n]) begin
+      if (dump_seen[n][64] != (n == BEATS - 1) && why == "") begin
+        why = $sformatf("dump beat %0d has tlast %b", n, dump_seen[n][64]);
+      end
+    end
+    if (record_seen.size() != ORDER_SWEEPS * RECORD_BEATS && why == "") begin
+      why = $sformatf("%0d record beats for %0d sweeps", record_seen.size(), ORDER_SWEEPS);
+    end
+    foreach (record_seen[n]) begin
+      if (record_seen[n][64] != (n % RECORD_BEATS == RECORD_BEATS - 1) && why == "") begin
+        why = $sformatf("record beat %0d has tlast %b", n, record_seen[n][64]);
+      end
+    end
+    if (registers[1] != ORDER_SWEEPS && why == "") begin
+      why = $sformatf("SWEEP_COUNT %0d after a run of %0d sweeps", registers[1], ORDER_SWEEPS);
+    end
+    if ((moved == 0 || accepted == 0 || energies == 0) && why == "") begin
+      why = $sformatf("the run moved %0d sites with %0d accepted moves, %0d energy totals not 0", moved, accepted, energies);
+    end
+
+    if (first_beat != ((which == HOLD_ENGINE) ? 5 : 4) && why == "") begin
+      why = $sformatf("the load's first beat taken at C%0d, not C%0d", first_beat, (which == HOLD_ENGINE) ? 5 : 4);
+    end
+
+    // Against the run with no hold
+    if (which == HOLD_NONE) begin
+      reference_dump = dump_seen;
+      reference_records = record_seen;
+      reference_registers = registers;
+      reference_done = (why == "");
+    end else if (!reference_done) begin
+      add_reason(why, "no reference run");
+    end else begin
+      for (int n = 0; n < BEATS && why == ""; n++) begin
+        if (dump_seen[n] != reference_dump[n]) begin
+          why = $sformatf("dump beat %0d reads %h tlast %b, %h tlast %b with no hold", n, dump_seen[n][63:0],
+                          dump_seen[n][64], reference_dump[n][63:0], reference_dump[n][64]);
+        end
+      end
+      for (int n = 0; n < ORDER_SWEEPS * RECORD_BEATS && why == ""; n++) begin
+        if (record_seen[n] != reference_records[n]) begin
+          why = $sformatf("record beat %0d reads %h tlast %b, %h tlast %b with no hold", n, record_seen[n][63:0],
+                          record_seen[n][64], reference_records[n][63:0], reference_records[n][64]);
+        end
+      end
+      for (int k = 0; k < ORDER_REGISTERS && why == ""; k++) begin
+        if (registers[k] != reference_registers[k]) begin
+          why = $sformatf("register %h reads %h, %h with no hold", order_register(k), registers[k], reference_registers[k]);
+        end
+      end
+    end
+    report_case(name, why);
+  endtask
+
   // MAIN
   initial begin
     string why;
@@ -804,8 +1184,16 @@ module mce_reset_cases_tb;
       end
     end else if (cases == "c") begin
       case_run_done_reads_zero_rev0();
+    end else if (cases == "d") begin
+      case_apb_reset_order(HOLD_NONE, "apb_reset_same_edge");
+      case_apb_reset_order(HOLD_CORE_FLAG, "apb_reset_core_flag_late");
+      case_apb_reset_order(HOLD_APB_PORT, "apb_reset_slave_late");
+    end else if (cases == "e") begin
+      case_core_reset_order(HOLD_NONE, "core_reset_same_edge");
+      case_core_reset_order(HOLD_TILE, "core_reset_tile_late");
+      case_core_reset_order(HOLD_ENGINE, "core_reset_tiles_early");
     end else begin
-      $display("ERROR unknown +cases=%s (ab or c)", cases);
+      $display("ERROR unknown +cases=%s (ab, c, d or e)", cases);
       failed++;
     end
     $display("INFO %0d failed, %0d listed", failed, listed);
