@@ -426,20 +426,20 @@ stops the tree builder; nothing in the flow removes an unused flop, and
 stage and floorplan checks exempt the ``spare_`` prefix from the unclocked
 register and chain checks and print how many cells they exempted.
 
-=========  ============  ============  ========  ==========  ======  =======
-level      full reach    small reach   clusters  cells       area    share
-=========  ============  ============  ========  ==========  ======  =======
-tile       150 um        75 um         17 + 42   372         4,451   2.30%
-engine     350 um        150 um        22 + 50   442         5,318   2.72%
-=========  ============  ============  ========  ==========  ======  =======
+=========  ============  ============
+level      full reach    small reach
+=========  ============  ============
+tile       150 um        75 um
+engine     350 um        150 um
+=========  ============  ============
 
-Areas are in um2, and the share counts the synthesized logic cells
-(buffers, delay cells and ties aside). In the engine, full clusters within
-300 um took 3.2% of the logic cells, above the 3% that the spares may take,
-so they stand within 350 um. The small clusters keep the engine's spine,
-pair channels, stream and APB logic and the tile strips within 150 um.
-Legalization and repair move cells after the stage, so the routed reach is
-a little longer (results in :doc:`integration`).
+In the engine, full clusters within 300 um took 3.2% of the logic cells,
+above the 3% that the spares may take, so they stand within 350 um. The
+small clusters keep the engine's spine, pair channels, stream and APB logic
+and the tile strips within 150 um. Legalization and repair move cells after
+the stage, so the routed reach is a little longer. The clusters, cells,
+share and routed reach of the layouts handed over are in
+:doc:`integration` (Spare cells and metal-only ECOs).
 
 Revision cells
 --------------

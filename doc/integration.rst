@@ -370,25 +370,29 @@ in clusters where each level's logic lies (pictures in
 ``doc/pictures/engine_spares.png`` and ``tile_spares.png``), under names that
 start with ``spare_`` and end with the cell kind:
 
-======  ===============================================  ==========  =========
-level   clusters                                         cells       reach
-======  ===============================================  ==========  =========
-tile    17 full, 42 small, spread over the whole tile    372         150 / 75
-engine  21 full, 51 small: spine, pair channels, stream  435         350 / 150
-        and APB logic by the west and north edges,
-        exchange unit and scheduler
-======  ===============================================  ==========  =========
+======  ==============================================  =====  =====  =========
+level   clusters                                        cells  share  reach
+======  ==============================================  =====  =====  =========
+tile    19 full, 34 small, spread over the whole tile   364    2.25%  161 / 84
+engine  24 full, 51 small: spine, pair channels,        468    2.91%  354 / 178
+        stream and APB logic by the west and north
+        edges, exchange unit and scheduler
+======  ==============================================  =====  =====  =========
+
+The figures are those of the layouts handed over (tile T07, engine X4),
+from ``make tile-spares`` and ``make engine-spares``. The share counts the
+synthesized logic cells, buffers, delay cells and ties aside. Reach is
+the largest distance in um from a placed logic cell to a full cluster and
+to any cluster.
 
 A full cluster (``spare_fNN_``) holds a scan flop with reset, a clock gate,
 AOI22, OAI21, XNOR2 (and XOR2 in the tile), NAND2 and NOR2 at drive 2, an
 antenna diode and its tie cells; a small cluster (``spare_sNN_``) holds
-NAND2, NOR2 and an inverter of drive 1 or 2 with one tie cell. Reach is the
-distance in um within which every logic cell finds a full cluster and any
-cluster. Every input is tied: the flops' resets high and their other pins
-low, so that no spare is on the clock tree, and the outputs are open. Each
-tie net (such as ``spare_f00_high0`` and ``spare_f00_low1``) serves at most
-eight pins.
-An ECO breaks a spare's inputs from its tie net and makes them onto the
+NAND2, NOR2 and an inverter of drive 1 or 2 with one tie cell. Every
+input is tied: the flops' resets high and their other pins low, so that no
+spare is on the clock tree, and the outputs are open. Each tie net (such as
+``spare_f00_high0`` and ``spare_f00_low1``) serves at most eight pins. An
+ECO breaks a spare's inputs from its tie net and makes them onto the
 nets it needs.
 
 ID bits 15:12 are a revision field (:doc:`interface`). Each bit is a net
