@@ -3,7 +3,9 @@
 # their pins. eqcheck reads word cells in the golden only, so the RTL is
 # lowered to generic gates by the first steps of synthesis, and a strict job
 # proves that lowering against the RTL's own reference. The release's RTL is
-# rtl/ of commit 320f350 (release 1.2's with eco/run_done/rtl.patch applied).
+# rtl/ of commit 320f350 (release 1.2's with eco/run_done/rtl.patch applied)
+# with the APB slave of rtl/, whose reset release has changed since; the
+# reset bench checks that change.
 NET_EQ ?= build/net_eqcheck
 NET_EQ_BAD ?= build/net_eqcheck_bad
 NET_EQ_BAD_COPY ?= build/net_eqcheck_bad_rtl
@@ -42,6 +44,7 @@ test -s $(ENGINE_EQ_TILE) || { echo "no tile view $(ENGINE_EQ_TILE)"; exit 1; }
 rm -rf $(1)
 mkdir -p $(1)/in $(1)/release
 git archive $(NET_EQ_RELEASE) rtl | tar -x -C $(1)/release
+cp rtl/mce_apb.sv $(1)/release/rtl/mce_apb.sv
 cp $(ENGINE_EQ_CELLS) $(1)/in/cells.lib
 cp $(ENGINE_EQ_BANK) $(1)/in/bank.lib
 cp $(ENGINE_EQ_TILE) $(1)/in/tile.lib
