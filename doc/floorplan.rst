@@ -279,10 +279,12 @@ of 0.15 ns the tree builder held the whole bound back for routing and left
   within 1.2 mm. The net is the latest that lets one delay cell hold every
   input of the bank at both corners: among the nets within reach, those
   whose arrival is nearest the advance that the bank lacks are tried
-  first. No bank is clocked earlier than 0.64 ns before the registers'
-  latest arrival at the tree step, so that the skew over all sinks stays
-  inside 0.7 ns once routed; a net that takes a bank earlier gets buffers
-  chained beside the bank.
+  first. No bank is clocked earlier than 0.55 ns before the registers'
+  latest arrival at the tree step; a net that takes a bank earlier gets
+  buffers chained beside the bank. Routed, a bank fed from a net that the
+  search chose came up to 0.13 ns further ahead of the registers than the
+  tree step's estimate (bank 14 in run X4), so the floor keeps that and
+  0.02 ns more inside the 0.7 ns bound on the skew over all sinks.
 - The remaining need of each bank input is met by one delay cell
   (``sg13g2_dlygate4sd1_1`` to ``sd3_1``), the smallest that covers it at
   both corners with the class margin of each (``bank_hold.tcl``, see Margins). The

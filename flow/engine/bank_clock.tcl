@@ -13,7 +13,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 source [file join [file dirname [info script]] bank_hold_keep.tcl]
 set margin [::bank_margins]
 set cover [dict create slow 0.52 fast 0.21]
-set skew_bound 0.64
+set skew_bound 0.55
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc ::iterm_xy {iterm} {
@@ -102,11 +102,12 @@ proc ::room {bank margin cover} {
 }
 
 # FLOOR
-# No bank is clocked earlier than 0.64 ns before the latest registers (99th
-# percentile) by this estimate. Routed, the banks' branches and the registers
-# each come about 0.25 ns earlier than here, and the latest tile registers
-# about 0.1 ns before the latest of the engine, which leaves the routed skew
-# near 0.64 ns (doc/floorplan.rst, Clocking).
+# No bank is clocked earlier than 0.55 ns before the latest registers (99th
+# percentile) by this estimate. Routed, a bank fed from a net that the search
+# below chose can come up to 0.13 ns further ahead of the registers than
+# here (bank 14 in run X4: 0.590 ns here, 0.719 ns routed), so the floor
+# keeps that much and 0.02 ns more inside the 0.7 ns bound
+# (doc/floorplan.rst, Clocking).
 estimate_parasitics -placement
 set arrivals {}
 foreach inst [$block getInsts] {
