@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_sweep_cycles,4146
 engine,bench_sweeps_end_ns,185180
 engine,bench_sweeps_start_ns,29120
-engine,cell_area_um2,542714
+engine,cell_area_um2,544186
 engine,core_area_um2,6.09314e+06
 engine,die_area_um2,6.2011e+06
 engine,excepted_endpoints,4022
 engine,exceptions,16
-engine,hold_slack_ns,0.070043
+engine,hold_slack_ns,0.063335
 engine,max_delays_ns,27.5
 engine,period_ns,7.518
-engine,power_mw,117.299
-engine,setup_slack_ns,1.11356
-engine,synth_cells,17153
-engine,timed_endpoints,26050
-engine,wire_length_um,4.45111e+06
+engine,power_mw,117.074
+engine,setup_slack_ns,1.31072
+engine,synth_cells,17266
+engine,timed_endpoints,26060
+engine,wire_length_um,4.45161e+06
 engine-eco,bench_sweep_cycles,4146
 engine-eco,bench_sweeps_end_ns,185180
 engine-eco,bench_sweeps_start_ns,29120
