@@ -9,7 +9,7 @@ on its north edge.
 Views
 -----
 
-``make handoff`` writes the views of release 1.4 into ``build/handoff`` and
+``make handoff`` writes the views of release 1.5 into ``build/handoff`` and
 then runs their checks. It takes what the sign-off command wrote for each
 level (``build/signoff/tile`` and ``build/signoff/engine``: the DEF and
 netlist of the layout and the SPEF of each corner), the engine's GDS from
@@ -69,15 +69,15 @@ stand above them in the source.
 ========  ========  =====================  =====================
 clock     register  slow, late / early     fast, late / early
 ========  ========  =====================  =====================
-core_clk  (a)       2.295 / 2.076 ns       1.020 / 0.923 ns
-apb_clk   (b)       0.613 / 0.555 ns       0.260 / 0.235 ns
+core_clk  (a)       2.543 / 2.301 ns       1.163 / 1.052 ns
+apb_clk   (b)       0.620 / 0.561 ns       0.256 / 0.232 ns
 ========  ========  =====================  =====================
 
 (a) The reference register that the mode constraints name:
-``g_bank[8].u_bank.write_mask_q[6]`` at the slow corner and
-``g_bank[11].u_bank.rd_data_q[12]`` at the fast one. (b)
-``u_apb.request_wdata_q[21]`` at both corners. Release 1.4's layout (run
-X2, signed off in SP11).
+``u_sched.cmd_high_q[0]`` at the slow corner and
+``u_host.dump_accept_q[8]`` at the fast one. (b)
+``u_apb.request_address_q[1]`` at both corners. Release 1.5's layout (run
+X5, signed off in SP13).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -154,12 +154,12 @@ Results
 ~~~~~~~
 
 From ``make handoff`` on the signed-off layouts of both levels (tile T07,
-engine X2, workspace sign-off SP11):
+engine X5, workspace sign-off SP13):
 
 =================  ================================================
 check              result
 =================  ================================================
-netlist, engine    31,596 of 180,553 components (148,957 fill), equal
+netlist, engine    31,745 of 180,177 components (148,432 fill), equal
 netlist, tile      20,288 of 35,607 components (15,319 fill), equal
 abstract           2838.24 x 2184.84 um, 240 signal pins for 240
                    ports, 239 supply shapes on TopMetal1
@@ -173,10 +173,10 @@ and the 1.5 ns ``set_max_transition``, and every port slack within 1 ps:
 =====  ======  ==========  =========
 mode   corner  setup (ns)  hold (ns)
 =====  ======  ==========  =========
-func   slow    +1.114      +0.074
-func   fast    +3.039      +0.070
-shift  slow    +6.305      +0.074
-shift  fast    +7.047      +0.070
+func   slow    +1.311      +0.091
+func   fast    +3.049      +0.063
+shift  slow    +6.405      +0.091
+shift  fast    +7.068      +0.063
 =====  ======  ==========  =========
 
 Worst slack at the chip top against the budgets, in ns:
@@ -184,13 +184,13 @@ Worst slack at the chip top against the budgets, in ns:
 =========  ==========  =========  ==========  =========
 ports      slow setup  slow hold  fast setup  fast hold
 =========  ==========  =========  ==========  =========
-streams    +1.113      +0.618     +3.040      +0.189
-APB        +6.981      +0.440     +8.907      +0.138
-scan       +1.794      +0.634     +3.322      +0.182
+streams    +1.344      +0.435     +3.051      +0.131
+APB        +7.974      +0.441     +9.534      +0.143
+scan       +1.958      +0.702     +3.348      +0.248
 =========  ==========  =========  ==========  =========
 
-The models differ from flat timing by at most 3.2 ps at the slow corner
-(``s_axis_tready`` setup) and 1.2 ps at the fast one (``scan_out[2]``
+The models differ from flat timing by at most 6.0 ps at the slow corner
+(``scan_out[3]`` setup) and 1.5 ps at the fast one (``s_axis_tready``
 setup), over 464 port checks a corner.
 
 ``make handoff-picture`` draws the routed engine from the sign-off DEF into
@@ -225,45 +225,40 @@ Clocks
 
 ``core_clk`` enters on the west edge and reaches every register of the
 engine, the clock pins of the 16 banks and the tiles' own trees. The flat
-clock report (``clock_insertion.rpt``) gives, for release 1.4 (run SP11,
-``runs/release_1_4.rst``), the insertion range and skew in ns:
+clock report (``clock_insertion.rpt``) gives, for release 1.5 (run SP13,
+``runs/release_1_5.rst``), the insertion range and skew in ns:
 
 =================================  ======================  ======================
 sinks                              slow: insertion, skew   fast: insertion, skew
 =================================  ======================  ======================
-engine registers (4,348)           2.096 to 2.297, 0.201   0.921 to 1.065, 0.145
-tile registers (4 x 2,125)         2.113 to 2.238, 0.125   0.918 to 1.012, 0.094
-bank clock pins (32)               1.648 to 1.862, 0.214   0.698 to 0.871, 0.173
-all sinks (12,880)                 1.648 to 2.297, 0.649   0.698 to 1.065, 0.367
-stream port registers (200)        2.118 to 2.277, 0.159   0.939 to 1.065, 0.126
+engine registers (4,348)           2.290 to 2.529, 0.239   1.001 to 1.172, 0.172
+tile registers (4 x 2,125)         2.241 to 2.433, 0.192   0.978 to 1.134, 0.156
+bank clock pins (32)               1.870 to 2.100, 0.230   0.812 to 0.922, 0.110
+all sinks (12,880)                 1.870 to 2.529, 0.659   0.812 to 1.172, 0.360
+stream port registers (200)        2.323 to 2.483, 0.159   1.025 to 1.148, 0.124
 =================================  ======================  ======================
 
 Insertion is the mean of a sink's early and late arrival. The largest late
-arrival, with the constraints' derates, is 2.412 ns at the slow corner and
-1.119 ns at the fast one. The stream port registers are the 200 that
+arrival, with the constraints' derates, is 2.655 ns at the slow corner and
+1.231 ns at the fast one. The stream port registers are the 200 that
 capture an ``s_axis_*`` or ``m_axis_*`` input or drive such an output, with
-a mean of 2.227 ns (slow) and 1.013 ns (fast). The banks are clocked ahead
+a mean of 2.367 ns (slow) and 1.062 ns (fast). The banks are clocked ahead
 of the registers that drive them on purpose (``doc/floorplan.rst``,
 Clocking).
 
 Insertion is at most 5.1 ns and skew at most 0.7 ns over all sinks at both
-corners. The slow skew is 0.649 ns, against release 1.3's 0.653 ns and the
-0.600 ns once aimed at (``runs/engine_skew.rst``), and the fast skew is
-0.367 ns, 7 ps past release 1.2's 0.360 ns (release 1.3: 0.349 ns): the engine's own tree,
-built again on the new tile's views, spans the banks' lead and its own
-registers, while the tiles' registers lie inside that range. The host
+corners. The slow skew is 0.659 ns and the fast skew 0.360 ns. The host
 interface block balances its own stream registers to the stream registers'
 insertion in the report, which it reads as the engine's clock latency at
-the stream ports. That insertion is earlier than release 1.3's (2.277 to
-2.361 ns slow, 1.009 to 1.074 ns fast, mean 2.321 and 1.053 ns), by 0.094
-ns at the slow corner and 0.040 ns at the fast one on the mean, and it
-spreads wider (0.159 ns against 0.084 ns slow), so the host block must be
-balanced again to this report. The port budgets below count from the same
-arrival.
+the stream ports. That insertion is later than release 1.4's (2.118 to
+2.277 ns slow, 0.939 to 1.065 ns fast, mean 2.227 and 1.013 ns), by 0.140
+ns at the slow corner and 0.049 ns at the fast one on the mean, so the host
+block must be balanced again to this report. The port budgets below count
+from the same arrival.
 
 - ``apb_clk`` enters on the north edge and clocks only the APB slave and its
-  synchronizers (84 registers, 0.570 to 0.591 ns at the slow corner, 0.232
-  to 0.255 ns at the fast one). It is asynchronous to ``core_clk``.
+  synchronizers (86 registers, 0.573 to 0.604 ns at the slow corner, 0.231
+  to 0.253 ns at the fast one). It is asynchronous to ``core_clk``.
 - In shift mode both clocks run at 25 MHz. Chains 0 to 7 shift on
   ``core_clk`` and chain 8 on ``apb_clk``.
 
@@ -281,7 +276,10 @@ low for at least 8 ``apb_clk`` cycles (160 ns), which also covers 8
   (``STATUS.LATTICE_VALID`` shows it).
 - ``apb_rst_n`` alone returns the APB slave to idle. The core keeps its
   state, and an access in flight either completes as issued or has no
-  effect.
+  effect. The slave leaves reset through a second synchronizer, so it
+  takes its first access at the fifth ``apb_clk`` edge after the rise (the
+  sixth if the first stage takes the rise one edge late), and an access
+  that starts earlier waits.
 - Neither port accepts a transfer while the logic behind it is in reset.
   ``doc/interface.rst`` gives the outcome of an access that meets a reset.
 
@@ -316,20 +314,19 @@ the supply at those pins.
 ==================================  ==========  ==========
 figure                              VDD         VSS
 ==================================  ==========  ==========
-drop in the engine (limit 2.0%)     0.138%      0.087%
+drop in the engine (limit 2.0%)     0.102%      0.119%
 drop in the tile (limit 1.0%)       0.076%      0.078%
-sum of the levels (limit 3.0%)      0.214%      0.165%
+sum of the levels (limit 3.0%)      0.178%      0.197%
 supply current at the workload      98 mA       98 mA
 ==================================  ==========  ==========
 
-The workload draws 117.3 mW, of which the four tiles and sixteen banks take
-88.2 mW, so each rail carries about 98 mA at 1.2 V. The tile's drop fell
-from release 1.3's 0.176% to 0.078%, because each rail now meets its
-Metal5 strap every 20 um (``doc/floorplan.rst``, Tile grid).
+The workload draws 117.1 mW, of which the four tiles and sixteen banks take
+88.2 mW, so each rail carries about 98 mA at 1.2 V. Each tile rail meets
+its Metal5 strap every 20 um (``doc/floorplan.rst``, Tile grid).
 
 Power is that of the workload run at 133 MHz at the typical corner, from the
-sign-off command's power check of both levels (tile T07 and engine X2, run
-SP11).
+sign-off command's power check of both levels (tile T07 and engine X5, run
+SP13).
 
 Test
 ----
@@ -349,10 +346,10 @@ chain    clock     length        input             output
 5        core_clk  1,605         ``scan_in[5]``    ``scan_out[5]``
 6        core_clk  1,607         ``scan_in[6]``    ``scan_out[6]``
 7        core_clk  1,605         ``scan_in[7]``    ``scan_out[7]``
-8        apb_clk   84            ``scan_in[8]``    ``scan_out[8]``
+8        apb_clk   86            ``scan_in[8]``    ``scan_out[8]``
 =======  ========  ============  ================  =================
 
-The lengths are release 1.4's, equal to release 1.3's, from the chains stitched in its layout
+The lengths are release 1.5's, from the chains stitched in its layout
 (``build/engine/reports/.../scan_chains.rpt``). RUN_DONE is in the RTL, so
 the chains were balanced again with it: each of chains 0 to 7 passes
 through two of the four chains of one tile (531 and 532 flops, or 531 and
@@ -379,7 +376,7 @@ engine  24 full, 51 small: spine, pair channels,        468    2.91%  354 / 178
         edges, exchange unit and scheduler
 ======  ==============================================  =====  =====  =========
 
-The figures are those of the layouts handed over (tile T07, engine X4),
+The figures are those of the layouts handed over (tile T07, engine X5),
 from ``make tile-spares`` and ``make engine-spares``. The share counts the
 synthesized logic cells, buffers, delay cells and ties aside. Reach is
 the largest distance in um from a placed logic cell to a full cluster and
@@ -421,6 +418,28 @@ the routed engine's DEF by the property each needs, in ``make signoff``). The si
 pins, pin order, outline, ports and the clock tree unchanged, and every
 layer from Via3 up unchanged, so that the masks of Metal1 to Metal3 and
 Via1 and Via2 alone are new.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 mends the APB slave's reset release: in release 1.4 the first
+access after an APB reset could end with PSLVERR and not reach the core,
+although the core was out of reset, when the rise of ``apb_rst_n`` met the
+two synchronizers on different edges. The slave now leaves reset two
+``apb_clk`` cycles after the synchronizers that it reads (Resets, above),
+so that access takes two more wait states. With ``test_mode`` high nothing
+changes. The register map and ID are unchanged (REVISION 1).
+
+For release 1.5 the chip top replaces the engine's GDS, LEF, netlist,
+Liberty at both corners, SPEF, SDC and clock insertion report, all from
+``make handoff``. The tile is release 1.4's (T07) and keeps its masks; the
+engine's are new. The LEF's geometry equals release 1.2's line for line
+and only the pins' antenna figures change (``make interface-lef``). Ports,
+pin shapes, pin order and outline equal release 1.2's (``make
+engine-interface``). The stream port registers are clocked 0.140 ns later
+at the slow corner on the mean (Clocks, above), so the host interface
+block is balanced again to the new clock report. Chain 8 is 86 flops long,
+two more than before, and chains 0 to 7 keep their lengths.
 
 Release 1.4
 ~~~~~~~~~~~

@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 mends the APB slave's reset release and lays the engine out
+again on it (X5). The tile is release 1.4's (T07). The engine's ports, pin
+shapes, pin order, outline and LEF geometry are release 1.2's. X5 was
+signed off in the workspace by run SP13 (``--record``) and from a clean
+checkout by the release run R9 (``runs/release_1_5.rst``).
+
+Changes
+~~~~~~~
+
+- APB slave (``rtl/mce_apb.sv``): the core reset flag's and the
+  acknowledge's synchronizers are released by the synchronizer on
+  ``apb_rst_n``, and the slave by a second synchronizer two edges later. An
+  access in the first cycles after an APB reset alone is served normally
+  in every order in which the first stages take the rise, two wait states
+  later than in release 1.4 (:doc:`interface`, Resets). With ``test_mode``
+  high nothing changes.
+- Reset bench: each reset is released with one first stage an edge late,
+  under APB accesses (APB reset) and under a load, run and dump compared
+  with the run with none late (core reset) (:doc:`verification`).
+- Bank clock floor: 0.55 ns before the registers' latest arrival at the
+  tree step, from 0.64 ns (:doc:`floorplan`, Clocking).
+- The read select equivalence takes the APB slave of ``rtl/`` into release
+  1.2.1's RTL.
+- Interface: clock rates, the first access and load beat after a reset by
+  edge, the core-reset cases by edge, STATUS, CTRL and STOP details, and
+  when a sweep ends (:doc:`interface`, :doc:`spec`).
+
+Figures
+~~~~~~~
+
+=====================================  ========================  ========================
+figure                                 release 1.4 (SP11)        release 1.5 (SP13)
+=====================================  ========================  ========================
+setup, slow: engine / flat             +1.114 / +0.698           +1.311 / +0.698
+hold: engine / flat                    +0.070 / +0.070           +0.063 / +0.064
+power, engine (workload)               117.30 mW                 117.07 mW
+placed cells, engine                   31,576                    31,725
+cell area, engine (um2)                542,714                   544,186
+static drop, engine                    0.138%                    0.119%
+overflow, first global route           16 tracks on 12 edges     2 tracks
+overflow, end of the route step        15 on 10                  4
+flat core_clk skew, slow / fast        0.649 / 0.367 ns          0.659 / 0.360 ns
+flat late insertion, slow / fast       2.412 / 1.119 ns          2.655 / 1.231 ns
+stream port registers, slow            2.118 to 2.277 ns         2.323 to 2.483 ns
+stream port registers, fast            0.939 to 1.065 ns         1.025 to 1.148 ns
+synthesized cells, engine              17,153                    17,266
+spares, engine                         443                       468
+scan chain 8 (apb_clk)                 84                        86
+=====================================  ========================  ========================
+
+The tile's figures are release 1.4's.
+
 Release 1.4
 -----------
 

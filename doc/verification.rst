@@ -117,8 +117,10 @@ without an answer after 6 minutes, which the target counts as a failure.
 Release 1.3 changes the read select of ``mce_net`` (:doc:`spec`, Read
 select). ``make net-eqcheck`` proves the whole engine RTL equal to release
 1.2.1's (``rtl/`` of commit 320f350, release 1.2's with
-``eco/run_done/rtl.patch``) at every output and register, with the tiles
-and banks compared at their pins. The 4,384 register bits of both sides
+``eco/run_done/rtl.patch``), with the APB slave of ``rtl/`` in place of
+its own, at every output and register, with the tiles and banks compared
+at their pins. The slave's reset release changed in release 1.5, and the
+reset bench checks that change. The 4,386 register bits of both sides
 pair by name. The read select registers do not: release 1.2.1's
 ``select_high_q`` (48 bits) and release 1.3's ``select_cross_q`` (12) and
 ``select_tile_q`` (36) are left free, and hints give each new bit as a

@@ -186,6 +186,20 @@ SP11    both   T07 and X2 signed   +1.114   0      +0.070  15 (a)    0      542,
 R8      both   clean checkout,     +1.114   0      +0.070  15 (a)    0      542,714      ``release_1_4.rst``
                release 1.4, 35 of
                35 steps passed
+X4      engine APB slave mended,   +1.251   0      +0.056  6         0      542,350      ``release_1_5.rst``
+               flat skew 0.719 ns
+               over the bar
+SP12    both   X4 with --record,   +1.251   0      +0.056  6         0      542,350      ``release_1_5.rst``
+               33 of 35 steps
+X5      engine X4, bank clock      +1.311   0      +0.063  4         0      544,186      ``release_1_5.rst``
+               floor 0.55 ns,
+               signed off
+SP13    engine X5 signed off with  +1.311   0      +0.063  4         0      544,186      ``release_1_5.rst``,
+               --record, project                                                         ``runs/signoff.csv``
+               steps 29 of 29
+R9      both   clean checkout,     +1.311   0      +0.063  4         0      544,186      ``release_1_5.rst``
+               release 1.5, 35 of
+               35 steps passed
 ======  ====== ==================  =======  =====  ======  ========  =====  ===========  ============================
 
 (a) Tracks over the global router's reduced capacity, none over the real
